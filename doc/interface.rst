@@ -280,10 +280,11 @@ skipped. A replay starts in these cases, each counted in ``EVENTS``:
 Losing the standby rail, while the other rail stays enabled, only stops frames on it. Up to two words that were
 accepted before the failover can still leave as new frames ahead of the replay.
 
-Failover latency: if the usable control word that makes one rail's ``tx_ok`` fall while the other rail's stays 1 is at
-the input pins for edge ``n``, the first replayed frame, which carries ``tail``, is on the other rail's output pins for an
-edge no later than ``n + 10``. The budget is two cycles from the pins to the rail-down register and at most eight from
-there to the pins.
+Failover latency: if the usable control word that makes one rail's ``tx_ok`` fall while the other rail's stays 1 is
+sampled from the input pins at edge ``n``, the first replayed frame, which carries ``tail``, is loaded into the other
+rail's output registers at edge ``n + 10`` at the latest, so that the far end samples it from the pins at edge ``n + 11``.
+The budget is two edges from the pins to the rail-down register (set at edge ``n + 2``) and at most eight from there to
+the output registers.
 
 Receive
 -------

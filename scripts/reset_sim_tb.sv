@@ -1,0 +1,108 @@
+// Four-state reset check: every control output is known once the resets have acted.
+`timescale 1ns/1ps
+module reset_sim_tb;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  always #0.5 clk = ~clk;
+  always #2.0 ring_clk = ~ring_clk;
+
+  wire         tun_tx_ready;
+  wire         tun_rx_valid;
+  wire [15:0]  tun_rx_seq;
+  wire [255:0] tun_rx_data;
+  wire         tun_rx_active;
+  wire         rail_a_tx_valid, rail_b_tx_valid;
+  wire [15:0]  rail_a_tx_seq, rail_b_tx_seq;
+  wire [255:0] rail_a_tx_data, rail_b_tx_data;
+  wire [31:0]  rail_a_tx_crc, rail_b_tx_crc;
+  wire         rail_a_tx_beat, rail_b_tx_beat;
+  wire         rail_a_tx_ack_valid, rail_b_tx_ack_valid;
+  wire [15:0]  rail_a_tx_ack_seq, rail_b_tx_ack_seq;
+  wire         rail_a_tx_init, rail_b_tx_init;
+  wire         rail_a_tx_init_ack, rail_b_tx_init_ack;
+  wire [1:0]   rail_a_tx_rx_up, rail_b_tx_rx_up;
+  wire [31:0]  rail_a_tx_ctl_crc, rail_b_tx_ctl_crc;
+  wire         ring_out_valid, ring_out_write, ring_out_done;
+  wire [3:0]   ring_out_node;
+  wire [7:0]   ring_out_addr;
+  wire [31:0]  ring_out_data;
+  wire [7:0]   scan_out;
+
+  bohinj_lfs dut (
+    .clk(clk), .ring_clk(ring_clk), .scan_clk(1'b0), .rst_n(rst_n), .ring_rst_n(ring_rst_n),
+    .test_mode(1'b0), .scan_en(1'b0), .scan_in(8'h00), .scan_out(scan_out),
+    .tun_tx_valid(1'b0), .tun_tx_data(256'h0), .tun_tx_ready(tun_tx_ready),
+    .tun_rx_valid(tun_rx_valid), .tun_rx_seq(tun_rx_seq), .tun_rx_data(tun_rx_data), .tun_rx_active(tun_rx_active),
+    .rail_a_tx_valid(rail_a_tx_valid), .rail_a_tx_seq(rail_a_tx_seq), .rail_a_tx_data(rail_a_tx_data),
+    .rail_a_tx_crc(rail_a_tx_crc), .rail_a_tx_beat(rail_a_tx_beat), .rail_a_tx_ack_valid(rail_a_tx_ack_valid),
+    .rail_a_tx_ack_seq(rail_a_tx_ack_seq), .rail_a_tx_init(rail_a_tx_init), .rail_a_tx_init_ack(rail_a_tx_init_ack),
+    .rail_a_tx_rx_up(rail_a_tx_rx_up), .rail_a_tx_ctl_crc(rail_a_tx_ctl_crc),
+    .rail_a_rx_valid(1'b0), .rail_a_rx_seq(16'h0), .rail_a_rx_data(256'h0), .rail_a_rx_crc(32'h0),
+    .rail_a_rx_beat(1'b0), .rail_a_rx_ack_valid(1'b0), .rail_a_rx_ack_seq(16'h0), .rail_a_rx_init(1'b0),
+    .rail_a_rx_init_ack(1'b0), .rail_a_rx_rx_up(2'b00), .rail_a_rx_ctl_crc(32'h0),
+    .rail_b_tx_valid(rail_b_tx_valid), .rail_b_tx_seq(rail_b_tx_seq), .rail_b_tx_data(rail_b_tx_data),
+    .rail_b_tx_crc(rail_b_tx_crc), .rail_b_tx_beat(rail_b_tx_beat), .rail_b_tx_ack_valid(rail_b_tx_ack_valid),
+    .rail_b_tx_ack_seq(rail_b_tx_ack_seq), .rail_b_tx_init(rail_b_tx_init), .rail_b_tx_init_ack(rail_b_tx_init_ack),
+    .rail_b_tx_rx_up(rail_b_tx_rx_up), .rail_b_tx_ctl_crc(rail_b_tx_ctl_crc),
+    .rail_b_rx_valid(1'b0), .rail_b_rx_seq(16'h0), .rail_b_rx_data(256'h0), .rail_b_rx_crc(32'h0),
+    .rail_b_rx_beat(1'b0), .rail_b_rx_ack_valid(1'b0), .rail_b_rx_ack_seq(16'h0), .rail_b_rx_init(1'b0),
+    .rail_b_rx_init_ack(1'b0), .rail_b_rx_rx_up(2'b00), .rail_b_rx_ctl_crc(32'h0),
+    .ring_in_valid(1'b0), .ring_in_write(1'b0), .ring_in_node(4'h0), .ring_in_addr(8'h00), .ring_in_data(32'h0),
+    .ring_in_done(1'b0), .ring_node_id(4'h3),
+    .ring_out_valid(ring_out_valid), .ring_out_write(ring_out_write), .ring_out_node(ring_out_node),
+    .ring_out_addr(ring_out_addr), .ring_out_data(ring_out_data), .ring_out_done(ring_out_done)
+  );
+
+  // CONTROL OUTPUTS
+  wire [147:0] core_controls = {
+    tun_tx_ready, tun_rx_valid, tun_rx_active,
+    rail_a_tx_valid, rail_a_tx_beat, rail_a_tx_ack_valid, rail_a_tx_ack_seq, rail_a_tx_init, rail_a_tx_init_ack,
+    rail_a_tx_rx_up, rail_a_tx_ctl_crc,
+    rail_b_tx_valid, rail_b_tx_beat, rail_b_tx_ack_valid, rail_b_tx_ack_seq, rail_b_tx_init, rail_b_tx_init_ack,
+    rail_b_tx_rx_up, rail_b_tx_ctl_crc, scan_out};
+  wire [2:0] ring_controls = {ring_out_valid, ring_out_write, ring_out_done};
+
+  integer unknown = 0;
+  integer checked = 0;
+  logic checking = 1'b0;
+
+  always @(negedge clk) begin
+    if (checking) begin
+      checked = checked + 1;
+      if ((^core_controls) === 1'bx) begin
+        unknown = unknown + 1;
+        if (unknown <= 5) $display("RESET_SIM unknown core control output at %0t ns: %b", $time, core_controls);
+      end
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (checking) begin
+      checked = checked + 1;
+      if ((^ring_controls) === 1'bx) begin
+        unknown = unknown + 1;
+        if (unknown <= 5) $display("RESET_SIM unknown ring control output at %0t ns: %b", $time, ring_controls);
+      end
+    end
+  end
+
+  // Both resets are held for twice their minimum length, then the check starts while they are still asserted,
+  // after four edges of each clock, and runs on after the release.
+  initial begin
+    #17;
+    checking = 1'b1;
+    #15;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #400;
+    if (checked == 0) $display("RESET_SIM FAIL nothing was checked");
+    else if (unknown != 0) $display("RESET_SIM FAIL %0d unknown samples of %0d", unknown, checked);
+    else $display("RESET_SIM PASS %0d samples", checked);
+    $finish;
+  end
+
+endmodule
