@@ -252,12 +252,13 @@ the oldest unacknowledged sequence and ``head`` the next one to be given:
      - Outcome
    * - in ``[tail, head - 1]``
      - Words up to ``ack_seq`` are retired, and ``tail`` becomes ``ack_seq + 1``.
-   * - in ``[tail - 2048, tail - 1]``
+   * - in ``[tail - 32768, tail - 1]``
      - Stale, ignored and not counted.
    * - anything else
      - Protocol error, ignored and counted in ``PROTOCOL_ERRORS``.
 
-All arithmetic is modulo 65,536. When both rails bring a usable acknowledgment in one cycle, the one that retires more
+All arithmetic is modulo 65,536. The stale range is the whole half of the sequence space behind ``tail``, because a
+fill that retires 2,048 words at once can leave older acknowledgments on the slower rail just over 2,048 behind. When both rails bring a usable acknowledgment in one cycle, the one that retires more
 wins, and the other is judged by the table against the same ``tail``.
 
 The receive side sends ``ack_valid`` = 1 with ``ack_seq`` = ``cum`` on both rails in every cycle where ``cum`` has
@@ -305,6 +306,8 @@ highest delivered. For a frame with sequence ``s``, with ``d = (s - cum - 1) mod
      - Duplicate, discarded and not counted.
    * - ``2048 <= d < 63488``
      - Out of window, dropped and counted in ``PROTOCOL_ERRORS``.
+   * - ``d < 2048``, ``s`` beyond ``hi + 1`` and the gap list full
+     - Dropped and counted in ``PROTOCOL_ERRORS``. A later copy or a replay delivers it.
    * - ``d < 2048`` and ``s`` not yet delivered
      - Delivered on the tunnel receive port.
    * - ``d < 2048`` and ``s`` already delivered
@@ -395,7 +398,8 @@ that is renewed at least every 16 ``ring_clk`` cycles while the core is out of r
    * - 0x16
      - ``PROTOCOL_ERRORS``
      - RO
-     - [15:0] acknowledgment errors, [31:16] out-of-window frames
+     - [15:0] acknowledgment errors, [31:16] frames dropped by the filter (out of window, or a new gap while the gap
+       list is full)
    * - 0x17
      - ``EVENTS``
      - RO

@@ -1,0 +1,154 @@
+Bohinj-LFS design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault below
+was shown with a failing case, and the plan was fixed. The link protocol was then reviewed again in the same way, and
+its fixes are part of Bohinj-LFS interface. The findings of the model checking are listed in Bohinj-LFS model checking.
+
+Severity is high where a word can be lost, delivered twice or the link can stop, medium where a check, a counter or a
+margin is wrong, and low where a stated figure was wrong but the design met the requirement.
+
+Plan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With A 5 ahead of B and losses of 100 and 102 on A, A's 101 opens a gap without setting its bit, and B's 101
+       is delivered a second time
+     - high
+     - Every word delivered above ``cum`` sets its bit, and heads compare with ``cum`` and ``hi`` as updated in the
+       lookup's second cycle
+     - filter model, loss, bitmap
+   * - DR-2
+     - With B 400 behind and losses of 1000 and 1300 on A, ``cum`` waits for the later gap, the store fills, and
+       recurring losses halve throughput
+     - high
+     - ``cum`` follows the oldest gap of an ordered gap list
+     - filter model, loss
+   * - DR-3
+     - At full load with B 10 behind, a loss of 500 to 504 on A makes fills and new words compete for the output, and
+       both buffers overflow, dropping the only copy
+     - high
+     - Fills go first, a full buffer drops on the rail that is ahead, both heads can be discarded in one cycle, and the
+       absorbed burst is stated
+     - filter model, burst
+   * - DR-4
+     - With B down, the far end loses 0x1201 and keeps acknowledging 0x1200. One flipped bit makes it 0x1300, which
+       retires 0x1201 so that it can never be replayed, and the link stops.
+     - high
+     - Control fields carry their own CRC, and a failing control word is not used
+     - protocol model, noise
+   * - DR-5
+     - A core reset at one end restarts its sequence at 0, and the far filter drops its frames as out of window, or
+       discards them as duplicates and acknowledges them
+     - high
+     - Link start with ``init`` and ``init_ack``, a guard time, and both ends restarting at sequence 0
+     - protocol model, linkstart
+   * - DR-6
+     - A return skew of 2 cycles makes every acknowledgment on the slower rail count as an error
+     - medium
+     - Acknowledgments up to 2,048 behind ``tail`` are ignored without a count
+     - workload, loss
+   * - DR-7
+     - A ring reset during a ring write clears address and data under the core's capture, and the core writes 0 or a
+       mix of bits
+     - medium
+     - Crossing address and data flops are outside the domain resets and load only while the handshake is idle
+     - resets
+   * - DR-8
+     - A core reset alone restores the core's defaults while the shadows still read the programmed values
+     - medium
+     - The core asks for a reload of every writable shadow before the link may start
+     - registers, resets
+   * - DR-9
+     - The store's 64 mW over about 0.03 mm2 with one feed point per bump gives 3.4 to 4.2% static drop (estimate)
+     - high
+     - Bump pads modelled with several source points each, and denser M8 and M9 over the store
+     - signoff run ir check
+   * - DR-10
+     - M6 and M8 are both horizontal and no layer joins them, so M9 reaches the macro pins only where the straps overlap
+     - medium
+     - Coarse vertical M7 straps join M6 and M8
+     - signoff run grid check, signoff run ir check
+   * - DR-11
+     - A macro clock offset under about 36 ps breaks hold on the macro inputs, and one of 50 ps with 30 ps of flop skew
+       reaches the skew limit
+     - medium
+     - Offset 40 ps plus or minus 5, flop skew held to 30 ps, each macro's offset reported
+     - clock report script, hold at FF in signoff run
+   * - DR-12
+     - Two words are in flight to the store when new words stop, and with ``(head - 1 - tail) mod 8 = 0`` the first read
+       slips to cycle 6, one more than the table showed
+     - low
+     - Failover table corrected to 6 cycles worst case, within the 8-cycle requirement
+     - failover
+   * - DR-13
+     - The 484 um trunk with test mux, clock gate and two leaf levels is 337 to 378 ps (estimate) against the 350 ps
+       cap
+     - medium
+     - SLVT trunk and far-corner gates, M6 and M7 wire resistance for the tree builder, one clock gate per slice of
+       about 32 bits
+     - clock report script
+
+Link protocol
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - A short outage of both receive rails sent the link to its restart state, which cleared the store although neither
+       end was reset, and 1,500 accepted words were lost without notice
+     - high
+     - The link restarts only after a core reset or a late ``init``. With both rails down, transmit stalls and keeps
+       the store, the sequence numbers and the filter, and replays when a rail returns.
+     - protocol model, failover
+   * - DR-15
+     - After a restart, frames and acknowledgments still in flight on the slower rail (750 against 50 cycles one way)
+       were taken as new, so later words with those numbers were discarded as seen
+     - high
+     - ``QUIET`` ignores every received frame, acknowledgment and link-start field for ``QUIET_TIME``, which covers the
+       guard time and the slower round trip
+     - protocol model, linkstart
+   * - DR-16
+     - A reset end went active on the peer's first answer and accepted words, then saw the peer's ``init`` after the
+       guard time, restarted and erased them. One corrupted control word did the same.
+     - high
+     - ``WAIT`` goes ``ACTIVE`` on a received ``init_ack``, an ``ACTIVE`` end answers ``init_ack`` after each ``init``,
+       and ``tun_tx_ready`` stays low until a usable word without ``init`` arrives
+     - protocol model, linkstart, noise
+   * - DR-17
+     - With one-way cuts (far to near on A, near to far on B), each end chose its transmit rail from its own receive
+       monitors and sent into the cut fiber, and the link hung
+     - high
+     - Each end reports its receive state of both rails in ``rx_up`` on both rails, and ``tx_ok`` follows the far end's
+       report
+     - protocol model, oneway
+   * - DR-18
+     - Noise from a cut fiber passed the CRC-8 once in 256 words, so a false ``init`` or acknowledgment arrived about
+       every 512 cycles, before the rail was declared down
+     - high
+     - ``ctl_crc`` widened to a CRC-32, and control fields and frames from a rail that is down are not used
+     - noise
+   * - DR-19
+     - The decapsulator was not told when the receive sequence restarted at 0 after the far end's reset, and ordered the
+       new words against the old ones
+     - medium
+     - ``tun_rx_active`` output, low outside ``ACTIVE``. The decapsulator discards its ordering state when it falls and
+       expects sequence 0 when it rises.
+     - linkstart
