@@ -12,9 +12,6 @@ package lfs_pkg;
   localparam logic [31:0] CRC_POLY = 32'h04C1_1DB7;
   localparam logic [31:0] CRC_INIT = 32'hFFFF_FFFF;
 
-  localparam int SEQ_BITS   = 16;
-  localparam int DATA_BITS  = 256;
-  localparam int STORE_WORDS = 2048;
   localparam int CTL_BITS   = 22;  // beat, ack_valid, ack_seq, init, init_ack, rx_up
 
   // REGISTER ADDRESSES
@@ -93,30 +90,77 @@ package lfs_pkg;
     logic [1:0]  rx_up;         // far end's receive state, bit 0 rail A
   } rx_control_t;
 
+  // CRC MASKS
+  // The CRC is linear in its start value and its message, so each output bit is the parity of a fixed set of
+  // input bits. Written as masked parities the XOR trees are balanced instead of a 272-stage chain. A message
+  // bit followed by k more bits adds the polynomial shifted k times, and a start bit is shifted once per bit.
+  function automatic logic [31:0] crc32_shift(input logic [31:0] crc);
+    return {crc[30:0], 1'b0} ^ (crc[31] ? CRC_POLY : 32'h0);
+  endfunction
+
+  function automatic logic [31:0][271:0] message_masks(input int bits);
+    logic [31:0][271:0] masks;
+    logic [31:0] column;
+    for (int j = 0; j < 32; j++) begin
+      masks[j] = '0;
+    end
+    column = CRC_POLY;
+    for (int k = 0; k < bits; k++) begin
+      for (int j = 0; j < 32; j++) begin
+        masks[j][k] = column[j];
+      end
+      column = crc32_shift(column);
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [31:0][31:0] state_masks(input int bits);
+    logic [31:0][31:0] masks;
+    logic [31:0] column;
+    masks = '0;
+    for (int i = 0; i < 32; i++) begin
+      column = 32'h1 << i;
+      for (int k = 0; k < bits; k++) begin
+        column = crc32_shift(column);
+      end
+      for (int j = 0; j < 32; j++) begin
+        masks[j][i] = column[j];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][271:0] FRAME_MESSAGE_MASKS = message_masks(272);
+  localparam logic [31:0][31:0]  FRAME_STATE_MASKS   = state_masks(272);
+  localparam logic [31:0][271:0] HALF_MESSAGE_MASKS  = message_masks(136);
+  localparam logic [31:0][31:0]  HALF_STATE_MASKS    = state_masks(136);
+  localparam logic [31:0][271:0] CONTROL_MESSAGE_MASKS = message_masks(22);
+  localparam logic [31:0][31:0]  CONTROL_STATE_MASKS   = state_masks(22);
+
   // CRC STEPS
   function automatic logic [31:0] crc32_22(input logic [31:0] crc_in, input logic [21:0] message);
     logic [31:0] crc;
-    crc = crc_in;
-    for (int i = 21; i >= 0; i--) begin
-      crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ message[i]) ? CRC_POLY : 32'h0);
+    for (int j = 0; j < 32; j++) begin
+      crc[j] = ^(crc_in & CONTROL_STATE_MASKS[j]) ^ ^(message & CONTROL_MESSAGE_MASKS[j][21:0]);
     end
     return crc;
   endfunction
 
   function automatic logic [31:0] crc32_136(input logic [31:0] crc_in, input logic [135:0] message);
     logic [31:0] crc;
-    crc = crc_in;
-    for (int i = 135; i >= 0; i--) begin
-      crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ message[i]) ? CRC_POLY : 32'h0);
+    for (int j = 0; j < 32; j++) begin
+      crc[j] = ^(crc_in & HALF_STATE_MASKS[j]) ^ ^(message & HALF_MESSAGE_MASKS[j][135:0]);
     end
     return crc;
   endfunction
 
-  // Frame CRC over {seq, data}, as two halves so that a check can be split over two stages
+  // Frame CRC over {seq, data}, in one parity tree per bit
   function automatic logic [31:0] crc32_frame(input logic [15:0] seq, input logic [255:0] data);
-    logic [271:0] message;
-    message = {seq, data};
-    return crc32_136(crc32_136(CRC_INIT, message[271:136]), message[135:0]);
+    logic [31:0] crc;
+    for (int j = 0; j < 32; j++) begin
+      crc[j] = ^(CRC_INIT & FRAME_STATE_MASKS[j]) ^ ^({seq, data} & FRAME_MESSAGE_MASKS[j]);
+    end
+    return crc;
   endfunction
 
   function automatic logic [31:0] crc32_control(input logic [21:0] control);
