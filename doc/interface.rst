@@ -226,10 +226,11 @@ that the far end is ``ACTIVE`` too. Frames received in ``QUIET`` and ``WAIT`` ar
 Transmit
 --------
 
-A word is accepted at an edge where ``tun_tx_valid`` and ``tun_tx_ready`` are both 1. ``tun_tx_ready`` is 1 exactly
-when all of these hold: the link is ``ACTIVE`` and the far end has been seen ``ACTIVE``, no replay is running, fewer
-than 2,048 words are unacknowledged, and at least one rail is enabled for transmit. The block can accept one word every
-cycle without a gap.
+A word is accepted at an edge where ``tun_tx_valid`` and ``tun_tx_ready`` are both 1. ``tun_tx_ready`` is a register
+that is 1 in a cycle exactly when all of these held in the cycle before: the link was ``ACTIVE`` and the far end had
+been seen ``ACTIVE``, no replay was running, fewer than 2,048 words were unacknowledged, and at least one rail was
+enabled for transmit. The block can accept one word every cycle without a gap. When the link leaves ``ACTIVE`` every
+unacknowledged word is lost, and so is a word accepted at the end of the first cycle outside ``ACTIVE``.
 
 Each accepted word gets the next sequence number, starting at 0 and wrapping at 65,535 to 0. It is sent as a frame on
 every rail that is enabled for transmit, in the same cycle on both, and is kept until it is acknowledged.
