@@ -226,10 +226,10 @@ that the far end is ``ACTIVE`` too. Frames received in ``QUIET`` and ``WAIT`` ar
 Transmit
 --------
 
-A word is accepted at an edge where ``tun_tx_valid`` and ``tun_tx_ready`` are both 1. ``tun_tx_ready`` is a register
-that is 1 in a cycle exactly when all of these held in the cycle before: the link was ``ACTIVE`` and the far end had
-been seen ``ACTIVE``, no replay was running, fewer than 2,048 words were unacknowledged, and at least one rail was
-enabled for transmit. The block can accept one word every cycle without a gap. When the link leaves ``ACTIVE`` every
+A word is accepted at an edge where ``tun_tx_valid`` and ``tun_tx_ready`` are both 1. ``tun_tx_ready`` is a register.
+It is 1 in a cycle exactly when the link was ``ACTIVE`` and the far end had been seen ``ACTIVE`` in the cycle before,
+and in this cycle no replay is running, fewer than 2,048 words are unacknowledged and at least one rail is enabled for
+transmit. The block can accept one word every cycle without a gap. When the link leaves ``ACTIVE`` every
 unacknowledged word is lost, and so is a word accepted at the end of the first cycle outside ``ACTIVE``.
 
 Each accepted word gets the next sequence number, starting at 0 and wrapping at 65,535 to 0. It is sent as a frame on
@@ -271,16 +271,19 @@ Failover and replay
 
 A replay sends the words from ``tail`` to ``head`` - 1 again, in order, on every enabled rail. No new word is accepted
 while it runs. An acknowledgment that arrives during a replay retires words as usual, and words that it retires are
-skipped. A replay starts in these cases, each counted in ``EVENTS``:
+skipped. Rail A is the active rail while its ``tx_ok`` is 1, otherwise rail B, and the other enabled rail is the
+standby. A replay starts in these cases, each counted in ``EVENTS``:
 
-- Failover: a rail's ``tx_ok`` falls while the other rail's is 1. Failovers are counted separately as well.
+- Failover: the active rail's ``tx_ok`` falls while the other rail's ``tx_ok`` is 1 after the same edge. Failovers are
+  counted separately as well.
 - Recovery: a rail's ``tx_ok`` rises while neither was 1. While neither is 1, the transmit side stalls and keeps the
   store.
-- Timeout: words are unacknowledged and ``tail`` has not moved for ``REPLAY_TIMEOUT`` cycles. This recovers a frame
-  lost on every rail.
+- Timeout: words are unacknowledged, a rail is enabled and ``tail`` has not moved for ``REPLAY_TIMEOUT`` cycles (0
+  acts as 1). This recovers a frame lost on every rail.
 
-Losing the standby rail, while the other rail stays enabled, only stops frames on it. Up to two words that were
-accepted before the failover can still leave as new frames ahead of the replay.
+Losing the standby rail only stops frames on it, and a rail that rises beside an enabled one starts to carry the next
+frames without a replay. Replays start only in ``ACTIVE``. Up to three words that were accepted before a failover can
+still leave as new frames ahead of the replay.
 
 Failover latency: if the usable control word that makes one rail's ``tx_ok`` fall while the other rail's stays 1 is
 sampled from the input pins at edge ``n``, the first replayed frame, which carries ``tail``, is loaded into the other
@@ -346,7 +349,7 @@ that is renewed at least every 16 ``ring_clk`` cycles while the core is out of r
    * - 0x00
      - ``BEAT_PERIOD``
      - RW
-     - [15:0] cycles between transmitted beats (64)
+     - [15:0] cycles between transmitted beats (64); 0 acts as 1
    * - 0x01
      - ``BEAT_WINDOW``
      - RW

@@ -53,16 +53,16 @@ module lfs_ack_tracker (
   assign short_a = head + ~control_a.ack_seq;
   assign short_b = head + ~control_b.ack_seq;
 
-  assign retire_a = offered_a && ahead_a[15:11] == 5'd0 && short_a[15:11] == 5'd0;
-  assign retire_b = offered_b && ahead_b[15:11] == 5'd0 && short_b[15:11] == 5'd0;
-  assign stale_a = ahead_a[15:11] == 5'h1F;
-  assign stale_b = ahead_b[15:11] == 5'h1F;
+  assign retire_a = offered_a && ahead_a < 16'd2048 && short_a < 16'd2048;
+  assign retire_b = offered_b && ahead_b < 16'd2048 && short_b < 16'd2048;
+  assign stale_a = ahead_a >= 16'd63488;
+  assign stale_b = ahead_b >= 16'd63488;
   assign error_a = offered_a && !retire_a && !stale_a;
   assign error_b = offered_b && !retire_b && !stale_b;
 
   // RETIRE MORE WINS
   assign lead = control_a.ack_seq - control_b.ack_seq;
-  assign take_a = retire_a && (!retire_b || lead[15:11] == 5'd0);
+  assign take_a = retire_a && (!retire_b || lead < 16'd2048);
   assign take_b = retire_b && !take_a;
 
   // TAIL

@@ -50,7 +50,6 @@ module lfs_dup_filter #(
     logic        above;       // in (hi, cum + 2048]
     logic        jump;        // above and not hi + 1
     logic        first;       // cum + 1
-    logic [10:0] gap_length;  // seq - hi - 1
   } seq_class_t;
 
   typedef struct packed {
@@ -91,7 +90,6 @@ module lfs_dup_filter #(
     kind.above = ~|from_cum[15:11] & ~|from_hi[15:11];
     kind.jump = kind.above & |from_hi[10:0];
     kind.first = from_cum == 16'd0;
-    kind.gap_length = from_hi[10:0];
     return kind;
   endfunction
 
@@ -183,7 +181,6 @@ module lfs_dup_filter #(
   logic [15:0] hi_next;
   logic        gap_open;
   logic        gap_oldest_last;
-  logic [15:0] gap_newest_first;
   logic [15:0] gap_oldest_first;
   logic        gap_second_valid;
   logic [15:0] gap_second_first;
@@ -220,12 +217,19 @@ module lfs_dup_filter #(
   logic [3:0]      read_enable;
   logic [3:0][5:0] read_row;
   logic [3:0][63:0] read_data;
+  logic [255:0]    read_data_by_bit;    // bit of bank k at 4 * bit + k
 
-  // A head without its word reads it when the head is in (cum, hi] or above hi,
-  // otherwise the word of the frame behind it is read. A head above hi needs no
-  // seen bit, but with its word its set can be forwarded to another lookup of
-  // that word. Both classes come from registers in parallel.
+  for (genvar index = 0; index < 256; index++) begin : g_read_data_by_bit
+    assign read_data_by_bit[index] = read_data[index % 4][index / 4];
+  end
+
+  // A head that stays a second cycle without its word reads it, otherwise the word of
+  // the frame behind it is read. A head above hi needs no seen bit, but with its word
+  // its set can be forwarded to another lookup of that word. The choice uses only
+  // registers, and the priority of a head's own read uses its class of the last cycle.
   logic read_for_lookup [2];
+  logic head_stayed [2];
+  logic head_was_lookup [2];
 
   for (genvar rail = 0; rail < 2; rail++) begin : g_read
     logic [15:0] next_from_cum;
@@ -242,11 +246,23 @@ module lfs_dup_filter #(
     assign next_wanted = next_from_cum < 16'd2048
                        && (next_from_hi >= 16'hF800 || (head_valid[(rail == A) ? B : A] && next_to_other != 16'd0
                                                        && next_to_other < 16'd2048));
-    assign read_for_head[rail] = head_valid[rail] & ~known[rail] & (head_kind[rail].lookup | head_kind[rail].above);
-    assign read_for_lookup[rail] = read_for_head[rail] & head_kind[rail].lookup;
+    assign read_for_head[rail] = head_valid[rail] & head_stayed[rail] & ~known[rail];
+    assign read_for_lookup[rail] = read_for_head[rail] & head_was_lookup[rail];
     assign read_seq[rail] = read_for_head[rail] ? head_seq[rail] : next_seq[rail];
     assign read_request[rail] = link_active & (read_for_head[rail] | next_valid[rail]);
-    assign read_wanted[rail] = read_for_head[rail] ? head_kind[rail].lookup : next_wanted;
+    assign read_wanted[rail] = read_for_head[rail] ? head_was_lookup[rail] : next_wanted;
+
+    always_ff @(posedge clk) begin
+      if (reset || link_clear) begin
+        head_stayed[rail] <= 1'b0;
+      end else begin
+        head_stayed[rail] <= head_valid[rail] & ~pop[rail];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      head_was_lookup[rail] <= head_kind[rail].lookup;
+    end
   end
 
   // One read a bank: a word in (cum, hi] first, then a head that waits for its own word, then rail A.
@@ -310,10 +326,14 @@ module lfs_dup_filter #(
   // A read that met a set of the same word in its cycle takes the set's image of the
   // word, because the macro's read during a write is undefined. When the image is
   // not known the read is discarded and the head reads again.
+  // The seen bit is an AND with a select decoded early from the head register and an
+  // OR tree, so that the macro data passes few levels.
   for (genvar rail = 0; rail < 2; rail++) begin : g_test
-    logic [1:0] bank;
-    logic [5:0] bit_index;
-    logic       fresh_bit;
+    logic [1:0]   bank;
+    logic [5:0]   bit_index;
+    logic [255:0] macro_select;
+    logic         macro_bit;
+    logic         other_bit;
 
     assign bank = head_seq[rail][1:0];
     assign bit_index = head_seq[rail][7:2];
@@ -321,8 +341,10 @@ module lfs_dup_filter #(
     assign fresh_ok[rail] = head_fresh[rail] & ~(set_hit[rail] & ~last_set_image);
     assign known[rail] = fresh_ok[rail] | head_known[rail];
     assign word[rail] = fresh_ok[rail] ? (set_hit[rail] ? image : read_data[bank]) : head_word[rail];
-    assign fresh_bit = set_hit[rail] ? image[bit_index] : read_data[bank][bit_index];
-    assign seen[rail] = known[rail] & (fresh_ok[rail] ? fresh_bit : head_word[rail][bit_index]);
+    assign macro_select = {256{fresh_ok[rail] & ~set_hit[rail]}} & (256'd1 << {bit_index, bank});
+    assign macro_bit = |(read_data_by_bit & macro_select);
+    assign other_bit = fresh_ok[rail] ? (set_hit[rail] & image[bit_index]) : (head_known[rail] & head_word[rail][bit_index]);
+    assign seen[rail] = macro_bit | other_bit;
   end
 
   // CLASSES
@@ -361,17 +383,9 @@ module lfs_dup_filter #(
   // CUMULATIVE ACKNOWLEDGMENT AND HIGHEST
   logic        deliver;
   logic [15:0] deliver_seq;
-  logic [10:0] deliver_gap_length;
-  logic [10:0] merge_length_a;
-  logic [10:0] merge_length_b;
-  logic [10:0] deliver_merge_length;
 
   assign deliver = decision.deliver_a | decision.deliver_b;
   assign deliver_seq = decision.deliver_b ? head_seq[B] : head_seq[A];
-  assign deliver_gap_length = decision.deliver_b ? early.rail[B].kind.gap_length : early.rail[A].kind.gap_length;
-  assign merge_length_a = 11'(head_seq[A] - gap_newest_first);
-  assign merge_length_b = 11'(head_seq[B] - gap_newest_first);
-  assign deliver_merge_length = decision.deliver_b ? merge_length_b : merge_length_a;
   assign hi_next = decision.above ? deliver_seq : hi;
   assign scan_shrink = scan_hit & gap_open & scan_seq == cum_plus_one & ~decision.shrink;
   assign shrink = decision.shrink | scan_shrink;
@@ -410,36 +424,37 @@ module lfs_dup_filter #(
     .shrink       (shrink),
     .append       (decision.append),
     .append_first (hi_plus_one),
-    .append_count (deliver_gap_length),
-    .merge_count  (deliver_merge_length),
+    .append_end   (deliver_seq),
     .open         (gap_open),
     .oldest_last  (gap_oldest_last),
     .oldest_first (gap_oldest_first),
     .second_valid (gap_second_valid),
-    .second_first (gap_second_first),
-    .newest_first (gap_newest_first)
+    .second_first (gap_second_first)
   );
 
   // BITMAP SETS AND CLEARS
+  // A clear waits on the banks that a head can set and on any lookup of its row. The
+  // scan reads the row of cum + 1, which is never a row still to be cleared.
   logic [3:0]  set_enable;
   logic [5:0]  set_row;
-  logic [5:0]  set_bit;
+  logic [63:0] head_mask_a;
+  logic [63:0] head_mask_b;
   logic [63:0] set_mask;
   logic [3:0]  clear_block;
   logic [5:0]  clear_row;
 
   assign set_row = decision.deliver_b ? head_seq[B][13:8] : head_seq[A][13:8];
-  assign set_bit = decision.deliver_b ? head_seq[B][7:2] : head_seq[A][7:2];
-  assign set_mask = 64'd1 << set_bit;
+  assign head_mask_a = 64'd1 << head_seq[A][7:2];
+  assign head_mask_b = 64'd1 << head_seq[B][7:2];
+  assign set_mask = (head_mask_a & {64{decision.deliver_a}}) | (head_mask_b & {64{decision.deliver_b}});
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_set_bank
     assign set_enable[bank] = (decision.deliver_a & head_seq[A][1:0] == 2'(bank))
                             | (decision.deliver_b & head_seq[B][1:0] == 2'(bank));
     assign clear_block[bank] = (head_valid[A] & head_seq[A][1:0] == 2'(bank))
                              | (head_valid[B] & head_seq[B][1:0] == 2'(bank))
-                             | (read_request[A] & read_seq[A][1:0] == 2'(bank) & read_seq[A][13:8] == clear_row)
-                             | (read_request[B] & read_seq[B][1:0] == 2'(bank) & read_seq[B][13:8] == clear_row)
-                             | (scan_request & scan_issue_seq[1:0] == 2'(bank) & scan_issue_seq[13:8] == clear_row);
+                             | (next_valid[A] & next_seq[A][1:0] == 2'(bank) & next_seq[A][13:8] == clear_row)
+                             | (next_valid[B] & next_seq[B][1:0] == 2'(bank) & next_seq[B][13:8] == clear_row);
   end
 
   lfs_bitmap u_bitmap (

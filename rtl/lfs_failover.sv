@@ -68,8 +68,9 @@ module lfs_failover (
   // EVENTS
   // A failover replay starts from the registered event, one edge after tx_ok falls. A recovery replay starts at
   // the edge where tx_ok rises, so that ready stays 0 and no new word goes out ahead of it.
+  // Rail A is active while it is enabled, so losing rail B beside it is a standby loss and replays nothing.
   assign fell = tx_ok & ~tx_ok_next;
-  assign failover_next = link_active && ((fell[0] && tx_ok_next[1]) || (fell[1] && tx_ok_next[0]));
+  assign failover_next = link_active && ((fell[0] && tx_ok_next[1]) || (!tx_ok[0] && fell[1] && tx_ok_next[0]));
   assign recovery = link_active && tx_ok == 2'b00 && tx_ok_next != 2'b00;
   assign replay_start = failover || recovery || timeout_request;
 
@@ -85,7 +86,7 @@ module lfs_failover (
   // Words that tail has passed are skipped in the same cycle, so a steady stream of acknowledgments cannot
   // hold the replay back. Every term that follows the pointer is formed for both candidates and then selected.
   assign pointer_gap = pointer[12:0] - tail[12:0];
-  assign behind = pointer_gap[12];
+  assign behind = pointer_gap >= 13'h1000;
   assign read_seq = behind ? tail : pointer;
   assign remaining = behind ? outstanding : pointer != head;
   assign conflict = write_valid && (behind ? tail[2:0] == write_bank : pointer[2:0] == write_bank);

@@ -58,7 +58,8 @@ module lfs_framer (
   assign frame_load = {2{frame_valid && link_active}} & tx_ok;
 
   // CONTROL WORD
-  assign control = {beat, ack_valid, ack_seq, init, init_ack, rx_up};
+  // The receive side's acknowledgment lags the link state by a cycle, so it is held off here outside ACTIVE.
+  assign control = {beat, ack_valid && link_active, ack_seq, init, init_ack, rx_up};
   assign control_crc = lfs_pkg::crc32_control(control);
 
   // RAIL OUTPUTS

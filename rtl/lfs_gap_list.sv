@@ -9,25 +9,25 @@ module lfs_gap_list #(
   input  logic        shrink,         // the first sequence of the oldest gap has arrived
   input  logic        append,
   input  logic [15:0] append_first,
-  input  logic [10:0] append_count,
-  input  logic [10:0] merge_count,    // length of the newest gap when the new one joins it
+  input  logic [15:0] append_end,     // the delivered word after the gap
 
   output logic        open,
   output logic        oldest_last,    // the oldest gap has one sequence left
   output logic [15:0] oldest_first,
   output logic        second_valid,
-  output logic [15:0] second_first,
-  output logic [15:0] newest_first
+  output logic [15:0] second_first
 );
 
+  // A gap is held as its first sequence and the sequence just after it.
   logic [15:0]        first [ENTRIES];
-  logic [10:0]        count [ENTRIES];
+  logic [15:0]        gap_end [ENTRIES];
   logic [ENTRIES-1:0] oldest_slot;    // one-hot
   logic [ENTRIES-1:0] second_slot;
   logic [ENTRIES-1:0] free_slot;      // one-hot, next slot to append
   logic [ENTRIES-1:0] newest_slot;
   logic [3:0]         used;
-  logic [10:0]        oldest_count;
+  logic [15:0]        oldest_end;
+  logic [15:0]        oldest_next;
   logic               full;
   logic               remove;
   logic               add;
@@ -39,26 +39,25 @@ module lfs_gap_list #(
 
   always_comb begin
     oldest_first = '0;
-    oldest_count = '0;
+    oldest_end = '0;
     second_first = '0;
-    newest_first = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       oldest_first = oldest_first | (first[entry] & {16{oldest_slot[entry]}});
-      oldest_count = oldest_count | (count[entry] & {11{oldest_slot[entry]}});
+      oldest_end = oldest_end | (gap_end[entry] & {16{oldest_slot[entry]}});
       second_first = second_first | (first[entry] & {16{second_slot[entry]}});
-      newest_first = newest_first | (first[entry] & {16{newest_slot[entry]}});
     end
   end
 
+  assign oldest_next = oldest_first + 16'd1;
   assign open = used != 4'd0;
   assign full = used == 4'(ENTRIES);
   assign second_valid = used >= 4'd2;
-  assign oldest_last = oldest_count == 11'd1;
+  assign oldest_last = oldest_next == oldest_end;
   assign remove = shrink & oldest_last;
 
   // A new gap that finds the list full joins the newest gap, together with the
   // words delivered between them. Their bits are set, so they are not delivered
-  // again, and cum waits until their copies arrive while that gap is the oldest.
+  // again, and the gap scan or their copies close them.
   assign add = append & (~full | remove);
   assign merge = append & full & ~remove;
 
@@ -85,12 +84,11 @@ module lfs_gap_list #(
     always_ff @(posedge clk) begin
       if (add && free_slot[entry]) begin
         first[entry] <= append_first;
-        count[entry] <= append_count;
+        gap_end[entry] <= append_end;
       end else if (merge && newest_slot[entry]) begin
-        count[entry] <= merge_count;
+        gap_end[entry] <= append_end;
       end else if (shrink && !oldest_last && oldest_slot[entry]) begin
-        first[entry] <= first[entry] + 16'd1;
-        count[entry] <= count[entry] - 11'd1;
+        first[entry] <= oldest_next;
       end
     end
   end
@@ -99,6 +97,8 @@ module lfs_gap_list #(
   a_merge_apart_from_oldest: assert property (@(posedge clk) disable iff (reset || clear)
     merge |-> (newest_slot & oldest_slot) == '0);
   a_shrink_needs_gap: assert property (@(posedge clk) disable iff (reset || clear) shrink |-> open);
-  a_append_not_empty: assert property (@(posedge clk) disable iff (reset || clear) append |-> append_count != 11'd0);
+  a_append_not_empty: assert property (@(posedge clk) disable iff (reset || clear) append |-> append_end != append_first);
+  a_gap_below_window: assert property (@(posedge clk) disable iff (reset || clear)
+    open |-> 16'(oldest_end - oldest_first) <= 16'd2047);
 
 endmodule
