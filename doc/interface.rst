@@ -282,14 +282,14 @@ standby. A replay starts in these cases, each counted in ``EVENTS``:
   acts as 1). This recovers a frame lost on every rail.
 
 Losing the standby rail only stops frames on it, and a rail that rises beside an enabled one starts to carry the next
-frames without a replay. Replays start only in ``ACTIVE``. Up to three words that were accepted before a failover can
-still leave as new frames ahead of the replay.
+frames without a replay. Replays start only in ``ACTIVE``.
 
 Failover latency: if the usable control word that makes one rail's ``tx_ok`` fall while the other rail's stays 1 is
 sampled from the input pins at edge ``n``, the first replayed frame, which carries ``tail``, is loaded into the other
 rail's output registers at edge ``n + 10`` at the latest, so that the far end samples it from the pins at edge ``n + 11``.
 The budget is two edges from the pins to the rail-down register (set at edge ``n + 2``) and at most eight from there to
-the output registers.
+the output registers. Words accepted up to and including edge ``n + 3`` can still leave as new frames ahead of the
+replay, and ``tun_tx_ready`` is 0 from the cycle after edge ``n + 3`` until the replay has ended.
 
 Receive
 -------
