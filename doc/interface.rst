@@ -295,7 +295,7 @@ Receive
 -------
 
 A frame is taken from a rail if its ``crc`` passes, the rail is up and the link is ``ACTIVE``. Each rail has an elastic
-buffer of ``EB_DEPTH`` frames (4 in this design). A frame that finds its buffer full is dropped and counted in
+buffer of ``EB_DEPTH`` frames (6 in this design). A frame that finds its buffer full is dropped and counted in
 ``BUFFER_DROPS``.
 
 The duplicate filter keeps ``cum``, the highest sequence below which every word has been delivered, and ``hi``, the
@@ -310,14 +310,14 @@ highest delivered. For a frame with sequence ``s``, with ``d = (s - cum - 1) mod
      - Duplicate, discarded and not counted.
    * - ``2048 <= d < 63488``
      - Out of window, dropped and counted in ``PROTOCOL_ERRORS``.
-   * - ``d < 2048``, ``s`` beyond ``hi + 1`` and the gap list full
-     - Dropped and counted in ``PROTOCOL_ERRORS``. A later copy or a replay delivers it.
    * - ``d < 2048`` and ``s`` not yet delivered
      - Delivered on the tunnel receive port.
    * - ``d < 2048`` and ``s`` already delivered
      - Discarded and not counted.
 
-Each sequence is delivered exactly once per link start, first copy wins. Words leave in the order in which their first
+Each sequence is delivered exactly once per link start, first copy wins. The filter keeps up to four open gaps below
+``hi``. A jump that finds four gaps open is still delivered, and its gap is joined to the newest one, whose delivered
+words are then skipped as already seen. Words leave in the order in which their first
 copy left the buffers, so after a loss on one rail the other rail's copy can leave after later sequences. The
 decapsulator must restore the order from ``tun_rx_seq``. When ``tun_rx_active`` falls it must discard its ordering
 state, and when it rises the next link's words start at sequence 0. At most one word is delivered per cycle. A frame
@@ -402,8 +402,7 @@ that is renewed at least every 16 ``ring_clk`` cycles while the core is out of r
    * - 0x16
      - ``PROTOCOL_ERRORS``
      - RO
-     - [15:0] acknowledgment errors, [31:16] frames dropped by the filter (out of window, or a new gap while the gap
-       list is full)
+     - [15:0] acknowledgment errors, [31:16] out-of-window frames
    * - 0x17
      - ``EVENTS``
      - RO

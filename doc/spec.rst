@@ -164,8 +164,9 @@ The outline follows from the cell area, the macro area and the starting utilizat
 The macro area is 16 x 1,404.5 + 4 x 234.1 = 23,408 um2 (16.72 x 84.0 um and 8.36 x 28.0 um in the LEF). The cell
 area is 7,000 to 8,000 um2 for about 50,000 cells (estimate). With 7,500 um2 the core is 58,300 um2, or about
 264 x 220 um. This is an estimate. The first synthesis run gives the cell area, the outline is then recomputed with the
-same formula, and it is fixed at RTL freeze. ``EB_DEPTH`` moves the size most, at about 2,000 cells a word per rail.
-It is 4 and may be set from 2 to 6 after the first synthesis, with unchanged throughput.
+same formula, and it is fixed at RTL freeze. ``EB_DEPTH`` moves the size most. The first synthesis gave 41,534 cells
+at ``EB_DEPTH`` 4 and about 834 cells for each buffer word across both rails, well below the plan's 2,000, so we set
+``EB_DEPTH`` to 6, the value nearest to 50,000 cells. The run record of the first synthesis gives the count by unit.
 
 ===================================================  ======================================
 Part                                                 Cells after scan (estimate)
@@ -328,8 +329,12 @@ The filter keeps ``cum``, ``hi`` and an ordered list of open gaps in ``(cum, hi]
 four entries). ``cum`` is one below the oldest gap, or ``hi`` when no gap is open, so it moves on as soon as the
 oldest gap is filled, whatever later gaps are still open. Every word delivered above ``cum`` sets its seen bit,
 including a word above ``hi`` that opens a gap, so a later copy of it is found seen. Heads are compared with ``cum`` and
-``hi`` as already updated by the word in its lookup's second cycle. With the gap list full, a new word that would open
-one more gap is dropped and counted, and it comes again from the other rail or from a replay.
+``hi`` as already updated by the word in its lookup's second cycle. With four gaps open, a new word that would open a
+fifth is still delivered, and its gap is joined to the newest one. The words of the joined range that were already
+delivered have their bits set, so they are skipped as seen. When a bank's read port is free, the filter also looks up
+``cum + 1``, and if that word is already delivered the oldest gap shrinks. This moves ``cum`` on without waiting for
+another copy. Dropping a word on a full gap list was rejected, because legal lossy traffic then counts protocol errors
+(1,575 in 3,000 words at 5% loss in a unit run).
 
 Merge order:
 
@@ -377,7 +382,7 @@ burst is absorbed without a drop when
 
    \min(L, s) \le \mathrm{EB\_DEPTH} - 1
 
-For ``EB_DEPTH`` 4 that is any burst at a skew of up to 3 cycles, and a burst of up to 3 words at any skew. A loss on
+For ``EB_DEPTH`` 6 that is any burst at a skew of up to 5 cycles, and a burst of up to 5 words at any skew. A loss on
 the rail that is behind costs nothing. A larger backlog fills A's buffer, and A, being ahead, drops its incoming words.
 Their copies come from B ``s`` cycles later as fills, so no word is lost while B is up, but at full load the pattern
 repeats every ``s`` cycles, counted in ``BUFFER_DROPS``. The backlog drains by one word in each cycle in which the far

@@ -1,6 +1,6 @@
 // Link-failover path switcher for one tunneled PCIe x8 link on two optical rails.
 module bohinj_lfs #(
-  parameter int EB_DEPTH = 4
+  parameter int EB_DEPTH = 6
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,

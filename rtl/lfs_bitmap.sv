@@ -90,12 +90,14 @@ module lfs_bitmap (
     );
 
     // CHECKS
-    a_clear_apart_from_set: assert property (@(posedge clk) disable iff (reset) !(set_enable[bank] && clear_bank[bank]));
+    a_clear_apart_from_set: assert property (@(posedge clk) disable iff (reset)
+      !(set_enable[bank] && clear_bank[bank]));
     a_clear_apart_from_read: assert property (@(posedge clk) disable iff (reset)
       !(clear_bank[bank] && read_enable[bank] && read_row[bank] == clear_row));
   end
 
   a_one_set: assert property (@(posedge clk) disable iff (reset) $onehot0(set_enable));
-  a_clears_keep_up: assert property (@(posedge clk) disable iff (reset || clearing_all) 6'(trail_row - clear_row) < 6'd32);
+  a_clears_keep_up: assert property (@(posedge clk) disable iff (reset || clearing_all)
+    6'(trail_row - clear_row) < 6'd32);
 
 endmodule

@@ -206,7 +206,7 @@ module lfs_dup_filter #(
   logic        seen [2];
 
   // BITMAP READS
-  seq_class_t      head_kind [2];
+  logic            head_lookup [2];
   logic            read_for_head [2];
   logic [15:0]     read_seq [2];
   logic            read_request [2];
@@ -261,7 +261,7 @@ module lfs_dup_filter #(
     end
 
     always_ff @(posedge clk) begin
-      head_was_lookup[rail] <= head_kind[rail].lookup;
+      head_was_lookup[rail] <= head_lookup[rail];
     end
   end
 
@@ -320,7 +320,7 @@ module lfs_dup_filter #(
 
   // A scan read that met a set of its word is not used.
   assign scan_hit = scan_valid & ~(last_set & (last_set_by_b ? scan_matches[B] : scan_matches[A]))
-                  & read_data[scan_seq[1:0]][scan_seq[7:2]];
+                  & read_data_by_bit[{scan_seq[7:2], scan_seq[1:0]}];
 
   // BITMAP TEST
   // A read that met a set of the same word in its cycle takes the set's image of the
@@ -343,7 +343,8 @@ module lfs_dup_filter #(
     assign word[rail] = fresh_ok[rail] ? (set_hit[rail] ? image : read_data[bank]) : head_word[rail];
     assign macro_select = {256{fresh_ok[rail] & ~set_hit[rail]}} & (256'd1 << {bit_index, bank});
     assign macro_bit = |(read_data_by_bit & macro_select);
-    assign other_bit = fresh_ok[rail] ? (set_hit[rail] & image[bit_index]) : (head_known[rail] & head_word[rail][bit_index]);
+    assign other_bit = fresh_ok[rail] ? (set_hit[rail] & image[bit_index])
+                                      : (head_known[rail] & head_word[rail][bit_index]);
     assign seen[rail] = macro_bit | other_bit;
   end
 
@@ -353,16 +354,21 @@ module lfs_dup_filter #(
 
   assign equal = head_valid[A] & head_valid[B] & link_active & head_seq[A] == head_seq[B];
 
+  rail_early_t rail_early [2];
+  logic        b_lower;
+
   for (genvar rail = 0; rail < 2; rail++) begin : g_class
-    assign head_kind[rail] = classify(head_seq[rail], cum, hi);
-    assign early.rail[rail].act = head_valid[rail] & link_active & ~(rail == B && equal);
-    assign early.rail[rail].kind = head_kind[rail];
-    assign early.rail[rail].first = gap_open & head_kind[rail].first;
-    assign early.rail[rail].known = known[rail];
+    seq_class_t kind;
+    logic       act;
+
+    assign kind = classify(head_seq[rail], cum, hi);
+    assign act = head_valid[rail] & link_active & ~(rail == B && equal);
+    assign head_lookup[rail] = kind.lookup;
+    assign rail_early[rail] = {act, kind, gap_open & kind.first, known[rail]};
   end
 
-  assign early.equal = equal;
-  assign early.b_lower = 16'(head_seq[B] - head_seq[A]) >= 16'h8000;
+  assign b_lower = 16'(head_seq[B] - head_seq[A]) >= 16'h8000;
+  assign early = {rail_early[B], rail_early[A], equal, b_lower};
 
   // DECISION
   decision_t choice_00;
@@ -540,7 +546,8 @@ module lfs_dup_filter #(
     logic [31:0] image_in;
     logic [31:0] image_slice;
 
-    assign image_in = (decision.deliver_b ? word[B][slice*32 +: 32] : word[A][slice*32 +: 32]) | set_mask[slice*32 +: 32];
+    assign image_in = (decision.deliver_b ? word[B][slice*32 +: 32] : word[A][slice*32 +: 32])
+                    | set_mask[slice*32 +: 32];
 
     lfs_clock_gate u_gate (
       .clk         (clk),
@@ -619,25 +626,25 @@ module lfs_dup_filter #(
     assign deliver_rail = (rail == A) ? decision.deliver_a : decision.deliver_b;
 
     a_read_before_test: assert property (@(posedge clk) disable iff (reset || link_clear)
-      head_fresh[rail] |-> $past(granted[rail]) && $past(read_seq[rail][13:8]) == head_seq[rail][13:8]
+      !head_fresh[rail] || ($past(granted[rail]) && $past(read_seq[rail][13:8]) == head_seq[rail][13:8]
                            && $past(read_seq[rail][1:0]) == head_seq[rail][1:0]
-                           && ($past(read_enable) & bank_bit) != 4'd0);
+                           && ($past(read_enable) & bank_bit) != 4'd0));
     a_set_in_test: assert property (@(posedge clk) disable iff (reset)
-      deliver_rail |-> (set_enable & bank_bit) != 4'd0 && set_row == head_seq[rail][13:8]
-                       && set_mask[head_seq[rail][7:2]]);
+      !deliver_rail || ((set_enable & bank_bit) != 4'd0 && set_row == head_seq[rail][13:8]
+                       && set_mask[head_seq[rail][7:2]]));
     a_forward_same_word: assert property (@(posedge clk) disable iff (reset || link_clear)
-      head_fresh[rail] && ($past(set_enable) & bank_bit) != 4'd0 && $past(set_row) == head_seq[rail][13:8]
-      |-> set_hit[rail]);
+      !(head_fresh[rail] && ($past(set_enable) & bank_bit) != 4'd0 && $past(set_row) == head_seq[rail][13:8])
+      || set_hit[rail]);
     a_lookup_needs_clear_bit: assert property (@(posedge clk) disable iff (reset)
-      deliver_rail && early.rail[rail].kind.lookup |-> known[rail] && !seen[rail]);
+      !(deliver_rail && early.rail[rail].kind.lookup) || (known[rail] && !seen[rail]));
     a_deliver_in_window: assert property (@(posedge clk) disable iff (reset)
-      deliver_rail |-> early.rail[rail].kind.lookup || early.rail[rail].kind.above);
+      !deliver_rail || (early.rail[rail].kind.lookup || early.rail[rail].kind.above));
   end
 
   a_one_delivery: assert property (@(posedge clk) disable iff (reset) !(decision.deliver_a && decision.deliver_b));
   a_oldest_gap_above_cum: assert property (@(posedge clk) disable iff (reset || link_clear)
-    gap_open |-> gap_oldest_first == cum_plus_one);
-  a_cum_is_hi_without_gap: assert property (@(posedge clk) disable iff (reset || link_clear) !gap_open |-> cum == hi);
+    !gap_open || (gap_oldest_first == cum_plus_one));
+  a_cum_is_hi_without_gap: assert property (@(posedge clk) disable iff (reset || link_clear) gap_open || cum == hi);
   a_span_in_window: assert property (@(posedge clk) disable iff (reset || link_clear) 16'(hi - cum) <= 16'd2048);
 
 endmodule

@@ -137,7 +137,7 @@ module lfs_elastic_buffer #(
   );
 
   // CHECKS
-  a_pop_needs_head: assert property (@(posedge clk) disable iff (reset) pop |-> head_valid);
+  a_pop_needs_head: assert property (@(posedge clk) disable iff (reset) !pop || head_valid);
   a_count_in_range: assert property (@(posedge clk) disable iff (reset) count <= 3'(DEPTH));
 
 endmodule

@@ -95,10 +95,11 @@ module lfs_gap_list #(
 
   // CHECKS
   a_merge_apart_from_oldest: assert property (@(posedge clk) disable iff (reset || clear)
-    merge |-> (newest_slot & oldest_slot) == '0);
-  a_shrink_needs_gap: assert property (@(posedge clk) disable iff (reset || clear) shrink |-> open);
-  a_append_not_empty: assert property (@(posedge clk) disable iff (reset || clear) append |-> append_end != append_first);
+    !merge || ((newest_slot & oldest_slot) == '0));
+  a_shrink_needs_gap: assert property (@(posedge clk) disable iff (reset || clear) !shrink || open);
+  a_append_not_empty: assert property (@(posedge clk) disable iff (reset || clear)
+    !append || append_end != append_first);
   a_gap_below_window: assert property (@(posedge clk) disable iff (reset || clear)
-    open |-> 16'(oldest_end - oldest_first) <= 16'd2047);
+    !open || (16'(oldest_end - oldest_first) <= 16'd2047));
 
 endmodule
