@@ -22,3 +22,51 @@ model = ["models/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/macros/fakeregfile_64x64.sv"]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "tun_tx_*", "tun_rx_*", "rail_a_*", "rail_b_*", "ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after floorplanning, and their chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.core_acknowledge", "u_config_crossing.core_reload", "u_config_crossing.ring_request", "u_status_crossing.core_request", "u_status_crossing.ring_acknowledge"]
+reason = "request, acknowledge and reload levels of the configuration and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage_n", "u_core_reset_sync.second_stage_n"]
+modes = ["func"]
+reason = "the core reset asserts at once and releases through its own synchronizer; scan shift holds it released"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage_n", "u_ring_reset_sync.second_stage_n"]
+modes = ["func"]
+reason = "the ring reset asserts at once and releases through its own synchronizer; scan shift holds it released"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.held_config"]
+to = ["u_config_crossing.cfg"]
+reason = "the held configuration is loaded only while the handshake is idle and taken by the core on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.held_status"]
+to = ["u_status_crossing.shadow_status"]
+reason = "the held status snapshot is loaded only while the handshake is idle and taken by the ring on its synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["ring_node_id"]
+reason = "the node number is a strap that changes only while ring_rst_n is asserted"
