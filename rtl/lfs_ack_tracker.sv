@@ -55,8 +55,9 @@ module lfs_ack_tracker (
 
   assign retire_a = offered_a && ahead_a < 16'd2048 && short_a < 16'd2048;
   assign retire_b = offered_b && ahead_b < 16'd2048 && short_b < 16'd2048;
-  assign stale_a = ahead_a >= 16'd63488;
-  assign stale_b = ahead_b >= 16'd63488;
+  // Everything in the half of the sequence space behind tail is stale.
+  assign stale_a = ahead_a[15];
+  assign stale_b = ahead_b[15];
   assign error_a = offered_a && !retire_a && !stale_a;
   assign error_b = offered_b && !retire_b && !stale_b;
 

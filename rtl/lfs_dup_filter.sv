@@ -56,6 +56,7 @@ module lfs_dup_filter #(
     logic       act;
     seq_class_t kind;
     logic       first;        // first sequence of the oldest gap
+    logic       gap;          // first sequence of any open gap
     logic       known;        // seen bit is available
   } rail_early_t;
 
@@ -72,7 +73,9 @@ module lfs_dup_filter #(
     logic deliver_b;
     logic above;
     logic append;
-    logic shrink;
+    logic shrink_a;
+    logic shrink_b;
+    logic shrink_oldest;
     logic count;
   } decision_t;
 
@@ -104,8 +107,10 @@ module lfs_dup_filter #(
     logic        seen_drop_b;
     logic        pick_fill_a;
     logic        pick_fill_b;
-    logic        shrink_a;
-    logic        shrink_b;
+    logic        want_a;
+    logic        want_b;
+    logic        hold_a;
+    logic        hold_b;
     logic        fill_any;
     logic        above_a;
     logic        above_b;
@@ -128,8 +133,13 @@ module lfs_dup_filter #(
     // Fill order: the oldest gap's first sequence, then rail A
     pick_fill_b = fill_b & (~fill_a | b.first);
     pick_fill_a = fill_a & ~pick_fill_b;
-    shrink_a = a.first & (pick_fill_a | seen_drop_a);
-    shrink_b = b.first & (pick_fill_b | seen_drop_b);
+
+    // The gap list takes one shrink a cycle. When both heads would shrink a gap, one
+    // is held a cycle: the delivered one goes on, then the oldest gap's, then rail A's.
+    want_a = a.gap & (pick_fill_a | seen_drop_a);
+    want_b = b.gap & (pick_fill_b | seen_drop_b);
+    hold_b = want_a & want_b & ~pick_fill_b & (pick_fill_a | a.first | ~b.first);
+    hold_a = want_a & want_b & ~hold_b;
 
     // New words, the lower one first. A head in (cum, hi] still waiting for its
     // lookup counts as a fill, because a new word's set could void that lookup.
@@ -144,15 +154,17 @@ module lfs_dup_filter #(
     out.deliver_b = pick_fill_b | (pick_above_b & ~fill_any);
     out.above = (pick_above_a | pick_above_b) & ~fill_any;
     out.append = out.above & jump;
-    out.shrink = shrink_a | shrink_b;
+    out.shrink_a = want_a & ~hold_a;
+    out.shrink_b = want_b & ~hold_b;
+    out.shrink_oldest = (out.shrink_a & a.first) | (out.shrink_b & b.first);
 
     // Out-of-window drops are counted one a cycle, so rail B waits when both heads are out.
     count_a = a.act & a.kind.outside;
     count_b = b.act & b.kind.outside & ~count_a;
     out.count = count_a | count_b;
 
-    out.pop_a = out.deliver_a | (a.act & (a.kind.duplicate | a.kind.outside)) | seen_drop_a;
-    out.pop_b = in.equal | out.deliver_b | (b.act & b.kind.duplicate) | count_b | seen_drop_b;
+    out.pop_a = out.deliver_a | (a.act & (a.kind.duplicate | a.kind.outside)) | (seen_drop_a & ~hold_a);
+    out.pop_b = in.equal | out.deliver_b | (b.act & b.kind.duplicate) | count_b | (seen_drop_b & ~hold_b);
     return out;
   endfunction
 
@@ -185,6 +197,7 @@ module lfs_dup_filter #(
   logic        gap_second_valid;
   logic [15:0] gap_second_first;
   logic [15:0] gap_second_base;
+  logic        gap_head_first [2];
 
   assign cum_plus_one = cum + 16'd1;
   assign hi_plus_one = hi + 16'd1;
@@ -285,7 +298,6 @@ module lfs_dup_filter #(
   logic [1:0]  scan_matches;        // the scanned word equalled each head's word
   logic        scan_hit;
   logic        scan_shrink;
-  logic        shrink;
 
   assign cum_plus_two = cum + 16'd2;
   assign scan_issue_seq = (scan_valid && scan_seq == cum_plus_one) ? cum_plus_two : cum_plus_one;
@@ -364,7 +376,7 @@ module lfs_dup_filter #(
     assign kind = classify(head_seq[rail], cum, hi);
     assign act = head_valid[rail] & link_active & ~(rail == B && equal);
     assign head_lookup[rail] = kind.lookup;
-    assign rail_early[rail] = {act, kind, gap_open & kind.first, known[rail]};
+    assign rail_early[rail] = {act, kind, gap_open & kind.first, gap_head_first[rail], known[rail]};
   end
 
   assign b_lower = 16'(head_seq[B] - head_seq[A]) >= 16'h8000;
@@ -389,19 +401,22 @@ module lfs_dup_filter #(
   // CUMULATIVE ACKNOWLEDGMENT AND HIGHEST
   logic        deliver;
   logic [15:0] deliver_seq;
+  logic        oldest_shrink;
 
   assign deliver = decision.deliver_a | decision.deliver_b;
   assign deliver_seq = decision.deliver_b ? head_seq[B] : head_seq[A];
   assign hi_next = decision.above ? deliver_seq : hi;
-  assign scan_shrink = scan_hit & gap_open & scan_seq == cum_plus_one & ~decision.shrink;
-  assign shrink = decision.shrink | scan_shrink;
+
+  // The gap list takes one shrink a cycle, so the scan gives way to any head's.
+  assign scan_shrink = scan_hit & gap_open & scan_seq == cum_plus_one & ~decision.shrink_a & ~decision.shrink_b;
+  assign oldest_shrink = decision.shrink_oldest | scan_shrink;
 
   // cum is one below the oldest gap, or hi when no gap is open.
   always_comb begin
     if (!gap_open) begin
       cum_next = (decision.above && !decision.append) ? deliver_seq : cum;
-    end else if (!(shrink && gap_oldest_last)) begin
-      cum_next = shrink ? cum_plus_one : cum;
+    end else if (!(oldest_shrink && gap_oldest_last)) begin
+      cum_next = oldest_shrink ? cum_plus_one : cum;
     end else if (gap_second_valid) begin
       cum_next = gap_second_base;
     end else if (decision.append) begin
@@ -424,18 +439,24 @@ module lfs_dup_filter #(
   lfs_gap_list #(
     .ENTRIES (GAP_ENTRIES)
   ) u_gaps (
-    .clk          (clk),
-    .reset        (reset),
-    .clear        (link_clear),
-    .shrink       (shrink),
-    .append       (decision.append),
-    .append_first (hi_plus_one),
-    .append_end   (deliver_seq),
-    .open         (gap_open),
-    .oldest_last  (gap_oldest_last),
-    .oldest_first (gap_oldest_first),
-    .second_valid (gap_second_valid),
-    .second_first (gap_second_first)
+    .clk           (clk),
+    .reset         (reset),
+    .clear         (link_clear),
+    .head_seq_a    (head_seq[A]),
+    .head_seq_b    (head_seq[B]),
+    .head_first_a  (gap_head_first[A]),
+    .head_first_b  (gap_head_first[B]),
+    .shrink_a      (decision.shrink_a),
+    .shrink_b      (decision.shrink_b),
+    .shrink_oldest (scan_shrink),
+    .append        (decision.append),
+    .append_first  (hi_plus_one),
+    .append_end    (deliver_seq),
+    .open          (gap_open),
+    .oldest_last   (gap_oldest_last),
+    .oldest_first  (gap_oldest_first),
+    .second_valid  (gap_second_valid),
+    .second_first  (gap_second_first)
   );
 
   // BITMAP SETS AND CLEARS

@@ -6,7 +6,16 @@ module lfs_gap_list #(
   input  logic        reset,
   input  logic        clear,
 
-  input  logic        shrink,         // the first sequence of the oldest gap has arrived
+  // HEADS
+  input  logic [15:0] head_seq_a,
+  input  logic [15:0] head_seq_b,
+  output logic        head_first_a,   // the head is the first sequence of an open gap
+  output logic        head_first_b,
+
+  // UPDATES, one shrink at most
+  input  logic        shrink_a,       // the gap that starts at head A shrinks
+  input  logic        shrink_b,
+  input  logic        shrink_oldest,
   input  logic        append,
   input  logic [15:0] append_first,
   input  logic [15:0] append_end,     // the delivered word after the gap
@@ -18,88 +27,122 @@ module lfs_gap_list #(
   output logic [15:0] second_first
 );
 
-  // A gap is held as its first sequence and the sequence just after it.
-  logic [15:0]        first [ENTRIES];
-  logic [15:0]        gap_end [ENTRIES];
-  logic [ENTRIES-1:0] oldest_slot;    // one-hot
-  logic [ENTRIES-1:0] second_slot;
-  logic [ENTRIES-1:0] free_slot;      // one-hot, next slot to append
-  logic [ENTRIES-1:0] newest_slot;
-  logic [3:0]         used;
-  logic [15:0]        oldest_end;
-  logic [15:0]        oldest_next;
-  logic               full;
-  logic               remove;
-  logic               add;
-  logic               merge;
+  // A gap is held as its first sequence and the sequence just after it. Entry 0 is
+  // the oldest and the entries stay packed, so a closed gap frees its entry at once.
+  logic [ENTRIES-1:0]       valid;          // thermometer
+  logic [ENTRIES-1:0][15:0] first;
+  logic [ENTRIES-1:0][15:0] gap_end;
+  logic [ENTRIES-1:0]       last;           // one sequence left
+  logic [ENTRIES-1:0]       match_a;
+  logic [ENTRIES-1:0]       match_b;
+  logic [ENTRIES-1:0]       below_a;        // head A closes this entry or one below it
+  logic [ENTRIES-1:0]       below_b;
+  logic [ENTRIES-1:0]       step;
+  logic [ENTRIES-1:0]       moved;          // the entry takes the one above it
+  logic [ENTRIES-1:0]       newest;
+  logic [ENTRIES-1:0]       free;           // lowest free entry
+  logic [ENTRIES-1:0]       add_at;
+  logic                     full;
+  logic                     removing;
+  logic                     merge;
 
-  // OLDEST AND SECOND
-  assign second_slot = {oldest_slot[ENTRIES-2:0], oldest_slot[ENTRIES-1]};
-  assign newest_slot = {free_slot[0], free_slot[ENTRIES-1:1]};
+  // OUTPUTS
+  assign head_first_a = |match_a;
+  assign head_first_b = |match_b;
+  assign open = valid[0];
+  assign oldest_last = last[0];
+  assign oldest_first = first[0];
+  assign second_valid = valid[1];
+  assign second_first = first[1];
 
-  always_comb begin
-    oldest_first = '0;
-    oldest_end = '0;
-    second_first = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      oldest_first = oldest_first | (first[entry] & {16{oldest_slot[entry]}});
-      oldest_end = oldest_end | (gap_end[entry] & {16{oldest_slot[entry]}});
-      second_first = second_first | (first[entry] & {16{second_slot[entry]}});
+  // MATCHES
+  // Every decode that the late shrink bits select is formed from registers, so a
+  // shrink passes an AND-OR and a mux on its way to the entries.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
+    assign last[entry] = 16'(first[entry] + 16'd1) == gap_end[entry];
+    assign match_a[entry] = valid[entry] & head_seq_a == first[entry];
+    assign match_b[entry] = valid[entry] & head_seq_b == first[entry];
+    assign below_a[entry] = |(match_a[entry:0] & last[entry:0]);
+    assign below_b[entry] = |(match_b[entry:0] & last[entry:0]);
+    assign step[entry] = ~last[entry] & ((shrink_a & match_a[entry]) | (shrink_b & match_b[entry])
+                                         | (shrink_oldest & entry == 0));
+    assign moved[entry] = (shrink_a & below_a[entry]) | (shrink_b & below_b[entry]) | (shrink_oldest & last[0]);
+    if (entry == ENTRIES - 1) begin : g_top
+      assign newest[entry] = valid[entry];
+    end else begin : g_below
+      assign newest[entry] = valid[entry] & ~valid[entry+1];
+    end
+    if (entry == 0) begin : g_bottom
+      assign free[entry] = ~valid[entry];
+    end else begin : g_above
+      assign free[entry] = ~valid[entry] & valid[entry-1];
     end
   end
-
-  assign oldest_next = oldest_first + 16'd1;
-  assign open = used != 4'd0;
-  assign full = used == 4'(ENTRIES);
-  assign second_valid = used >= 4'd2;
-  assign oldest_last = oldest_next == oldest_end;
-  assign remove = shrink & oldest_last;
 
   // A new gap that finds the list full joins the newest gap, together with the
   // words delivered between them. Their bits are set, so they are not delivered
-  // again, and the gap scan or their copies close them.
-  assign add = append & (~full | remove);
-  assign merge = append & full & ~remove;
+  // again, and the gap scan or their copies close them. A removal packs the list
+  // down by one, so a gap added in its cycle goes into the newest entry.
+  assign full = valid[ENTRIES-1];
+  assign removing = moved[ENTRIES-1];
+  assign add_at = {ENTRIES{append}} & (removing ? newest : free);
+  assign merge = append & full & ~removing;
 
-  // POINTERS
+  // ENTRIES
   always_ff @(posedge clk) begin
     if (reset || clear) begin
-      used <= 4'd0;
-      oldest_slot <= ENTRIES'(1);
-      free_slot <= ENTRIES'(1);
+      valid <= '0;
     end else begin
-      used <= used + 4'(add) - 4'(remove);
-      if (remove) begin
-        oldest_slot <= second_slot;
-      end
-      if (add) begin
-        free_slot <= {free_slot[ENTRIES-2:0], free_slot[ENTRIES-1]};
-      end
+      valid <= (removing ? {1'b0, valid[ENTRIES-1:1]} : valid) | add_at;
     end
   end
 
-  // ENTRIES
-  // With the list full, an append in the cycle of a removal reuses the slot being removed.
+  // A step and a join can meet on the newest entry, so first and end load apart.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic [15:0] above_first;
+    logic [15:0] above_end;
+
+    if (entry == ENTRIES - 1) begin : g_top
+      assign above_first = first[entry];
+      assign above_end = gap_end[entry];
+    end else begin : g_below
+      assign above_first = first[entry+1];
+      assign above_end = gap_end[entry+1];
+    end
+
     always_ff @(posedge clk) begin
-      if (add && free_slot[entry]) begin
+      if (add_at[entry]) begin
         first[entry] <= append_first;
+      end else if (moved[entry]) begin
+        first[entry] <= above_first;
+      end else if (step[entry]) begin
+        first[entry] <= 16'(first[entry] + 16'd1);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (add_at[entry]) begin
         gap_end[entry] <= append_end;
-      end else if (merge && newest_slot[entry]) begin
+      end else if (moved[entry]) begin
+        gap_end[entry] <= above_end;
+      end else if (merge && newest[entry]) begin
         gap_end[entry] <= append_end;
-      end else if (shrink && !oldest_last && oldest_slot[entry]) begin
-        first[entry] <= oldest_next;
       end
     end
   end
 
   // CHECKS
-  a_merge_apart_from_oldest: assert property (@(posedge clk) disable iff (reset || clear)
-    !merge || ((newest_slot & oldest_slot) == '0));
-  a_shrink_needs_gap: assert property (@(posedge clk) disable iff (reset || clear) !shrink || open);
+  a_packed: assert property (@(posedge clk) disable iff (reset || clear)
+    ((valid + ENTRIES'(1)) & valid) == '0);
+  a_one_shrink: assert property (@(posedge clk) disable iff (reset || clear)
+    $onehot0({shrink_a, shrink_b, shrink_oldest}));
+  a_shrink_needs_gap: assert property (@(posedge clk) disable iff (reset || clear)
+    !(shrink_a && !head_first_a) && !(shrink_b && !head_first_b) && !(shrink_oldest && !open));
+  a_firsts_apart: assert property (@(posedge clk) disable iff (reset || clear)
+    $onehot0(match_a) && $onehot0(match_b));
   a_append_not_empty: assert property (@(posedge clk) disable iff (reset || clear)
     !append || append_end != append_first);
   a_gap_below_window: assert property (@(posedge clk) disable iff (reset || clear)
-    !open || (16'(oldest_end - oldest_first) <= 16'd2047));
+    !open || (16'(gap_end[0] - first[0]) <= 16'd2047));
 
 endmodule

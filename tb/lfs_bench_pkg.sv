@@ -270,7 +270,7 @@ package lfs_bench_pkg;
     if (offset < outstanding) begin
       return int'(offset) + 1;
     end
-    if (behind >= 16'd1 && behind <= 16'd2048) begin
+    if (behind >= 16'd1 && behind <= 16'd32768) begin
       return 0;
     end
     return -1;

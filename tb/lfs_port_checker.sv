@@ -54,6 +54,7 @@ module lfs_port_checker
   longint active_age = 0;
   longint fall_age = 1000;
   bit previous_active = 1'b0;
+  bit active_before = 1'b0;
   bit init_since_quiet = 1'b0;
   longint last_init_in = -1000;
   int active_mismatch = 0;
@@ -76,10 +77,9 @@ module lfs_port_checker
 
   // FAILOVER OBLIGATION
   bit failover_pending = 1'b0;
-  int failover_rail = 0;
+  longint quiet_until = -1;     // no replay may start before this cycle
   longint failover_edge = 0;
   longint failover_tail_low = 0;
-  int survivor_new_frames = 0;
   int failovers_checked = 0;
   int failover_residue = 0;
   longint last_replay_index = 0;
@@ -222,6 +222,7 @@ module lfs_port_checker
     int needed;
     bit match;
     bit settled;
+    bit clean;
 
     rx[0] = rail_a_rx;
     rx[1] = rail_b_rx;
@@ -356,6 +357,7 @@ module lfs_port_checker
         tx_ok_age[r] = 0;
       end
     end
+    active_before = previous_active;
     previous_active = tun_rx_active;
     active_age = tun_rx_active ? active_age + 1 : 0;
     fall_age++;
@@ -413,15 +415,19 @@ module lfs_port_checker
     end
 
     // FAILOVER REPORT
+    // Rail A is the active rail while it is enabled: its loss beside an enabled rail B is a failover
+    clean = sure_active && active_age > 64 && synced[0] && synced[1] && up_age[0] > 32 && up_age[1] > 32 && !in_replay;
+    if (check_failover && previous_ok[0] && !tx_ok[0] && tx_ok[1] && clean && tail <= last_sent && !failover_pending) begin
+      failover_pending = 1'b1;
+      failover_edge = cycle;
+      failover_tail_low = tail_at(16);
+      failover_residue = int'((head - 1 - tail) % 8);
+    end
+
+    // Losing the standby rail, or a rail rising beside an enabled one, starts no replay
     for (int r = 0; r < 2; r++) begin
-      if (check_failover && previous_ok[r] && !tx_ok[r] && tx_ok[1-r] && sure_active && active_age > 64 && synced[0]
-          && synced[1] && up_age[0] > 32 && up_age[1] > 32 && !in_replay && tail <= last_sent && !failover_pending) begin
-        failover_pending = 1'b1;
-        failover_rail = r;
-        failover_edge = cycle;
-        failover_tail_low = tail_at(16);
-        failover_residue = int'((head - 1 - tail) % 8);
-        survivor_new_frames = 0;
+      if (clean && previous_ok[r] != tx_ok[r] && tx_ok[1-r] && previous_ok[1-r] && !(r == 0 && !tx_ok[0])) begin
+        quiet_until = cycle + 24;
       end
     end
 
@@ -504,8 +510,12 @@ module lfs_port_checker
     end
 
     // READY
-    if (tun_tx_ready && !tun_rx_active) begin
+    // The register follows the link state of the cycle before, so it may stay 1 for one cycle after ACTIVE ends
+    if (tun_tx_ready && !tun_rx_active && !active_before) begin
       fail("tun_tx_ready = 1 while tun_rx_active = 0");
+    end
+    if (tun_tx_ready && failover_pending && cycle >= failover_edge + 3) begin
+      fail($sformatf("tun_tx_ready = 1 after edge n + %0d of a failover, before its replay", cycle - failover_edge));
     end
     if (tun_tx_ready && tx_ok_age[0] > 16 && tx_ok_age[1] > 16 && !tx_ok[0] && !tx_ok[1] && sure_active) begin
       fail("tun_tx_ready = 1 while the far end reports neither rail up");
@@ -569,9 +579,12 @@ module lfs_port_checker
           if (index < tail_at(24) || index > tail) begin
             fail($sformatf("replay starts at %0d, the unacknowledged words start at %0d", frame.seq, tail[15:0]));
           end
+          if (cycle < quiet_until && !failover_pending) begin
+            fail("replay after losing the standby rail or after a rail rose beside an enabled one");
+          end
           if (failover_pending) begin
-            if (!(failover_rail ? frame_a : frame_b)) begin
-              fail("the first replayed frame after a failover is not on the surviving rail");
+            if (!frame_b) begin
+              fail("the first replayed frame after a failover of rail A is not on rail B");
             end
             if (cycle - failover_edge < 3) begin
               fail($sformatf("replay %0d cycles after the failover report, sooner than the rail-down register allows",
@@ -594,16 +607,10 @@ module lfs_port_checker
           if (in_replay && index < tail_at(24)) begin
             fail($sformatf("replayed frame %0d was acknowledged long before", frame.seq));
           end
-          // New frames after the rail-down register (edge n + 2) and ahead of the replay
-          if (failover_pending && !in_replay && cycle - failover_edge >= 3 && (failover_rail ? frame_a : frame_b)) begin
-            survivor_new_frames++;
-            if (accepted_at[index % RECORD] > failover_edge + 2) begin
-              fail($sformatf("word %0d, accepted at edge n + %0d after the failover report, leaves as a new frame ahead of the replay",
-                             frame.seq, accepted_at[index % RECORD] - failover_edge));
-            end
-            if (survivor_new_frames > 2) begin
-              fail("more than two new frames leave the survivor after the failover and ahead of the replay");
-            end
+          // Only words accepted up to edge n + 3 may leave ahead of the failover replay
+          if (failover_pending && !in_replay && accepted_at[index % RECORD] > failover_edge + 3) begin
+            fail($sformatf("word %0d, accepted at edge n + %0d, leaves as a new frame ahead of the failover replay",
+                           frame.seq, accepted_at[index % RECORD] - failover_edge));
           end
         end
         last_sent = index;

@@ -323,21 +323,20 @@ module lfs_reference
     end
 
     // REPLAY STARTS
+    // Rail A is the active rail while it is enabled, so only its loss beside an enabled rail B is a failover
     if (state == ACTIVE) begin
-      for (int r = 0; r < 2; r++) begin
-        if (previous_ok[r] && !link_ok[r] && link_ok[1-r]) begin
-          failovers = saturate(failovers);
-          start_replay();
-        end
+      if (previous_ok[0] && !link_ok[0] && link_ok[1]) begin
+        failovers = saturate(failovers);
+        start_replay();
       end
       if (!previous_ok[0] && !previous_ok[1] && (link_ok[0] || link_ok[1])) begin
         start_replay();
       end
-      if (head_seq == tail_seq) begin
+      if (head_seq == tail_seq || !(link_ok[0] || link_ok[1])) begin
         stall_time = 0;
       end else if (best == 0) begin
         stall_time++;
-        if (stall_time >= int'(timing.replay_timeout)) begin
+        if (stall_time >= ((timing.replay_timeout == 0) ? 1 : int'(timing.replay_timeout))) begin
           start_replay();
         end
       end
@@ -415,7 +414,7 @@ module lfs_reference
     end
 
     // HEARTBEAT
-    beat = beat_count + 1 >= int'(timing.beat_period);
+    beat = beat_count + 1 >= ((timing.beat_period == 0) ? 1 : int'(timing.beat_period));
     beat_count = beat ? 0 : beat_count + 1;
 
     // OUTPUTS

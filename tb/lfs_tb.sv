@@ -822,7 +822,6 @@ module lfs_tb;
   // FAILOVER
   task automatic run_failover();
     timing_t timing;
-    int carrying;
     int lead;
     int idle;
     int checked;
@@ -847,15 +846,7 @@ module lfs_tb;
     read_events(failovers_start, replays_start);
     seen_start = ports.replays_seen;
 
-    // Rail A lost first, so that rail B is known to carry
-    ports.check_failover = 1'b0;
-    to_far_a.cut = 1'b1;
-    cycles(300);
-    to_far_a.cut = 1'b0;
-    wait_rails_up(3000, "rail A requalified");
-    carrying = 1;
-
-    // The carrying rail fails, with every alignment of head - 1 - tail modulo 8 at the report
+    // Rail A carries while it is enabled, so it fails over to rail B, once with each alignment of head - 1 - tail
     foreach (residues[i]) begin
       residues[i] = 1'b0;
     end
@@ -863,44 +854,43 @@ module lfs_tb;
       far_ack_hold = 1'b1;
       cycles(80);
       checked = ports.failovers_checked;
-      ports.check_failover = 1'b1;
-      set_cut(TO_FAR, carrying, 1'b1);
+      to_far_a.cut = 1'b1;
       waited = 0;
-      while (far_status.rx_up[carrying]) begin
+      while (far_status.rx_up[0]) begin
         cycles(1);
         if (++waited > 400) begin
-          fail("the far end never reported the cut rail down");
+          fail("the far end never reported rail A down");
           break;
         end
       end
+
+      // The report reaches the block's pins one channel latency later; idle cycles set the alignment there
       @(posedge clk);
-      lead = carrying ? to_block_b.latency : to_block_a.latency;
+      lead = (to_block_a.latency < to_block_b.latency) ? to_block_a.latency : to_block_b.latency;
       idle = int'((ports.head + lead - 1 - ports.tail - target) % 8);
       block_idle = idle;
       waited = 0;
       while (ports.failovers_checked == checked) begin
         cycles(1);
         if (++waited > 200) begin
-          fail($sformatf("failover from rail %s was not checked", carrying ? "B" : "A"));
+          fail("failover from rail A was not checked");
           break;
         end
       end
       residues[ports.failover_residue] = 1'b1;
-      $display("failover from rail %s: (head - 1 - tail) mod 8 = %0d, first replayed frame at edge n + %0d",
-               carrying ? "B" : "A", ports.failover_residue, ports.last_replay_cycle - ports.failover_edge);
-      ports.check_failover = 1'b0;
+      $display("failover: (head - 1 - tail) mod 8 = %0d, first replayed frame at edge n + %0d", ports.failover_residue,
+               ports.last_replay_cycle - ports.failover_edge);
       far_ack_hold = 1'b0;
       cycles(200);
-      set_cut(TO_FAR, carrying, 1'b0);
+      to_far_a.cut = 1'b0;
       wait_rails_up(3000, "after failover");
-      carrying = 1 - carrying;
     end
     $display("failover latency worst case: edge n + %0d", ports.failover_latency_worst);
     if (!residues[0]) begin
       fail("no failover was reported with (head - 1 - tail) mod 8 = 0");
     end
 
-    // Standby rail lost while the carrying rail stays up
+    // Standby rail B lost while rail A carries: no replay
     begin
       int failovers_mid;
       int replays_mid;
@@ -909,22 +899,21 @@ module lfs_tb;
       int replays_after;
       read_events(failovers_mid, replays_mid);
       seen_mid = ports.replays_seen;
-      set_cut(TO_FAR, 1 - carrying, 1'b1);
+      to_far_b.cut = 1'b1;
       cycles(400);
-      set_cut(TO_FAR, 1 - carrying, 1'b0);
+      to_far_b.cut = 1'b0;
       wait_rails_up(3000, "after standby loss");
       read_events(failovers_after, replays_after);
-      $display("standby loss: %0d failovers, %0d replays counted, %0d replays seen", failovers_after - failovers_mid,
-               replays_after - replays_mid, ports.replays_seen - seen_mid);
-      if (replays_after - replays_mid != ports.replays_seen - seen_mid
-          || failovers_after - failovers_mid != replays_after - replays_mid) begin
-        fail("EVENTS after a standby loss disagree with the replays seen at the pins");
+      if (failovers_after != failovers_mid || replays_after != replays_mid || ports.replays_seen != seen_mid) begin
+        fail($sformatf("standby loss gave %0d failovers and %0d replays counted, %0d replays seen",
+                       failovers_after - failovers_mid, replays_after - replays_mid, ports.replays_seen - seen_mid));
       end
     end
 
     // Both rails down: the transmit side stalls, keeps its store, and replays everything on recovery
     begin
       int seen_before;
+      ports.check_failover = 1'b0;
       to_far_a.cut = 1'b1;
       to_far_b.cut = 1'b1;
       waited = 0;
@@ -956,6 +945,7 @@ module lfs_tb;
                        ports.last_replay_tail[15:0]));
       end
       wait_rails_up(3000, "after both rails were down");
+      ports.check_failover = 1'b1;
       if (active_falls != falls) begin
         fail("losing both rails restarted the link");
       end
@@ -986,8 +976,8 @@ module lfs_tb;
     if (replays_end - replays_start != ports.replays_seen - seen_start) begin
       fail("EVENTS replays disagree with the replays seen at the pins");
     end
-    if (failovers_end - failovers_start < 9) begin
-      fail($sformatf("only %0d failovers counted for 9 carrying-rail losses", failovers_end - failovers_start));
+    if (failovers_end - failovers_start != 8) begin
+      fail($sformatf("%0d failovers counted for 8 losses of rail A", failovers_end - failovers_start));
     end
     check_counters(0, 1'b1);
     check_pointers();
@@ -1530,7 +1520,7 @@ module lfs_tb;
     reg_read(ADDR_PROTOCOL_ERRORS, errors_before);
     head_seq = ports.head[15:0];
     begin
-      logic [15:0] offsets [6] = '{16'd0, 16'd5, 16'hFFFF, 16'hF800, 16'hF7FF, 16'd30000};
+      logic [15:0] offsets [7] = '{16'd0, 16'd5, 16'hFFFF, 16'hF800, 16'h8000, 16'h7FFF, 16'd30000};
       foreach (offsets[i]) begin
         to_block_a.forge_ack_seq = head_seq + offsets[i];
         to_block_a.forge_ack_armed = 1'b1;
