@@ -73,7 +73,7 @@ foreach port [get_ports *] {
   if {$name eq ""} {
     continue
   }
-  set net [get_nets -quiet -of_objects $port]
+  set net [get_nets -quiet [get_full_name $port]]
   if {$net eq ""} {
     continue
   }
@@ -104,6 +104,7 @@ foreach clock [get_clocks *] {
     }
   }
   set seen [dict create]
+  set unreached 0
   foreach pin $sinks {
     if {[dict exists $seen [get_full_name $pin]]} {
       continue
@@ -113,7 +114,10 @@ foreach clock [get_clocks *] {
     set cell_name [get_full_name $cell]
     set master [get_property $cell ref_name]
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival > 1e20} {
+    # OpenSTA passes no edge through a clock gate whose test enable is held at 1, so in shift mode the registers
+    # behind the gates have no arrival and are left out, which the report states.
+    if {$arrival eq "" || abs($arrival) > 1e20} {
+      incr unreached
       continue
     }
     if {[string match fake* $master]} {
@@ -138,7 +142,7 @@ foreach clock [get_clocks *] {
 
   # GROUPS
   set every {}
-  puts $report [format "\nclock %s" $clock_name]
+  puts $report [format "\nclock %s (%d sinks without an arrival left out)" $clock_name $unreached]
   puts $report [format "%-24s %7s %9s %9s %9s %8s" group sinks min_ps mean_ps max_ps skew_ps]
   foreach group [lsort [dict keys $arrivals]] {
     set values [lsort -real [dict get $arrivals $group]]

@@ -75,7 +75,7 @@ module reset_sim_tb;
       checked = checked + 1;
       if ((^core_controls) === 1'bx) begin
         unknown = unknown + 1;
-        if (unknown <= 5) $display("RESET_SIM unknown core control output at %0t ns: %b", $time, core_controls);
+        if (unknown <= 5) $display("RESET_SIM unknown core control output at %0.3f ns: %b", $realtime, core_controls);
       end
     end
   end
@@ -85,23 +85,35 @@ module reset_sim_tb;
       checked = checked + 1;
       if ((^ring_controls) === 1'bx) begin
         unknown = unknown + 1;
-        if (unknown <= 5) $display("RESET_SIM unknown ring control output at %0t ns: %b", $time, ring_controls);
+        if (unknown <= 5) $display("RESET_SIM unknown ring control output at %0.3f ns: %b", $realtime, ring_controls);
       end
     end
   end
 
-  // Both resets are held for twice their minimum length, then the check starts while they are still asserted,
-  // after four edges of each clock, and runs on after the release.
+  // RESETS
+  // Both resets assert at time zero and are released after the given number of cycles of their own clock, 8 of clk
+  // and 4 of ring_clk at the least. Each release falls on a falling edge of its clock. The check starts after four
+  // edges of each clock, while ring_rst_n may still be asserted, and runs 400 ns past the later release.
+  int core_cycles = 8;
+  int ring_cycles = 4;
+
   initial begin
-    #17;
-    checking = 1'b1;
-    #15;
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
+    void'($value$plusargs("core_reset_cycles=%d", core_cycles));
+    void'($value$plusargs("ring_reset_cycles=%d", ring_cycles));
+    if (core_cycles < 8 || ring_cycles < 4) begin
+      $display("RESET_SIM FAIL reset shorter than its minimum length");
+      $finish;
+    end
+    fork
+      #(core_cycles * 1.0) rst_n = 1'b1;
+      #(ring_cycles * 4.0) ring_rst_n = 1'b1;
+      #17 checking = 1'b1;
+    join
     #400;
     if (checked == 0) $display("RESET_SIM FAIL nothing was checked");
     else if (unknown != 0) $display("RESET_SIM FAIL %0d unknown samples of %0d", unknown, checked);
-    else $display("RESET_SIM PASS %0d samples", checked);
+    else $display("RESET_SIM PASS %0d samples, resets of %0d clk and %0d ring_clk cycles", checked, core_cycles,
+                  ring_cycles);
     $finish;
   end
 
