@@ -327,7 +327,10 @@ Duplicate filter and merge order
 
 The filter keeps ``cum``, ``hi`` and an ordered list of open gaps in ``(cum, hi]`` (first sequence and count, at least
 four entries). ``cum`` is one below the oldest gap, or ``hi`` when no gap is open, so it moves on as soon as the
-oldest gap is filled, whatever later gaps are still open. Every word delivered above ``cum`` sets its seen bit,
+oldest gap is filled, whatever later gaps are still open. A head equal to the first sequence of any open gap shrinks
+that gap, whether it is delivered or found seen, so a filled gap frees its entry at once. One gap shrinks a cycle: when
+both heads would shrink one, the delivered head goes first, then the head of the oldest gap, then rail A, and the other
+head waits a cycle. Every word delivered above ``cum`` sets its seen bit,
 including a word above ``hi`` that opens a gap, so a later copy of it is found seen. Heads are compared with ``cum`` and
 ``hi`` as already updated by the word in its lookup's second cycle. With four gaps open, a new word that would open a
 fifth is still delivered, and its gap is joined to the newest one. The words of the joined range that were already
