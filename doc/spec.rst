@@ -383,14 +383,18 @@ burst is absorbed without a drop when
 
 .. math::
 
-   \min(L, s) \le \mathrm{EB\_DEPTH} - 1
+   \min(L, s) \le \mathrm{EB\_DEPTH} - 2
 
-For ``EB_DEPTH`` 6 that is any burst at a skew of up to 5 cycles, and a burst of up to 5 words at any skew. A loss on
+For ``EB_DEPTH`` 6 that is any burst at a skew of up to 4 cycles, and a burst of up to 4 words at any skew. One more
+entry is lost to the rule that a frame finding the buffer full is dropped even when the head leaves in the same cycle,
+which keeps the filter's decision away from the buffer's write enables. A loss on
 the rail that is behind costs nothing. A larger backlog fills A's buffer, and A, being ahead, drops its incoming words.
 Their copies come from B ``s`` cycles later as fills, so no word is lost while B is up, but at full load the pattern
 repeats every ``s`` cycles, counted in ``BUFFER_DROPS``. The backlog drains by one word in each cycle in which the far
 end's encapsulator offers no word, because that cycle leaves the output slot free. The figure counts on the buffer
-taking one entry for the word in flight. The burst bench run confirms it on the RTL at depths 2, 4 and 6.
+taking one entry for the word in flight and one for the full rule. Unit runs of the receive subsystem measured the
+earlier rule (``EB_DEPTH`` - 1) at depths 2, 4 and 6. The bound with the full rule is derived and was not measured. The
+burst bench run checks at depth 6 that bursts beyond it drop frames from a full buffer and still deliver every word.
 
 Link start
 ----------

@@ -43,10 +43,10 @@ module lfs_elastic_buffer #(
   assign write_word = {write_seq, write_data};
 
   // OCCUPANCY
-  // A full buffer still takes a frame in a cycle where its head leaves, so the
-  // frame is written into the slot that the head frees at the same edge.
+  // Space is judged from the registered count alone. Crediting the head that leaves in the same cycle put the
+  // filter's whole bitmap decision in front of every slot's clock gate enable, which missed the cycle.
   assign full = count == 3'(DEPTH);
-  assign space = ~full | pop;
+  assign space = ~full;
   assign push = write_take & space;
   assign head_valid = count != 3'd0;
   assign after_head_slot = {head_slot[DEPTH-2:0], head_slot[DEPTH-1]};
