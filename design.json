@@ -35,41 +35,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lfs_tb",
-    "files": ["tb/lfs_bench_pkg.sv",
-              "tb/lfs_reference.sv",
-              "tb/lfs_channel.sv",
-              "tb/lfs_ring_master.sv",
-              "tb/lfs_scoreboard.sv",
-              "tb/lfs_port_checker.sv",
-              "tb/lfs_tb.sv"],
+    "files": [
+      "tb/lfs_bench_pkg.sv",
+      "tb/lfs_reference.sv",
+      "tb/lfs_channel.sv",
+      "tb/lfs_ring_master.sv",
+      "tb/lfs_scoreboard.sv",
+      "tb/lfs_port_checker.sv",
+      "tb/lfs_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload",
-                 "+test=loss",
-                 "+test=burst",
-                 "+test=failover",
-                 "+test=oneway",
-                 "+test=noise",
-                 "+test=linkstart",
-                 "+test=resets",
-                 "+test=registers",
-                 "+test=timeout",
-                 "+test=bitmap"]
+    "plusargs": [
+      "+test=workload",
+      "+test=loss",
+      "+test=burst",
+      "+test=failover",
+      "+test=oneway +scan_period_ns=10",
+      "+test=noise",
+      "+test=linkstart",
+      "+test=resets",
+      "+test=registers",
+      "+test=timeout",
+      "+test=bitmap"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/lfs_reference.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_throughput_gbps", "claimed": 256.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": 256.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -56,7 +56,7 @@ Plan
    * - DR-6
      - A return skew of 2 cycles makes every acknowledgment on the slower rail count as an error
      - medium
-     - Acknowledgments up to 2,048 behind ``tail`` are ignored without a count
+     - Acknowledgments in the half of the sequence space behind ``tail`` are ignored without a count
      - workload, loss
    * - DR-7
      - A ring reset during a ring write clears address and data under the core's capture, and the core writes 0 or a

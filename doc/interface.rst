@@ -8,7 +8,8 @@ sequence numbers. This page gives what is seen at the ports and registers, fully
 plan of the implementation is in the Bohinj-LFS specification.
 
 All times are in cycles of ``clk`` unless a clock is named. A rising edge of ``clk`` is called an edge, and "the word at
-edge n" means the values on the pins that are sampled by edge n.
+edge n" means the values on the pins that are sampled by edge n. Inputs are sampled only at the rising edge of their
+clock. Only two modes are defined: functional (``test_mode`` and ``scan_en`` both 0) and scan shift (both 1).
 
 Clocks and resets
 -----------------
@@ -451,3 +452,6 @@ Where requests meet
    * - Ring node
      - A packet while ``ring_rst_n`` is asserted
      - Lost, and ``ring_out_*`` is 0.
+   * - Configuration
+     - A ring reset during a transfer of the configuration to the core
+     - The core ends up with the defaults. Whether it uses the value in flight for a few cycles first is free.

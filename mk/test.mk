@@ -1,7 +1,7 @@
 # FUNCTION CHECKS
 SIGNOFF_CONFIG := signoff/bohinj_lfs.toml
 SIGNOFF_JOBS ?= 8
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test bench-checks
 test: bench-checks flow-ci

@@ -24,8 +24,10 @@ module lfs_port_checker
   localparam int HISTORY = 128;
   localparam int ACK_LAG = 100;      // cycles from a delivery to an acknowledgment that covers it
   localparam int RECORD = 4096;
+  localparam int LANDED = 8192;
 
   bit check_failover = 1'b1;   // the failover obligation, cleared by a test where the carrying rail is unknown
+  bit check_ack_values = 1'b0; // set by a test whose gaps are all filled from their first sequence up
 
   // TIME
   bit armed = 1'b0;           // outputs are judged once a reset has acted
@@ -95,6 +97,9 @@ module lfs_port_checker
   longint cum_history [HISTORY];
   bit recent_valid [8];
   logic [15:0] recent_seq [8];
+  longint landed [LANDED];     // values that the delivered cumulative point has taken in this link
+  longint landed_last = -1;
+  longint ack_value_checks = 0;
 
   // BEATS
   longint last_beat = -1;
@@ -134,6 +139,9 @@ module lfs_port_checker
     for (int k = 0; k < 8; k++) begin
       recent_valid[k] = 1'b0;
       recent_seq[k] = '0;
+    end
+    for (int i = 0; i < LANDED; i++) begin
+      landed[i] = -2;
     end
   end
 
@@ -231,6 +239,15 @@ module lfs_port_checker
     accepted = ready_previous && tun_tx_valid;
     ready_previous = tun_tx_ready;
     cum_history[cycle % HISTORY] = rx_delivered_cum;
+    if (rx_delivered_cum < landed_last) begin
+      for (int i = 0; i < LANDED; i++) begin
+        landed[i] = -2;
+      end
+    end
+    if (rx_delivered_cum >= 0) begin
+      landed[rx_delivered_cum % LANDED] = rx_delivered_cum;
+    end
+    landed_last = rx_delivered_cum;
 
     if (reset_at_edge) begin
       armed = 1'b1;
@@ -658,6 +675,14 @@ module lfs_port_checker
       if (sure_active && claim > rx_delivered_cum) begin
         fail($sformatf("acknowledgment %0d covers words that were not delivered (delivered up to %0d)", claim[15:0],
                        rx_delivered_cum[15:0]));
+      end
+
+      // An acknowledgment names the end of the delivered prefix, never a word that the prefix jumped past
+      if (check_ack_values && sure_active && claim >= 0 && claim <= rx_delivered_cum) begin
+        ack_value_checks++;
+        if (landed[claim % LANDED] != claim) begin
+          fail($sformatf("acknowledgment %0d names a point that the delivered words passed over", claim[15:0]));
+        end
       end
       if (claim > last_claim || !sure_active) begin
         last_claim = claim;

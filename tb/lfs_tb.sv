@@ -22,6 +22,17 @@ module lfs_tb;
     forever #(2.005) ring_clk = !ring_clk;
   end
 
+  // Toggled only in a run that gives +scan_period_ns, with test_mode held at 0 so that the block must ignore it
+  real scan_period_ns = 0.0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    if ($value$plusargs("scan_period_ns=%f", scan_period_ns) && scan_period_ns > 0.0) begin
+      #(1.13);
+      forever #(scan_period_ns / 2.0) scan_clk = !scan_clk;
+    end
+  end
+
   // RESETS
   // Released at time zero and asserted just after, so that an asynchronous reset sees a falling edge
   logic rst_n = 1'b1;
@@ -31,6 +42,7 @@ module lfs_tb;
   // BLOCK PORTS
   logic         tun_tx_valid = 1'b0;
   logic [255:0] tun_tx_data = '0;
+  logic [255:0] offered_data = '0;   // tun_tx_data as the next edge samples it
   logic         tun_tx_ready;
   logic         tun_rx_valid;
   logic [15:0]  tun_rx_seq;
@@ -58,7 +70,7 @@ module lfs_tb;
   bohinj_lfs dut (
     .clk                 (clk),
     .ring_clk            (ring_clk),
-    .scan_clk            (1'b0),
+    .scan_clk            (scan_clk),
     .rst_n               (rst_n),
     .ring_rst_n          (ring_rst_n),
     .test_mode           (1'b0),
@@ -203,7 +215,7 @@ module lfs_tb;
     .timing           (timing_block),
     .timing_settled   (timing_settled),
     .tun_tx_valid     (tun_tx_valid),
-    .tun_tx_data      (tun_tx_data),
+    .tun_tx_data      (offered_data),
     .tun_tx_ready     (tun_tx_ready),
     .tun_rx_valid     (tun_rx_valid),
     .tun_rx_seq       (tun_rx_seq),
@@ -253,7 +265,7 @@ module lfs_tb;
   lfs_scoreboard #(.NAME("block to far end")) to_far (
     .clk              (clk),
     .sender_accept    (block_accept),
-    .sender_data      (tun_tx_data),
+    .sender_data      (offered_data),
     .sender_restart   (block_inactive),
     .receiver_valid   (far_rx_valid),
     .receiver_seq     (far_rx_seq),
@@ -291,19 +303,27 @@ module lfs_tb;
 
   always @(negedge clk) begin
     bit offer;
+    logic [255:0] word;
     offer = block_source_on && block_idle == 0 && (block_load >= 100 || ($urandom % 100) < block_load);
     if (block_idle > 0) begin
       block_idle--;
     end
+    word = offer ? random_word() : offered_data;
     tun_tx_valid <= offer;
-    if (offer) begin
-      tun_tx_data <= random_word();
-    end
+    offered_data <= word;
+    tun_tx_data <= word;
     offer = far_source_on && (far_load >= 100 || ($urandom % 100) < far_load);
     far_tx_valid <= offer;
     if (offer) begin
       far_tx_data <= random_word();
     end
+  end
+
+  // Only the value at the edge is defined, so the data pins are inverted from shortly after each edge until the
+  // next word is driven. A register that samples them at any other time takes the wrong word.
+  always @(posedge clk) begin
+    #(period_ns * 0.3);
+    tun_tx_data = ~offered_data;
   end
 
   // LINK EVENTS AT THE PINS
@@ -555,9 +575,9 @@ module lfs_tb;
   task automatic finish_run();
     $display("words: %0d to the far end, %0d to the block, %0d and %0d lost at link restarts, %0d replays seen",
              to_far_delivered, to_block_delivered, to_far_lost, to_block_lost, ports.replays_seen);
-    $display("checks: %0d rx_up cycles, %0d beat intervals, %0d acknowledgments, %0d frames, %0d ring reads, %0d failovers timed",
-             ports.up_checks, ports.beat_checks, ports.claim_checks, ports.frame_checks, ring.checked_reads,
-             ports.failovers_checked);
+    $display({"checks: %0d rx_up cycles, %0d beat intervals, %0d acknowledgments (%0d values), %0d frames, ",
+              "%0d ring reads, %0d failovers timed"}, ports.up_checks, ports.beat_checks, ports.claim_checks, ports.ack_value_checks, ports.frame_checks,
+             ring.checked_reads, ports.failovers_checked);
     $display("FIGURE cycles %0d", ports.cycle);
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -709,6 +729,7 @@ module lfs_tb;
     watchdog_cycles = 60000;
     set_latencies(20, 20, 20, 20);
     bring_up(short_timing(24));
+    ports.check_ack_values = 1'b1;
     start_traffic(92, 92);
 
     // Single losses and short bursts, with rail B behind rail A by 0 to 5 cycles
@@ -1024,6 +1045,8 @@ module lfs_tb;
   // NOISE
   task automatic run_noise();
     int falls;
+    int corrupted_start;
+    int waited;
     logic [31:0] value;
 
     watchdog_cycles = 110000;
@@ -1070,14 +1093,34 @@ module lfs_tb;
     end
     check_pointers();
 
-    // Counters saturate: rail B toward the block cut for more than 65,535 cycles while idle
+    // Counters saturate: rail B toward the block cut for more than 65,535 cycles, while every frame on rail A is
+    // corrupted. A replay timer of 1 makes the far end send its oldest word again in every cycle.
+    timing_far.replay_timeout = 16'd1;
+    far_load = 100;
+    far_source_on = 1'b1;
+    corrupted_start = to_block_a.frames_corrupted;
+    to_block_a.corrupt_frames = 1000000;
     to_block_b.cut = 1'b1;
     cycles(65600);
+    waited = 0;
+    while (to_block_a.frames_corrupted - corrupted_start < 65600) begin
+      cycles(1);
+      if (++waited > 2000) begin
+        fail($sformatf("only %0d corrupted frames on rail A during the long cut",
+                       to_block_a.frames_corrupted - corrupted_start));
+        break;
+      end
+    end
+    to_block_a.corrupt_frames = 0;
     to_block_b.cut = 1'b0;
+    timing_far.replay_timeout = timing_block.replay_timeout;
     wait_rails_up(3000, "after the long cut");
+    drain(8000);
     check_counters(0, 1'b0);
     reg_read(ADDR_CONTROL_ERRORS, value);
     expect_count("CONTROL_ERRORS rail B after a long cut", int'(value[31:16]), 65535, 65535);
+    reg_read(ADDR_FRAME_ERRORS, value);
+    expect_count("FRAME_ERRORS rail A after every frame was corrupted", int'(value[15:0]), 65535, 65535);
   endtask
 
   // LINK START
@@ -1282,6 +1325,7 @@ module lfs_tb;
     longint fall;
     longint waited;
     int acks_start;
+    longint beats_start;
     int failovers_start;
     int replays_start;
     int seen_start;
@@ -1375,6 +1419,23 @@ module lfs_tb;
     check_counters(0, 1'b1);
     check_pointers();
     start_traffic(100, 100);
+
+    // BEAT_PERIOD of 600 with a window of [599, 601] on both ends, to reach the upper bits of the period
+    timing.beat_period = 16'd600;
+    timing.window_min = 16'd599;
+    timing.window_max = 16'd601;
+    timing_far = timing;
+    program_timing(timing);
+    beats_start = ports.beat_checks;
+    wait_rails_up(6000, "beat period 600");
+    waited = 0;
+    while (ports.beat_checks < beats_start + 2) begin
+      cycles(1);
+      if (++waited > 4000) begin
+        fail($sformatf("%0d beat intervals checked at BEAT_PERIOD 600", ports.beat_checks - beats_start));
+        break;
+      end
+    end
 
     // BEAT_PERIOD and BEAT_WINDOW move both ends to 20 cycles in [19, 21]
     timing.beat_period = 16'd20;
@@ -1605,6 +1666,7 @@ module lfs_tb;
     timing.replay_timeout = 16'd600;
     set_latencies(20, 20, 20, 20);
     bring_up(timing);
+    ports.check_ack_values = 1'b1;
     start_traffic(100, 100);
     cycles(500);
 
