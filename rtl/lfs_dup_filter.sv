@@ -562,27 +562,18 @@ module lfs_dup_filter #(
     end
   end
 
-  for (genvar slice = 0; slice < 2; slice++) begin : g_image
-    logic        gated_clk;
-    logic [31:0] image_in;
-    logic [31:0] image_slice;
+  // SET IMAGE
+  // Both rails' images are registered every cycle and the delivering rail is chosen after the register, so the
+  // late decision stays off these flops. The image is read only in the cycle after a set.
+  logic [63:0] image_a;
+  logic [63:0] image_b;
 
-    assign image_in = (decision.deliver_b ? word[B][slice*32 +: 32] : word[A][slice*32 +: 32])
-                    | set_mask[slice*32 +: 32];
-
-    lfs_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (deliver),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      image_slice <= image_in;
-    end
-
-    assign image[slice*32 +: 32] = image_slice;
+  always_ff @(posedge clk) begin
+    image_a <= word[A] | head_mask_a;
+    image_b <= word[B] | head_mask_b;
   end
+
+  assign image = last_set_by_b ? image_b : image_a;
 
   // OUTPUT REGISTER
   logic [OUT_BITS-1:0] out_word;
