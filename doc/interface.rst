@@ -91,7 +91,7 @@ registered inside the block, on its own edge of the die.
    * - ``tun_rx_data``
      - out
      - 256
-     - Its data.
+     - Its data. ``tun_rx_seq`` and ``tun_rx_data`` are undefined while ``tun_rx_valid`` is 0.
    * - ``tun_rx_active``
      - out
      - 1

@@ -576,12 +576,10 @@ module lfs_dup_filter #(
   assign image = last_set_by_b ? image_b : image_a;
 
   // OUTPUT REGISTER
-  logic [OUT_BITS-1:0] out_word;
-  logic [OUT_BITS-1:0] out_next;
-
-  assign out_next = decision.deliver_b ? {head_seq[B], head_data_b} : {head_seq[A], head_data_a};
-  assign tun_rx_seq = out_word[OUT_BITS-1 -: 16];
-  assign tun_rx_data = out_word[255:0];
+  // Each rail's head is registered while it is valid, and the delivering rail is chosen after the registers, so
+  // the late decision drives one flop instead of the select of 272. The word is undefined while valid is 0.
+  logic [OUT_BITS-1:0] out_word [2];
+  logic                out_from_b;
 
   always_ff @(posedge clk) begin
     if (reset || link_clear) begin
@@ -591,23 +589,36 @@ module lfs_dup_filter #(
     end
   end
 
-  for (genvar slice = 0; slice < OUT_SLICES; slice++) begin : g_out
-    logic                      gated_clk;
-    logic [OUT_SLICE_BITS-1:0] out_slice;
-
-    lfs_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (deliver),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      out_slice <= out_next[slice*OUT_SLICE_BITS +: OUT_SLICE_BITS];
-    end
-
-    assign out_word[slice*OUT_SLICE_BITS +: OUT_SLICE_BITS] = out_slice;
+  always_ff @(posedge clk) begin
+    out_from_b <= decision.deliver_b;
   end
+
+  for (genvar rail = 0; rail < 2; rail++) begin : g_out_rail
+    logic [OUT_BITS-1:0] out_next;
+
+    assign out_next = rail == B ? {head_seq[B], head_data_b} : {head_seq[A], head_data_a};
+
+    for (genvar slice = 0; slice < OUT_SLICES; slice++) begin : g_out
+      logic                      gated_clk;
+      logic [OUT_SLICE_BITS-1:0] out_slice;
+
+      lfs_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (head_valid[rail]),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        out_slice <= out_next[slice*OUT_SLICE_BITS +: OUT_SLICE_BITS];
+      end
+
+      assign out_word[rail][slice*OUT_SLICE_BITS +: OUT_SLICE_BITS] = out_slice;
+    end
+  end
+
+  assign tun_rx_seq = out_from_b ? out_word[B][OUT_BITS-1 -: 16] : out_word[A][OUT_BITS-1 -: 16];
+  assign tun_rx_data = out_from_b ? out_word[B][255:0] : out_word[A][255:0];
 
   // WINDOW DROPS
   logic window_event;
