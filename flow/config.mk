@@ -65,3 +65,4 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_detail.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+-include $(FLOW_DIR)/config_backend.mk

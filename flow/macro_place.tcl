@@ -103,7 +103,9 @@ foreach name [lsort -dictionary [dict keys $bitmap]] {
 # row, against the south band.
 set store_channel 12.0
 set south_band 12.0
-set hub_gap 6.0
+# Closer than the two halos, so that no sliver of rows too narrow for a strap lies between
+# the store and the hub.
+set hub_gap [expr {1.5 * $::env(MACRO_ROWS_HALO_X)}]
 set ram_pitch [grid_up $ram_height $row_step]
 set east_offset [grid_up [expr {$ram_width + $store_channel}] $site_step]
 set pair_width [grid_up [expr {$east_offset + $ram_width}] $site_step]

@@ -1,11 +1,12 @@
-# Reads FLOW_VARS (the flow's variables), FLOORPLAN_ODB, PLACED_ODB and an optional CASE_TCL
-# that damages the loaded design.
+# SETTINGS AND DESIGNS
 source $::env(FLOW_VARS)
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(FLOORPLAN_ODB)
 set start_block [[$start_db getChip] getBlock]
+
+# A test case may damage both loaded designs before the rules run.
 if {[info exists ::env(CASE_TCL)]} {
   source $::env(CASE_TCL)
 }
@@ -237,8 +238,39 @@ dict for {field bits} $buses {
 verdict pins $problems "$signal_pins signal pins on their interface's edge, [dict size $buses] buses in bit order"
 
 # SUPPLIES
-# Every supply pin of every instance is on a supply net of its kind.
+# Every supply pin of every instance is on a supply net of its kind, and every row meets an
+# M5 strap of each supply, through which its rails are fed.
 set problems {}
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        dict lappend straps [$net getName] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+foreach row [$block getRows] {
+  lassign [corners [$row getBBox]] x0 y0 x1 y1
+  dict for {name boxes} $straps {
+    set fed 0
+    foreach box $boxes {
+      lassign $box sx0 sx1 sy0 sy1
+      if {$sx0 >= $x0 && $sx1 <= $x1 && $sy0 < $y1 && $sy1 > $y0} {
+        set fed 1
+        break
+      }
+    }
+    if {!$fed} {
+      lappend problems "row [$row getName] meets no $name strap"
+    }
+  }
+}
+if {[dict size $straps] < 2} {
+  lappend problems "the grid has no M5 straps of both supplies"
+}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set kind [[$iterm getMTerm] getSigType]
@@ -249,7 +281,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict supplies $problems "every supply pin on VDD or VSS"
+verdict supplies $problems "every supply pin on VDD or VSS, every row fed by M5 straps of both"
 
 # ROUTING LAYERS
 # Signals on M1 to M7, and M8 and M9 for the supplies alone.

@@ -2,11 +2,12 @@
 const
   SEQUENCES: 8;
   WINDOW: 2;                -- store words, receive window ahead of cum
-  BEHIND: 4;                -- duplicate and stale region behind cum+1 and tail
+  DUPLICATES: 4;            -- duplicate region behind cum+1, half the space
+  STALE: 4;                 -- stale acknowledgment region behind tail, half the space
   FAST_LATENCY: 1;          -- rail A, cycles
   SLOW_LATENCY: 2;          -- rail B, cycles
-  GUARD_TIME: 4;            -- fast round trip, skew and one turnaround cycle
-  QUIET_TIME: 9;            -- GUARD_TIME, the slow round trip and one turnaround cycle
+  GUARD_TIME: 5;            -- slow round trip and one turnaround cycle
+  QUIET_TIME: 10;           -- GUARD_TIME, the slow round trip and one turnaround cycle
   FRESH_INIT_ONLY: true;    -- restart only on init with init_ack = 0
 
 -- TYPES
@@ -33,7 +34,7 @@ type
   event_t: enum {
     CALM,
     CORE_RESET,
-    RESETS_OVER,            -- no reset from here on
+    FAULTS_OVER,            -- no reset, monitor loss, lost word or noise from here on
     QUIET_DONE,             -- quiet time over, bitmap clear, configuration arrived
     TIMEOUT,
     MONITOR_DOWN_A, MONITOR_DOWN_B,
@@ -54,7 +55,6 @@ type
 
   frame_t: record
     seq: seq_t;
-    data: boolean;
   end;
 
   slot_t: record
@@ -77,7 +77,6 @@ type
     peer_active: boolean;
     head: seq_t;
     tail: seq_t;
-    store: array [offset_t] of boolean;
     delivered: array [offset_t] of boolean;   -- ghost, far end delivered it
     replay: boolean;
     replay_seq: seq_t;
@@ -94,7 +93,7 @@ var
   pipe: array [end_t] of array [rail_t] of array [stage_t] of slot_t;   -- by receiving end
   cut: array [end_t] of flags_t;                                       -- by receiving end
   scenario: scenario_t;
-  resets_over: boolean;
+  faults_over: boolean;
 
 -- ARITHMETIC
 function peer(e: end_t): end_t;
@@ -163,7 +162,6 @@ begin
     undefine n.peer_active;
     undefine n.head;
     undefine n.tail;
-    undefine n.store;
     undefine n.delivered;
     undefine n.replay;
     undefine n.replay_seq;
@@ -202,7 +200,6 @@ begin
     undefine n.init_seen;
     n.head := 0;
     n.tail := 0;
-    undefine n.store;
     undefine n.delivered;
     n.replay := false;
     undefine n.replay_seq;
@@ -267,18 +264,15 @@ begin
     if sending & n.replay then
       word.has_frame := true;
       word.frame.seq := n.replay_seq;
-      word.frame.data := n.store[n.replay_seq % WINDOW];
       n.replay_seq := next(n.replay_seq);
       if n.replay_seq = n.head then
         n.replay := false;
         undefine n.replay_seq;
       end;
     elsif offer & ready(e) then
-      n.store[n.head % WINDOW] := true;
       n.delivered[n.head % WINDOW] := false;
       word.has_frame := true;
       word.frame.seq := n.head;
-      word.frame.data := true;
       n.head := next(n.head);
     end;
 
@@ -306,13 +300,12 @@ begin
     d := distance(f.seq, next(n.cum));
     if d < WINDOW then
       if !n.seen[d] then
-        -- ownership and data, checked against the sender while it holds the word
+        -- ownership, checked against the sender while it holds the word
         assert age = n.pairing "frame delivered from a session that this end is not paired with";
         if age = 0 then
           assert node[p].link = ACTIVE "frame from a sender that is not active";
           assert outstanding(p, f.seq) "word delivered that its sender does not hold";
           assert !node[p].delivered[f.seq % WINDOW] "word delivered twice";
-          assert node[p].store[f.seq % WINDOW] = f.data "delivered data differs from the sent word";
           node[p].delivered[f.seq % WINDOW] := true;
         end;
 
@@ -326,7 +319,7 @@ begin
         end;
       end;
     else
-      assert d >= SEQUENCES - BEHIND "out-of-window frame on legal traffic";
+      assert d >= SEQUENCES - DUPLICATES "out-of-window frame on legal traffic";
     end;
   end;
 end;
@@ -348,7 +341,7 @@ begin
             best := distance(a, n.tail) + 1;
           end;
         else
-          assert distance(n.tail, next(a)) < BEHIND "acknowledgment outside the stale region on legal traffic";
+          assert distance(n.tail, next(a)) < STALE "acknowledgment outside the stale region on legal traffic";
         end;
       end;
     end;
@@ -358,7 +351,6 @@ begin
       best := best - 1;
       s := n.tail;
       assert n.delivered[s % WINDOW] "word retired before the far end delivered it";
-      undefine n.store[s % WINDOW];
       undefine n.delivered[s % WINDOW];
       if n.replay then
         if n.replay_seq = s then
@@ -383,6 +375,7 @@ var
   down: boolean;
   up: boolean;
   failover: boolean;
+  active: rail_t;
 begin
   -- only X sends frames
   if e != 0 then
@@ -402,8 +395,14 @@ begin
       end;
     end;
 
+    -- rail A is the active rail while enabled, a standby loss replays nothing
     if may_replay then
-      failover := (old[0] & !n.tx_ok[0] & n.tx_ok[1]) | (old[1] & !n.tx_ok[1] & n.tx_ok[0]);
+      if old[0] then
+        active := 0;
+      else
+        active := 1;
+      end;
+      failover := old[active] & !n.tx_ok[active] & n.tx_ok[1 - active];
       if failover | (!old[0] & !old[1] & (n.tx_ok[0] | n.tx_ok[1])) then
         start_replay(e);
       end;
@@ -500,9 +499,9 @@ begin
 end;
 
 -- ENVIRONMENT
--- A monitor changes only when its previous report has reached the far end on both rails. Real
--- monitors change at most every three beat periods, which is shorter than the fiber delay, so
--- this leaves out two report changes in flight on one rail.
+-- A monitor changes only when its previous report has reached the far end on both rails. A real
+-- monitor can change every three beat periods, less than the fiber delay, so two report changes
+-- in flight on one rail are left out.
 function reports_arrived(e: end_t): boolean;
 begin
   for r: rail_t do
@@ -524,10 +523,16 @@ end;
 function applicable(e: end_t; event: event_t): boolean;
 begin
   switch event
-  case CORE_RESET, RESETS_OVER:
-    return scenario = RESTARTS & !resets_over;
+  case CORE_RESET:
+    return scenario = RESTARTS & !faults_over;
+  case FAULTS_OVER:
+    return !faults_over;
   case MONITOR_DOWN_A, MONITOR_DOWN_B, LOSE_FRAME_A, LOSE_FRAME_B, LOSE_FRAME_BOTH, NOISE_INIT_A, NOISE_ACK_B:
-    if scenario = RESTARTS then
+    if scenario = RESTARTS | faults_over then
+      return false;
+    end;
+  case LOSE_WORD_A, LOSE_WORD_B, LOSE_WORD_BOTH:
+    if faults_over then
       return false;
     end;
   else
@@ -550,7 +555,7 @@ begin
   case MONITOR_UP_B:
     return !node[e].rx_up[1] & !cut[e][1] & reports_arrived(e);
   case LOSE_FRAME_A, LOSE_FRAME_B, LOSE_FRAME_BOTH:
-    return node[e].link = ACTIVE;
+    return e = 0 & node[e].link = ACTIVE;
   case NOISE_INIT_A:
     return !node[e].rx_up[0];
   case NOISE_ACK_B:
@@ -574,7 +579,6 @@ begin
     s.control.rx_up[0] := !fresh;
     s.control.rx_up[1] := !fresh;
     s.has_frame := true;
-    s.frame.data := false;
     if node[e].link = ACTIVE then
       s.control.ack := (node[e].head + SEQUENCES - 1) % SEQUENCES;
       s.frame.seq := next(node[e].cum);
@@ -590,8 +594,8 @@ begin
   switch event
   case CORE_RESET:
     reset(e);
-  case RESETS_OVER:
-    resets_over := true;
+  case FAULTS_OVER:
+    faults_over := true;
   case QUIET_DONE:
     node[e].link := WAIT;
     undefine node[e].timer;
@@ -660,7 +664,7 @@ ruleset start: scenario_t do
       reset(e);
     end;
     scenario := start;
-    resets_over := start != RESTARTS;
+    faults_over := false;
     if start = ONE_WAY_CUTS then
       cut[0][0] := true;
       cut[1][1] := true;
@@ -736,10 +740,23 @@ invariant "replay pointer inside the store"
     (node[e].link = ACTIVE & node[e].replay) -> outstanding(e, node[e].replay_seq)
   end;
 
+-- A frame is named by its session and its sequence, which stands for its data, so a frame in
+-- flight must never be a full sequence space behind its sender.
+invariant "frames in flight are recent"
+  forall r: rail_t do
+    forall k: stage_t do
+      (k < latency(r) & node[0].link = ACTIVE & pipe[1][r][k].has_frame)
+      -> (pipe[1][r][k].noise
+          | pipe[1][r][k].age != 0
+          | (distance(node[0].head, pipe[1][r][k].frame.seq) >= 1
+             & distance(node[0].head, pipe[1][r][k].frame.seq) <= WINDOW + SLOW_LATENCY))
+    end
+  end;
+
 -- PROGRESS
--- Judged only where no reset can follow, so that a reset cannot help.
+-- Judged once the faults are over, so that neither a reset nor a lucky loss can help.
 liveness "the link comes up and drains its stores"
-  resets_over
+  faults_over
   -> node[0].link = ACTIVE
    & node[1].link = ACTIVE
    & node[0].peer_active

@@ -1,5 +1,4 @@
 # BREAKS utilization outline macros halos pins supplies layers scan
-# Damages the loaded floorplan and placed design so that every floorplan rule is broken once.
 
 # UTILIZATION
 set master [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]

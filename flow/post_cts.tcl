@@ -1,0 +1,315 @@
+set ::clock_tree_built 1
+foreach inst $::clock_roots {
+  $inst setPlacementStatus PLACED
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_propagated_clock [all_clocks]
+
+# DELAY CELLS
+# Delay chains in front of a clock pin, each a buffer placed at the pin's cell.
+set ::delay_count 0
+proc delay_before {iterm master} {
+  set block [ord::get_db_block]
+  set name clock_delay_$::delay_count
+  incr ::delay_count
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [[$iterm getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [$iterm getNet]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  $iterm disconnect
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $iterm connect $output
+  return $inst
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER"} {
+      set name [[$iterm getMTerm] getName]
+      if {$name in {A CLK}} { return $iterm }
+    }
+  }
+  return NULL
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# CORE CLOCK TREE
+# The cells of the core tree below the mux, each with the registers and cells that it drives.
+# A cell below a clock gate is marked gated.
+proc clock_tree {net gated} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$master getName]
+    if {[string match ICG* $name] || ![$master isSequential]} {
+      set output [output_of $inst]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set output [$output getNet]
+      lappend ::tree_children($net) $inst
+      set ::tree_gated($inst) $gated
+      set ::tree_output($inst) $output
+      clock_tree $output [expr {$gated || [string match ICG* $name]}]
+    } else {
+      lappend ::tree_flops($net) $iterm
+    }
+  }
+}
+
+proc flop_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    dict set arrivals $iterm [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc latest_below {net arrivals} {
+  set latest -1e9
+  foreach iterm [expr {[info exists ::tree_flops($net)] ? $::tree_flops($net) : {}}] {
+    if {[dict exists $arrivals $iterm]} { set latest [expr {max($latest, [dict get $arrivals $iterm])}] }
+  }
+  foreach inst [expr {[info exists ::tree_children($net)] ? $::tree_children($net) : {}}] {
+    set latest [expr {max($latest, [latest_below $::tree_output($inst) $arrivals])}]
+  }
+  return $latest
+}
+
+# LATENCY BALANCE
+# The tree builder balances each of its nets alone, so the taps' subtrees and the free and
+# gated registers below them differ by up to 200 ps. Each subtree that ends early gets a
+# chain of delay buffers at its input, from the root down, until its latest register is
+# within one step of the latest register of the clock.
+set step 18.0
+set padded 0
+for {set round 0} {$round < 4} {incr round} {
+  array unset ::tree_children
+  array unset ::tree_flops
+  array unset ::tree_output
+  array unset ::tree_gated
+  clock_tree $::core_clock 0
+  estimate_parasitics -placement
+  set arrivals [flop_arrivals]
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  }
+  set queue [list [list $::core_clock 0.0]]
+  set inserted 0
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net shift
+    foreach inst [expr {[info exists ::tree_children($net)] ? $::tree_children($net) : {}}] {
+      set output $::tree_output($inst)
+      set deficit [expr {$target - [latest_below $output $arrivals] - $shift}]
+      set count [expr {int(($deficit + 0.3 * $step) / $step)}]
+      set added 0.0
+      if {$count > 0 && ![string match clock_trunk* [$inst getName]]} {
+        for {set k 0} {$k < $count} {incr k} {
+          delay_before [input_of $inst] BUFx2_ASAP7_75t_L
+        }
+        set added [expr {$count * $step}]
+        incr inserted $count
+      }
+      lappend queue [list $output [expr {$shift + $added}]]
+    }
+  }
+  incr padded $inserted
+  utl::report [format "Clock balance round %d: target %.1f ps, %d delay buffers" $round $target $inserted]
+  if {$inserted == 0} break
+}
+
+# MACRO CLOCKS
+# Each SRAM clock pin runs 40 ps ahead of the registers that write and read it, so that
+# the macro's 50 ps hold is met at the fast corner without a buffer on every input, and its
+# read data still has the time to reach the read registers. The pin gets its own buffer,
+# fed from the free-running tree net nearest in time ahead of it, with delay buffers between.
+set offset 40.0
+estimate_parasitics -placement
+set arrivals [flop_arrivals]
+set candidates {}
+foreach net [array names ::tree_children] {
+  foreach inst $::tree_children($net) {
+    if {$::tree_gated($inst) || [string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [get_pins "[$inst getName]/Y"]
+    lappend candidates [list $inst [get_property $pin arrival_max_rise]]
+  }
+}
+# The registers within a few gates of a macro's inputs and outputs. The bitmap's reads pass
+# a deeper mux, so where few are found the registers of the macro's own unit stand in.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+proc related_registers {macro} {
+  set found [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$iterm isInputSignal]} {
+      set nets [list $net]
+      for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+          foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} continue
+            set inst [$other getInst]
+            if {[is_register $inst]} {
+              dict set found $inst 1
+            } elseif {![[$inst getMaster] isBlock]} {
+              foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+              }
+            }
+          }
+        }
+        set nets [lsort -unique $next]
+      }
+    } else {
+      set nets [list $net]
+      for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+          foreach other [$net getITerms] {
+            if {![$other isInputSignal]} continue
+            set inst [$other getInst]
+            if {[is_register $inst]} {
+              dict set found $inst 1
+            } elseif {![[$inst getMaster] isBlock]} {
+              set out [output_of $inst]
+              if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+            }
+          }
+        }
+        set nets [lsort -unique $next]
+      }
+    }
+  }
+  if {[dict size $found] < 8} {
+    set unit [join [lrange [split [$macro getName] .] 0 end-3] .]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match "$unit.*" [$inst getName]] && [is_register $inst]} { dict set found $inst 1 }
+    }
+  }
+  return [dict keys $found]
+}
+
+set macro_buffers {}
+foreach record $::macro_clock_pins {
+  lassign $record macro pin_name original
+  set total 0.0
+  set count 0
+  foreach register [related_registers $macro] {
+    set clock_pin [get_pins -quiet "[$register getName]/CLK"]
+    if {$clock_pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    if {![dict exists $arrivals $iterm]} continue
+    set total [expr {$total + [dict get $arrivals $iterm]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 931 "Macro clocks: no register writes or reads [$macro getName]"
+  }
+  set target [expr {$total / $count - $offset}]
+
+  set iterm [$macro findITerm $pin_name]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_score inf
+  foreach candidate $candidates {
+    lassign $candidate inst arrival
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    set slack [expr {$target - $arrival}]
+    if {$slack < 45.0} continue
+    set score [expr {$slack + 0.5 * $distance}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best $inst
+    }
+  }
+  set name macro_clock_[llength $macro_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] $name]
+  lassign [$best getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $::tree_output($best)
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend macro_buffers [list $buffer $iterm $target [$macro getName]]
+}
+
+# Delay buffers go in front of each macro buffer until it is within one step, and the macro
+# buffer is then sized to come nearest the target.
+proc macro_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set inserted 0
+  foreach entry $macro_buffers {
+    lassign $entry buffer iterm target
+    set count [expr {int(($target - [macro_arrival $iterm] + 0.3 * $step) / $step)}]
+    for {set k 0} {$k < $count} {incr k} {
+      delay_before [$buffer findITerm A] BUFx2_ASAP7_75t_L
+      incr inserted
+    }
+  }
+  if {$inserted == 0} break
+}
+set sizes {BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+foreach entry $macro_buffers {
+  lassign $entry buffer iterm target macro
+  set best ""
+  set best_error inf
+  foreach size $sizes {
+    $buffer swapMaster [$db findMaster $size]
+    set error [expr {abs([macro_arrival $iterm] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $size
+    }
+  }
+  $buffer swapMaster [$db findMaster $best]
+  utl::report [format "Macro clock: %s/%s at %.1f ps, target %.1f ps, by %s" $macro \
+    [[$iterm getMTerm] getName] [macro_arrival $iterm] $target $best]
+}
+utl::report "Clock balance: $padded delay buffers in the tree, [llength $macro_buffers] macro clock buffers"
+
+# CONSTRAINTS
+# The SDC is read again so that the port delays follow the mean clock arrival of the built
+# tree. Repair must see the scan paths, so the functional hold on scan_en is lifted as in
+# placement.
+read_sdc $::env(BACKEND_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min

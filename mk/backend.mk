@@ -1,0 +1,76 @@
+# BACK END
+# Clock tree, routing and the final views run in the front end's work area by default, where
+# the placed design is. BACKEND_WORK names another area for a trial, and the placed design
+# is then copied there first.
+FLOW_HOME ?= /opt/orfs/flow
+PLACED_RESULTS := $(abspath $(BUILD)/flow)/results/asap7/bohinj_lfs/base
+BACKEND_WORK ?= $(abspath $(BUILD)/flow)
+BACKEND_CORES := 6
+BACKEND_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/base
+BACKEND_STAMPS = $(BACKEND_WORK)/stamps
+BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(BACKEND_CORES)
+BACKEND_CONFIG := flow/config.mk flow/config_backend.mk
+
+.PHONY: cts grt route final signoff backend-always
+
+# STAMPS
+# A stage's stamp holds the hash of its inputs and is rewritten only when that hash changes,
+# so each stage reruns when the content of its inputs changes, whatever their dates.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@cat $(filter-out backend-always,$^) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+backend-always:
+
+$(BACKEND_STAMPS)/cts.sha1: $(PLACED_RESULTS)/3_place.odb $(PLACED_RESULTS)/3_place.sdc $(BACKEND_CONFIG) \
+  flow/cts.tcl flow/post_cts.tcl constraints/func.sdc backend-always
+	$(content_stamp)
+
+$(BACKEND_STAMPS)/grt.sha1: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_CONFIG) flow/global_route.tcl backend-always
+	$(content_stamp)
+
+$(BACKEND_STAMPS)/route.sha1: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_CONFIG) backend-always
+	$(content_stamp)
+
+$(BACKEND_STAMPS)/final.sha1: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_CONFIG) flow/final_report.tcl \
+  flow/final_timing.tcl backend-always
+	$(content_stamp)
+
+# STAGES
+cts: $(BACKEND_RESULTS)/4_cts.odb
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_STAMPS)/cts.sha1
+	mkdir -p $(BACKEND_RESULTS)
+	if [ "$(BACKEND_RESULTS)" != "$(PLACED_RESULTS)" ]; then \
+	  cp $(PLACED_RESULTS)/3_place.odb $(PLACED_RESULTS)/3_place.sdc $(BACKEND_RESULTS)/; fi
+	$(BACKEND) do-4_1_cts do-4_cts
+
+grt: $(BACKEND_RESULTS)/5_1_grt.odb
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_STAMPS)/grt.sha1
+	$(BACKEND) do-5_1_grt
+
+route: $(BACKEND_RESULTS)/5_route.odb
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_STAMPS)/route.sha1
+	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(BACKEND_RESULTS)/6_final.gds
+$(BACKEND_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/final.sha1
+	$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(BACKEND) do-gds
+
+# SIGN-OFF
+# The full run rebuilds what changed down to the GDS, then runs the sign-off command and the
+# project's own checks. Both run even when the first fails, and either failure fails the target.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+
+signoff: final
+	status=0; \
+	signoff run signoff/bohinj_lfs.toml --out $(SIGNOFF_OUT) || status=1; \
+	if $(MAKE) --no-print-directory -n own-checks >/dev/null 2>&1; then \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	else \
+	  echo "signoff: the project's own checks have no make target own-checks, so they did not run"; status=1; \
+	fi; \
+	exit $$status
