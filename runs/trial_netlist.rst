@@ -50,6 +50,18 @@ Cell count and EB_DEPTH
      - 29,586
      - -127.4
      - -52,932
+   * - buffer space from count, set images after the register
+     - 6
+     - 46,512
+     - 29,745
+     - -74.0
+     - -31,708
+   * - filter output per rail
+     - 6
+     - 45,698
+     - 29,707
+     - -167.0
+     - -51,651
 
 One buffer word costs about 834 cells across both rails, against the plan's 2,000, because the words are plain
 registers behind clock gates. At depth 4 the block came to 41,534 cells, so we set ``EB_DEPTH`` to 6, the value in 2 to
@@ -71,6 +83,25 @@ its 48 slot clock gates::
 
 The buffer had credited the head leaving in the same cycle, so that a full buffer could still take a frame. We now
 judge space from the registered count alone. That costs one entry of absorbed burst, which the specification's loss
-burst derivation now states. The next placement run gives the result.
+burst derivation now states. The next run moved the worst path to the filter's set image and its output register,
+both loaded through a select driven by the late decision. Both now register each rail's candidate every cycle and
+choose after the register. The run after that read -167 ps, with the worst path from one buffer's head sequence through
+the filter's compare and decision into the other buffer's head register, and about 700 failing endpoints, all in the
+receive subsystem. Between runs the worst path moves by up to 90 ps with placement alone.
+
+Setup repair at placement
+-------------------------
+
+The flow repairs setup only after the clock tree, so every figure above is before any repair. A trial
+``repair_timing -setup`` on the last placed database, with placement parasitics, read::
+
+    [INFO RSZ-0094] Found 693 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 109 instances: 29 up, 0 up match, 0 down, 80 VT
+    [INFO RSZ-0040] Inserted 11 buffers.
+    wns max 0.00
+    tns max 0.00
+
+So the receive paths close with a few SLVT swaps, and the placement stage now runs this repair before detailed
+placement is legalized again. The CI run of the flow gives the figure of record.
 
 Not checked in these runs: clock tree, routing, hold and the fast corner.

@@ -1,0 +1,82 @@
+Runs
+====
+
+Every run that decided something, newest last. Setup figures are at SS in the ``func`` mode with 5% derates and 30 ps
+uncertainty, from placement parasitics and ideal clocks. Figures with macros rest on the typical-only macro views and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell and macro area (um2)
+     - Record
+   * - serial CRC
+     - floorplan
+     - -875.5
+     - -137,671
+     - not run
+     - not routed
+     - not routed
+     - 30,609
+     - trial_netlist.rst
+   * - masked CRC, ``EB_DEPTH`` 4
+     - detailed placement
+     - -97.0
+     - -4,045
+     - not run
+     - not routed
+     - not routed
+     - 29,024
+     - trial_netlist.rst
+   * - ``EB_DEPTH`` 6
+     - detailed placement
+     - -71.9
+     - -13,022
+     - not run
+     - not routed
+     - not routed
+     - 29,476
+     - trial_netlist.rst
+   * - any gap shrinks
+     - detailed placement
+     - -127.4
+     - -52,932
+     - not run
+     - not routed
+     - not routed
+     - 29,586
+     - trial_netlist.rst
+   * - buffer space from count, set images after the register
+     - detailed placement
+     - -74.0
+     - -31,708
+     - not run
+     - not routed
+     - not routed
+     - 29,745
+     - trial_netlist.rst
+   * - filter output per rail
+     - detailed placement
+     - -167.0
+     - -51,651
+     - not run
+     - not routed
+     - not routed
+     - 29,707
+     - trial_netlist.rst
+   * - setup repair at placement (trial on the run above)
+     - detailed placement
+     - 0.0
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 29,707 before repair
+     - trial_netlist.rst
