@@ -152,3 +152,38 @@ Link protocol
      - ``tun_rx_active`` output, low outside ``ACTIVE``. The decapsulator discards its ordering state when it falls and
        expects sequence 0 when it rises.
      - linkstart
+
+Model checking
+--------------
+
+The protocol model found three cases against the interface's rules. Their fixes were checked in the model. The
+``QUIET_TIME`` bound is in the interface now. The other two fixes are not yet in the RTL or the bench, so these rows
+are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A control word lost during link start delays one end's ``ACTIVE``, so the other end's last ``WAIT`` word on the
+       slower rail arrives after its guard time and restarts it while the first end accepts words
+     - high
+     - Open in the RTL: an ``ACTIVE`` end restarts only on ``init`` = 1 with ``init_ack`` = 0 after the guard time
+     - protocol model; bench test not written yet
+   * - P2
+     - A replay that starts on a full store just before its acknowledgment arrives sends a copy that lands more than
+       2,048 behind ``cum`` + 1 with two cycles of rail skew, and is counted as out of window on legal traffic
+     - medium
+     - Open in the RTL: a frame up to 4,096 behind ``cum`` + 1 is a duplicate
+     - protocol model; bench test not written yet
+   * - P3
+     - ``QUIET_TIME`` equal to the guard time plus the slower round trip lets a reset end go ``ACTIVE`` on an old
+       answer while the far end restarts
+     - medium
+     - ``QUIET_TIME`` must also cover the far end's turnaround, stated in the interface; the defaults have the margin
+     - protocol model; bench test not written yet

@@ -218,7 +218,8 @@ The link has three states. Both ends start at sequence 0 every time they become 
 ``QUIET`` is entered after a core reset and on that late ``init`` alone. Losing both rails does not restart the link.
 In ``QUIET`` every received frame, acknowledgment and link-start field is ignored, so that frames and acknowledgments
 sent before the far end restarted cannot be taken as new. ``QUIET_TIME`` must cover ``GUARD_TIME`` plus the round trip
-on the slower rail. The store pointers, the filter and the bitmap are cleared on entry to ``QUIET``, and the heartbeat
+on the slower rail plus the far end's turnaround from a received ``init`` to a sent ``init_ack`` (its receive pipeline
+and output register, under 16 cycles). The store pointers, the filter and the bitmap are cleared on entry to ``QUIET``, and the heartbeat
 and the monitors keep running.
 
 In ``ACTIVE`` the block accepts no tunnel word until it has received a usable control word with ``init`` = 0, which shows
