@@ -82,6 +82,8 @@ set_max_delay 4000 -ignore_clock_latency -from [get_ports {ring_node_id[*]}]
 set_false_path -hold -from [get_ports {ring_node_id[*]}]
 
 # TEST
-# With scan_en low every scan flop takes its functional input, so the scan inputs reach
-# no capture in this mode.
-set_false_path -from [get_ports {scan_in[*]}]
+# The scan inputs reach only the scan flops' SI pins, which scan_en = 0 blocks in this mode. They get the
+# shift mode's budget against the core clock so that no input is left without a delay.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 4000 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs

@@ -11,3 +11,6 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
 global_connect
+estimate_parasitics -placement
+report_wns
+report_tns

@@ -80,3 +80,12 @@ are estimates.
      - not routed
      - 29,707 before repair
      - trial_netlist.rst
+   * - CI flow run, setup repair in the placement stage, scan stitched
+     - detailed placement
+     - +0.2 (-166.4 before repair)
+     - 0 (-52,810 before repair)
+     - not run
+     - not routed
+     - not routed
+     - 29,707 at synthesis, 8,259 of cells placed
+     - trial_netlist.rst

@@ -102,6 +102,19 @@ The flow repairs setup only after the clock tree, so every figure above is befor
     tns max 0.00
 
 So the receive paths close with a few SLVT swaps, and the placement stage now runs this repair before detailed
-placement is legalized again. The CI run of the flow gives the figure of record.
+placement is legalized again. The CI flow run from a clean checkout then read, in its placement log::
+
+    0* |  ... | -166.439 |    -1759.2 |   -52809.7 |    703 | u_receive.u_filter.head_fresh\[0\]$_SDFF_PP0_/D
+    final | ... |    0.192 |        0.0 |        0.0 |      0 | u_transmit.u_framer.u_rail_a.tx_crc\[29\]$_DFF_P_/D
+    [INFO RSZ-0051] Resized 185 instances: 44 up, 0 up match, 0 down, 141 VT
+    max displacement            0.7 u
+
+The same run stitched 8 chains over all 10,422 scan flops and passed the floorplan and scan check (53.5% utilization
+with taps at the start, 1.1988 to 1). The flow's stage report of detailed placement is written before this hook, so it
+still shows the figure before repair. The SLVT share after the repair is 7.8% of cells.
+
+The early sign-off run on this database first failed because the stitched chains made ``scan_in`` reach flops in the
+functional mode, where the SDC gave it only a false path, which then matched no path. The ports now carry an input
+delay in that mode, with a budget in the sign-off configuration, and the early run passes.
 
 Not checked in these runs: clock tree, routing, hold and the fast corner.
