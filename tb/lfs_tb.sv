@@ -357,7 +357,7 @@ module lfs_tb;
     end
   end
 
-  // HELPERS
+  // COMMON TASKS
   task automatic cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
