@@ -179,7 +179,8 @@ are open.
      - A replay that starts on a full store just before its acknowledgment arrives sends a copy that lands more than
        2,048 behind ``cum`` + 1 with two cycles of rail skew, and is counted as out of window on legal traffic
      - medium
-     - Open in the RTL: a frame up to 4,096 behind ``cum`` + 1 is a duplicate
+     - Open in the RTL: a frame in the half of the sequence space behind ``cum`` + 1 is a duplicate, as for stale
+       acknowledgments
      - protocol model; bench test not written yet
    * - P3
      - ``QUIET_TIME`` equal to the guard time plus the slower round trip lets a reset end go ``ACTIVE`` on an old

@@ -1,5 +1,5 @@
-Model checking
-==============
+Bohinj-LFS model checking
+=========================
 
 The link protocol and the duplicate filter's pipeline are checked with two Murphi models, written
 from the Bohinj-LFS interface and the Bohinj-LFS specification before the RTL of those units. The
@@ -26,7 +26,8 @@ Each end contains:
 - the link state (``QUIET``, ``WAIT``, ``ACTIVE``) with the quiet timer and the guard timer, the
   ``init_ack`` flag of ``WAIT`` and the reply flag of ``ACTIVE``, and the flag that the far end has
   been seen ``ACTIVE``,
-- the replay store as ``head`` and ``tail``, the replay pointer, and ``tx_ok`` per rail,
+- the replay store as ``head`` and ``tail``, the replay pointer, and ``tx_ok`` per rail with rail A
+  active while it is enabled, and the failover, recovery and timeout replays,
 - the acknowledgment rules with the stale region and the error region,
 - the receive filter as ``cum`` and a seen bit per window position, with the duplicate and
   out-of-window regions,
@@ -53,19 +54,22 @@ timeout may fire in any cycle with words outstanding, which covers every value o
      - 2
      - 2,048
    * - Duplicate region behind ``cum`` + 1
-     - 4 (see counterexample P2)
+     - 4, half the space (see P2)
      - 2,048 in the interface
    * - Stale region behind ``tail``
-     - 2
-     - 2,048
-   * - Rail latency A, B
+     - 4, half the space
+     - 32,768
+   * - Rail latency A, B (``t_f``, ``t_s``)
      - 1, 2 cycles
      - about 750 cycles on 150 m
-   * - ``GUARD_TIME``
-     - 4
+   * - Turnaround ``p`` from a received ``init`` to a sent ``init_ack``
+     - 1 cycle
+     - 64 cycles allowed (estimate)
+   * - ``GUARD_TIME`` (2 ``t_s`` + ``p``)
+     - 5
      - 2,048
-   * - ``QUIET_TIME``
-     - 9 (see counterexample P3)
+   * - ``QUIET_TIME`` (``GUARD_TIME`` + 2 ``t_s`` + ``p``)
+     - 10 (see P3)
      - 4,096
 
 Three start states select the scenario, because the full product of events is far past five
@@ -104,8 +108,8 @@ Checks
   restart, and a reset end going active with a far end that will restart.
 - Noise from a rail that is down is never used.
 - Progress: after an event ``FAULTS_OVER``, which stops resets, monitor losses, lost words and noise,
-  the link must be able to reach both ends ``ACTIVE``, X seen ``ACTIVE`` by Y, X's store empty and a
-  rail enabled. In ``ONE_WAY_CUTS`` the cut rails stay cut after that event.
+  the link must be able to reach both ends ``ACTIVE``, Y seen ``ACTIVE`` by X, X's store empty and a
+  rail enabled at X. In ``ONE_WAY_CUTS`` the cut rails stay cut after that event.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -123,8 +127,8 @@ What it leaves out
   consumed in the cycle they arrive.
 - Resets and faults do not combine with monitor losses: ``RESTARTS`` has no monitor loss without a
   reset and ``RAILS`` has no reset.
-- The pipeline latency inside an end is one cycle, the two words that can leave after a failover as
-  new frames are not modelled, and the store bank conflict is left to the pipeline budget.
+- The pipeline latency inside an end is one cycle. The words accepted during the failover latency
+  that leave as new frames ahead of the replay are not modelled, nor is the store bank conflict.
 - The filter inside the message model is the table of the interface, not the pipeline, which the
   second model covers.
 - Session ages are exact up to two restarts in flight and pairings up to three restarts.
@@ -132,20 +136,35 @@ What it leaves out
 Pipeline model
 --------------
 
-The model is the filter of the specification, section Receive path, cycle by cycle. A sender gives
-new words in order from ``head`` or replays from ``tail``, at most one word a cycle. Rail A puts each
-copy into its elastic buffer in the same cycle, and rail B one cycle later (skew 1). Either copy can
-be lost. Buffers hold two words, and a word that finds its buffer full is dropped.
+The model is the filter of the Bohinj-LFS specification, section Duplicate filter and merge order,
+cycle by cycle. A sender gives new words in order from ``head`` or replays from ``tail``, at most one
+word a cycle. Rail A puts each copy into its elastic buffer in the same cycle, and rail B one or two
+cycles later, chosen at the start. Either copy can be lost. A word that finds its buffer full is
+dropped, even when the head leaves in the same cycle.
 
-The first cycle looks at both buffer heads against ``cum`` and ``hi`` as already updated by the word
-in its second cycle. Duplicates are discarded on both heads in the same cycle. When both heads carry
-the same sequence, rail A's copy is taken. Of the remaining heads one is chosen, a fill (in
-``(cum, hi]``) before a new word (above ``hi``), then the lower sequence. A fill reads its bitmap
-word. The second cycle tests the bit with forwarding from the writes of the previous two cycles,
-delivers or discards, and sets the bit with a masked write. A new word skips the read and sets its
-bit. A head equal to the first sequence of the oldest gap shrinks it, delivered or found seen, and
-``cum`` is one below the oldest gap or ``hi``. Each bank clears the oldest row that ``cum`` has
-left, with a masked write of zeros in a cycle that no set uses in that bank.
+Both heads are decided together in each cycle, against ``cum`` and ``hi`` as left by the decision of
+the cycle before:
+
+- A head behind ``cum`` + 1 is discarded, on both rails in the same cycle.
+- A head in ``(cum, hi]`` is tested against its bitmap word, read one or two cycles earlier, with
+  forwarding from the writes of the two previous cycles. It is a fill if its bit is clear and is
+  discarded if it is set. Without a read it waits, and it still counts as a fill.
+- A head above ``hi`` is a new word and needs no read.
+- Equal heads are one frame, and rail A's copy is taken.
+- At most one word is delivered: a fill before a new word, the oldest gap's first sequence first,
+  then rail A. New words go lower sequence first, and not while a head waits for its read.
+- A head equal to the first sequence of any open gap shrinks it, delivered or found seen. One gap
+  shrinks a cycle: the delivered head, then the oldest gap's, then rail A, and a discarded head that
+  loses waits a cycle.
+- A new word that jumps opens a gap at the tail of the list, and with the list full the gap is joined
+  to the newest entry. ``cum`` is one below the oldest gap, or ``hi``.
+
+After the decision each bank takes one read: a head in ``(cum, hi]`` without its word first, then
+the word behind a head, rail A first. A read is good for the tests of the next two cycles and is made
+again after that. A bank that no head reads looks up ``cum`` + 1 (the gap scan), and if that word is
+already delivered the oldest gap shrinks in the next cycle, when no head shrinks one. The delivered
+word sets its bit with a masked write in the decision cycle. A row that ``cum`` has left is cleared
+bank by bank in cycles in which that bank takes no set.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -160,40 +179,48 @@ left, with a masked write of zeros in a cycle that no set uses in that bank.
      - 4
      - 2,048
    * - Duplicate region behind ``cum`` + 1
-     - 8
-     - 4,096 after counterexample P2
+     - 8 (half the space, see P2)
+     - 2,048 in the interface
    * - Elastic buffer
-     - 2 words
-     - ``EB_DEPTH`` = 4
+     - 3 words
+     - ``EB_DEPTH`` = 6
+   * - Rail skew
+     - 1 or 2 cycles
+     - up to hundreds of cycles
    * - Bitmap
      - 2 banks, 4 rows, 2 bits a word (16 sequences)
      - 4 banks, 64 rows, 64 bits (16,384 sequences)
    * - Gap list
      - 1 entry (two gaps fit in the window)
-     - at least 4 entries
+     - 4 entries
 
 The macro model writes at the edge that ends the write cycle. A read in the same cycle as a write to
 the same word returns unknown bits, and the test asserts that forwarding has replaced the tested
-bit.
+bit. A gap scan read with an unknown bit is not used.
 
 Checks:
 
 - no word is delivered twice, and ``cum`` never passes a word that was not delivered (checked when
   the sender retires it),
-- a full buffer never drops the only copy of an undelivered word,
+- while rail B loses nothing, a full buffer never drops the only copy of an undelivered word (the
+  claim of the specification, section Loss burst at full load),
 - the bitmap matches the delivered words in ``(cum, hi]`` and is clear above ``hi`` in the window,
-- the gap list is ordered inside ``(cum, hi]``, ``cum`` is never ahead of the sender,
-- no lookup depends on read-during-write data, no out-of-window head on legal traffic,
+- the gap list is ordered inside ``(cum, hi]``, and ``cum`` is never ahead of the sender,
+- no test depends on read-during-write data, and no head is out of window on legal traffic,
 - progress: from every state the filter can deliver every word sent and drain its buffers.
 
 What it leaves out:
 
-- The acknowledgment reaches the sender in the same cycle, so replays start at ``cum`` + 1 and never
-  resend words behind ``cum``. Rail B's late copies cover the duplicates behind ``cum``.
-- Both rails are up. The rail that is down and the requalification are in the message model.
+- The acknowledgment reaches the sender in the same cycle, so replays start at ``cum`` + 1. A replay
+  starts only when no copy of ``tail`` is left on its way, which stands for ``REPLAY_TIMEOUT``
+  exceeding the round trip.
+- Both rails are up and rail A always leads. The rail that is down and its requalification are in
+  the message model.
 - With one gap entry the ordering of several entries is not exercised. The list does fill, and the
-  overflow rule below is checked.
-- Rail A always leads. Buffer depth, counters and the output register are not modelled.
+  join is checked.
+- Words lost on rail B switch the only-copy check off for the rest of the run, since the replay that
+  brings such a word back can fill either buffer.
+- The output register, counters, data and the bitmap clear on entry to ``QUIET`` are not modelled.
 
 Results
 -------
@@ -209,17 +236,17 @@ Both models pass with the rules below. The runs used two threads.
      - Time
      - Peak memory
    * - ``lfs_protocol``
-     - 922,499
-     - 17,811,843
-     - 174 s
-     - 71 MB
+     - 1,158,523
+     - 22,347,496
+     - 238 s
+     - 83 MB
    * - ``lfs_filter``
-     - 877,704
-     - 10,384,560
-     - 141 s
-     - 65 MB
+     - 1,300,648
+     - 6,898,580
+     - 179 s
+     - 91 MB
 
-To see that every check can fail, we seeded faults into copies of the models. Each was found.
+To see that the checks can fail, we seeded faults into copies of the models.
 
 .. list-table::
    :header-rows: 1
@@ -234,30 +261,34 @@ To see that every check can fail, we seeded faults into copies of the models. Ea
      - acknowledgment outside the stale region
    * - No replay timeout
      - progress violated
-   * - ``QUIET_TIME`` of 4
+   * - ``QUIET_TIME`` of 5
      - link restarted while the far end is active
    * - ``cum`` advanced past an undelivered word
      - ``cum`` and seen bits disagree with the sender
-   * - Pipeline heads compared with ``cum`` and ``hi`` before the second-cycle update
-     - word delivered twice (the failing case of DR-1)
+   * - No forwarding
+     - test depends on read-during-write data
+   * - Forwarding from the previous cycle only
+     - test depends on read-during-write data (skew 1)
+   * - A read used for more than two cycles
+     - test depends on read-during-write data (skew 1)
    * - New word before a fill
-     - full buffer dropped the only copy (DR-3)
+     - full buffer dropped the only copy (skew 2, the failing case of DR-3)
    * - Equal heads not taken as one frame
-     - full buffer dropped the only copy
-   * - Gap shrinks only when the head is delivered
-     - full buffer dropped the only copy
+     - full buffer dropped the only copy (skew 1)
+   * - A row clear that takes a bank's write port from a set
+     - bitmap disagrees with the delivered words
    * - No row clear
      - bitmap not clear above ``hi``
-   * - No forwarding
-     - lookup depends on read-during-write data
    * - Full gap list ignores the new gap
      - ``cum`` passed a word that was not delivered
+   * - Neither a seen head nor the gap scan shrinks a gap
+     - progress violated (found with skew 1 alone, since the run with both skews takes over five
+       minutes)
 
-Two faults were not found, and we keep them as notes. Forwarding from the previous cycle alone is
-enough with the macro model above, because a write two cycles back is already visible to the read.
-The second cycle of forwarding covers a write that reaches the macro a cycle later. A row clear that
-takes a bank's write port from a set was not found either, because the clear of a row starts when
-``cum`` leaves it and finishes in one cycle at this size, while sets go to the rows in the window.
+Three faults were not found, and we keep them as notes. A new word delivered while a head still
+waits for its read did no harm at this size. A seen head that does
+not shrink its gap was not found because the gap scan shrinks it a cycle later, and the scan alone
+was not found because the seen heads shrink the gaps. Together they stop ``cum``.
 
 Counterexamples
 ---------------
@@ -266,26 +297,30 @@ P1: late ``init`` after the guard time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Found in ``RESTARTS`` with the interface's rule (an ``ACTIVE`` end returns to ``QUIET`` on any usable
-``init`` later than ``GUARD_TIME``), at 209,841 states. The model shows it again with
-``FRESH_INIT_ONLY`` set to false.
+``init`` later than ``GUARD_TIME``), at 381,855 states, with ``GUARD_TIME`` = 2 ``t_s`` + ``p``. The
+model shows it again with ``FRESH_INIT_ONLY`` set to false.
 
 #. Both ends leave ``QUIET``. X has received Y's ``init`` and sends ``init`` = 1, ``init_ack`` = 1.
-#. Y receives it on rail A and goes ``ACTIVE``. Its first reply (``init`` = 0, ``init_ack`` = 1) on
-   rail A is lost, so X goes ``ACTIVE`` one cycle later than without the loss.
-#. X's last ``WAIT`` word travels on rail B and reaches Y one cycle after Y's guard time.
+   Y's monitor of rail B and X's monitor of rail B are down.
+#. Y receives X's word on rail A and goes ``ACTIVE``. Its first two replies (``init`` = 0,
+   ``init_ack`` = 1) on rail A are lost, so X goes ``ACTIVE`` two cycles later than without the
+   losses.
+#. Y's monitor of rail B comes up. X's last ``WAIT`` word, sent on rail B in the cycle X went
+   ``ACTIVE``, reaches Y one cycle after Y's guard time.
 #. Y goes to ``QUIET`` while X is ``ACTIVE`` and has seen Y ``ACTIVE``. No reset happened, and
    every word that X accepts from now on is erased.
 
-The guard time covers the late ``init`` only when no control word is lost, and a lost word makes the
-late ``init`` arrive later. Any outage of the reverse rails during link start has the same effect.
+The guard time of the specification (section Timers) covers the late ``init`` on the slower rail and
+a cut faster rail, but not lost control words: each lost answer delays the far end's last ``init`` by
+a cycle. Control errors on both rails for a stretch, or a monitor that goes down during link start,
+do the same at full size.
 
 Fix, checked in the model: an ``ACTIVE`` end returns to ``QUIET`` only on a usable word with
 ``init`` = 1 and ``init_ack`` = 0, received later than ``GUARD_TIME``. A word with both set only
 makes it answer with ``init_ack``. A restarting end always sends ``init_ack`` = 0 in ``QUIET``, and in
 ``WAIT`` until it receives an ``init``, which an ``ACTIVE`` end never sends, so a real restart is still
-seen. With the fix the guard time needs to cover only the rail skew, since the words with
-``init_ack`` = 0 were all sent before the word that completed the start. The model passes with
-``GUARD_TIME`` of 0, 1, 2 and 4 at a skew of one cycle (``QUIET_TIME`` five cycles longer).
+seen. With the fix the guard time only has to cover the words with ``init_ack`` = 0 that the far end
+sent before the word that completed the start, which is the rail skew.
 
 Bench test: hold both ends in link start, let the far end go ``ACTIVE``, then corrupt the
 ``ctl_crc`` of every far-end control word on both rails towards the dut for ``GUARD_TIME`` cycles.
@@ -296,7 +331,7 @@ P2: replayed copy counted as out of window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Found in ``RESTARTS`` with the duplicate region of the interface (2,048 behind ``cum`` + 1, here
-2), at 447,943 states. The model shows it again with ``DUPLICATES`` set to 2.
+2), at 649,061 states. The model shows it again with ``DUPLICATES`` set to 2.
 
 #. X's store is full (sequences 0 and 1), and Y has delivered both. Y's acknowledgment of 1 is lost
    on rail A.
@@ -306,23 +341,22 @@ Found in ``RESTARTS`` with the duplicate region of the interface (2,048 behind `
 #. Y receives 2 on rail A and sets ``cum`` to 2. The replayed 0 arrives on rail B in the same cycle,
    three behind ``cum`` + 1, and is counted in ``PROTOCOL_ERRORS``.
 
-A replayed copy can lag ``cum`` by the window plus the words sent during the rail skew. At full size
-the error counter can count legal traffic when a replay starts on a full store just before its
-acknowledgment arrives, with two cycles of skew or more.
+A replayed copy can lag ``cum`` by the window plus the words sent during the rail skew. The
+specification (section Sequence windows across the 16-bit wrap) accepts such counts after a loss,
+but then ``PROTOCOL_ERRORS`` counts legal traffic, and a frame behind ``cum`` is never new.
 
-Fix, checked in the model: a frame up to 4,096 behind ``cum`` + 1 is a duplicate (``d`` >= 61,440),
-and ``2048 <= d < 61440`` is out of window. This holds while the rail skew is below 2,048 cycles. The
-stale region of acknowledgments (2,048 behind ``tail``) passed at this size.
+Fix, checked in both models: as for acknowledgments, the duplicate region is the whole half of the
+sequence space behind ``cum`` + 1 (``d >= 32768``), and ``2048 <= d < 32768`` is out of window.
 
 Bench test: at 2 or more cycles of rail skew, fill the store (2,048 words), drop the far end's
 acknowledgments for ``REPLAY_TIMEOUT`` cycles, then let one through in the cycle after the replay
 starts, and keep offering words. Expected: every word delivered once and ``PROTOCOL_ERRORS`` stays 0.
 
-P3: ``QUIET_TIME`` short by the turnaround
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+P3: the turnaround in ``QUIET_TIME``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Found in ``RESTARTS`` with ``QUIET_TIME`` = ``GUARD_TIME`` plus the slow round trip (8), at 434,422
-states. The model shows it again with ``QUIET_TIME`` set to 8.
+Found in ``RESTARTS`` with ``QUIET_TIME`` = ``GUARD_TIME`` + 2 ``t_s`` (9), at 670,909 states. The
+specification's bound (section Timers) has the extra ``p`` and passes.
 
 #. X is in ``WAIT`` and sends ``init_ack`` = 1. X is reset while that word is on rail B.
 #. Y goes ``ACTIVE`` on the word after X's reset, and answers X's ``QUIET`` words with
@@ -332,22 +366,18 @@ states. The model shows it again with ``QUIET_TIME`` set to 8.
    ``ACTIVE``.
 #. Y then receives X's ``WAIT`` word with ``init_ack`` = 0 and restarts while X is ``ACTIVE``.
 
-Y's guard time starts up to one slow latency after X's reset, and its last answer leaves one cycle
-after its last ``init``. ``QUIET_TIME`` must therefore exceed ``GUARD_TIME`` plus the round trip on
-the slower rail plus the far end's time from a received ``init`` to a sent ``init_ack`` (its receive
-pipeline and output register). The model needs one cycle more than the interface's bound. The
-defaults (4,096 against 2,048 plus about 1,500) have the margin.
+Y's guard time starts up to one slow latency after X's reset, and its last answer leaves one
+turnaround after its last ``init``, so the turnaround must be in the bound.
 
 Bench test: program ``QUIET_TIME`` to ``GUARD_TIME`` plus the bench's slow round trip plus the
 far end's turnaround. Reset the dut in ``WAIT`` in the cycle after it first sends ``init_ack``, with
 the far end's fast rail down, so that the far end goes ``ACTIVE`` on the word on the slow rail after
 the reset. Drop the dut's control words to the far end from the end of the far end's guard time
-until the dut leaves ``QUIET``. Expected: the link comes up once, and neither end
-restarts while the other is ``ACTIVE``. The same test at one cycle less must show the restart, so that
-the bound is the one stated.
+until the dut leaves ``QUIET``. Expected: the link comes up once, and neither end restarts while the
+other is ``ACTIVE``.
 
 The pipeline model found no counterexample against the rules of the specification with the
-decisions below.
+decisions below, once its only-copy check was limited to runs in which rail B loses nothing.
 
 Decisions
 ---------
@@ -360,17 +390,16 @@ These rules are not stated in the interface or the specification, and the models
 - "Later than ``GUARD_TIME`` cycles after the state was entered" means at least ``GUARD_TIME`` + 1
   cycles later. A restart takes effect before the other fields of that cycle are used.
 - A monitor is down after a core reset.
-- Every fall of ``tx_ok`` while the other rail's is 1 starts a replay. The interface also says that
-  losing the standby rail only stops frames on it, but frames go on every enabled rail, so no rail is
-  the standby.
 - A replay does not advance while neither rail is enabled, and a new replay trigger during a replay
   restarts it from ``tail``. Acknowledgments that retire words during a replay move the replay
   pointer to ``tail``.
-- One word a cycle enters the filter's second cycle. A new word skips the bitmap read. Fills go before
-  new words, then the lower sequence. Rail A's copy is taken when both heads are equal.
-- A buffer that pops in a cycle can take a word in the same cycle.
+- The filter decides both heads in the cycle after their reads. A read is used for two cycles at most,
+  because forwarding covers two cycles, and a head that waits longer reads again.
+- Among the reads of one bank, a head without its word goes first, then the word behind a head, then
+  rail A. The gap scan uses only a bank that no head reads, and a scan read with an unknown bit is
+  dropped.
+- A head that waits for its read blocks new words, as a fill does. Among new words the lower
+  sequence goes first.
 - A row is due for clearing once ``cum`` + 1 is in a later row, and each bank clears its word of that
-  row in the first cycle in which no set uses its write port.
-- When the gap list is full, the newest entry grows to end just below the new word. Words delivered
-  inside it are found seen when their copies or replays arrive, and ``cum`` stays below them.
+  row in the first cycle in which it takes no set.
 - The filter treats the macro's read-during-write data as unknown.

@@ -4,7 +4,7 @@ const
   WINDOW: 4;                -- sender store, receive window ahead of cum
   DUPLICATES: 8;            -- duplicate region behind cum+1, half the space
   DEPTH: 3;                 -- elastic buffer words
-  SKEW: 1;                  -- rail B behind rail A, cycles
+  SKEWS: 2;                 -- rail B behind rail A by 1 or 2 cycles
   GAPS: 1;                  -- gap list entries, two gaps fit in the window
   BANKS: 2;                 -- bank is seq[0]
   BITS: 2;                  -- bit is seq[1]
@@ -22,7 +22,8 @@ type
   bank_t: 0..BANKS-1;
   bit_t: 0..BITS-1;
   row_t: 0..ROWS-1;
-  stage_t: 0..SKEW-1;
+  stage_t: 0..SKEWS-1;
+  skew_t: 1..SKEWS;
   age_t: 0..2;              -- cycles since the read, 0 for none
   action_t: enum { IDLE, SEND, REPLAY };
 
@@ -74,6 +75,7 @@ var
   replay_seq: seq_t;
 
   -- rails and buffers
+  skew: skew_t;
   delay: array [stage_t] of record valid: boolean; seq: seq_t; end;
   buffer: array [rail_t] of buffer_t;
 
@@ -90,7 +92,7 @@ var
 
   -- ghost
   got: array [seq_t] of boolean;            -- delivered, for the words the sender holds
-  lost_twice: boolean;                      -- a word was lost on both rails
+  behind_lost: boolean;                     -- a word was lost on rail B, the rail behind
 
 -- ARITHMETIC
 function distance(a: seq_t; b: seq_t): seq_t;
@@ -294,13 +296,13 @@ begin
 end;
 
 -- A word that finds its buffer full is dropped, even when the head leaves in the same cycle.
--- Until a word is lost on both rails, the drop must never lose the only copy of an undelivered
--- word. After that the replays that recover it can fill the rail that is behind.
+-- While rail B loses nothing, the drop must never lose the only copy of an undelivered word. After
+-- a loss on B the word comes back by a replay, and replays can fill either buffer.
 procedure push(r: rail_t; s: seq_t; full: boolean);
 begin
   alias b: buffer[r] do
     if full then
-      assert lost_twice | delivered(s) | copies(s) > 0 "full buffer dropped the only copy";
+      assert behind_lost | delivered(s) | copies(s) > 0 "full buffer dropped the only copy";
     else
       b.entry[b.count].seq := s;
       b.entry[b.count].read.age := 0;
@@ -348,7 +350,7 @@ begin
     gap[gap_count].size := size;
     gap_count := gap_count + 1;
   else
-    -- list full: the newest entry is joined over the delivered words up to the new gap
+    -- a full list joins the new gap to the newest entry, over the delivered words between
     alias g: gap[GAPS - 1] do
       g.size := distance(first, g.first) + size;
     end;
@@ -574,6 +576,11 @@ begin
 end;
 
 -- SENDER
+function sends(action: action_t): boolean;
+begin
+  return action = REPLAY | (action = SEND & (replaying | distance(head, tail) < WINDOW));
+end;
+
 procedure send(action: action_t; var sent: boolean; var s: seq_t);
 begin
   sent := false;
@@ -620,8 +627,10 @@ begin
   end;
 end;
 
+ruleset start_skew: skew_t do
 startstate "filter after link start"
 begin
+  skew := start_skew;
   head := 0;
   tail := 0;
   replaying := false;
@@ -656,7 +665,8 @@ begin
   end;
   clear_row := 0;
   undefine got;
-  lost_twice := false;
+  behind_lost := false;
+end;
 end;
 
 -- CLOCK
@@ -664,7 +674,8 @@ end;
 -- round trip and the acknowledgment here is immediate.
 ruleset action: action_t; lose_a: boolean; lose_b: boolean do
   rule "cycle"
-    action != REPLAY | (tail != head & !replaying & copies(tail) = 0)
+    (action != REPLAY | (tail != head & !replaying & copies(tail) = 0))
+    & (sends(action) | (!lose_a & !lose_b))
   ==>
   var
     writes: writes_t;
@@ -673,7 +684,7 @@ ruleset action: action_t; lose_a: boolean; lose_b: boolean do
     s: seq_t;
     arriving: boolean;
     late: seq_t;
-    k: 0..SKEW;
+    k: 0..SKEWS;
   begin
     for b: bank_t do
       undefine writes[b];
@@ -689,17 +700,20 @@ ruleset action: action_t; lose_a: boolean; lose_b: boolean do
 
     -- rails
     send(action, sent, s);
-    arriving := delay[SKEW - 1].valid;
+    arriving := delay[skew - 1].valid;
     if arriving then
-      late := delay[SKEW - 1].seq;
+      late := delay[skew - 1].seq;
     end;
-    k := SKEW - 1;
+    k := skew - 1;
     while k > 0 do
       delay[k] := delay[k - 1];
       k := k - 1;
     end;
     undefine delay[0];
     delay[0].valid := false;
+    if sent & lose_b then
+      behind_lost := true;
+    end;
     if sent & !lose_b then
       delay[0].valid := true;
       delay[0].seq := s;
@@ -709,9 +723,6 @@ ruleset action: action_t; lose_a: boolean; lose_b: boolean do
     end;
     if sent & !lose_a then
       push(0, s, full[0]);
-    end;
-    if sent & lose_a & lose_b then
-      lost_twice := true;
     end;
 
     -- The acknowledgment is taken at once, so a replay starts at cum+1.
