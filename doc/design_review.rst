@@ -156,9 +156,8 @@ Link protocol
 Model checking
 --------------
 
-The protocol model found three cases against the interface's rules. Their fixes were checked in the model. The
-``QUIET_TIME`` bound is in the interface now. The other two fixes are not yet in the RTL or the bench, so these rows
-are open.
+The protocol model found three cases against the interface's rules. Their fixes were checked in the model and are in
+the interface and the RTL. Each has a testbench case, and the P1 and P2 cases fail on the RTL from before the fix.
 
 .. list-table::
    :header-rows: 1
@@ -173,18 +172,17 @@ are open.
      - A control word lost during link start delays one end's ``ACTIVE``, so the other end's last ``WAIT`` word on the
        slower rail arrives after its guard time and restarts it while the first end accepts words
      - high
-     - Open in the RTL: an ``ACTIVE`` end restarts only on ``init`` = 1 with ``init_ack`` = 0 after the guard time
-     - protocol model; bench test not written yet
+     - An ``ACTIVE`` end restarts only on ``init`` = 1 with ``init_ack`` = 0 after the guard time
+     - protocol model; linkstart run (both directions) and the forged late ``WAIT`` word in the registers run
    * - P2
      - A replay that starts on a full store just before its acknowledgment arrives sends a copy that lands more than
        2,048 behind ``cum`` + 1 with two cycles of rail skew, and is counted as out of window on legal traffic
      - medium
-     - Open in the RTL: a frame in the half of the sequence space behind ``cum`` + 1 is a duplicate, as for stale
-       acknowledgments
-     - protocol model; bench test not written yet
+     - A frame in the half of the sequence space behind ``cum`` + 1 is a duplicate, as for stale acknowledgments
+     - protocol model; timeout run at skews 2 to 16; forged frames on both sides of each edge in the registers run
    * - P3
      - ``QUIET_TIME`` equal to the guard time plus the slower round trip lets a reset end go ``ACTIVE`` on an old
        answer while the far end restarts
      - medium
      - ``QUIET_TIME`` must also cover the far end's turnaround, stated in the interface; the defaults have the margin
-     - protocol model; bench test not written yet
+     - protocol model; linkstart run with ``QUIET_TIME`` at the bound and one rail cut

@@ -212,10 +212,12 @@ The link has three states. Both ends start at sequence 0 every time they become 
    * - ``ACTIVE``
      - ``init`` = 0, ``init_ack`` = 1 in the cycle after a usable word with ``init`` = 1 is received, frames and
        acknowledgments
-     - A usable word with ``init`` = 1 is received later than ``GUARD_TIME`` cycles after the state was entered. Goes
-       to ``QUIET``.
+     - A usable word with ``init`` = 1 and ``init_ack`` = 0 is received later than ``GUARD_TIME`` cycles after the
+       state was entered. Goes to ``QUIET``.
 
-``QUIET`` is entered after a core reset and on that late ``init`` alone. Losing both rails does not restart the link.
+``QUIET`` is entered after a core reset and on that late restart request alone. A usable word with ``init`` = 1 and
+``init_ack`` = 1 comes from a far end in ``WAIT`` that has already received this end's ``init``, such as its last
+``WAIT`` word arriving late on the slower rail: it is answered with ``init_ack`` but restarts nothing. Losing both rails does not restart the link.
 In ``QUIET`` every received frame, acknowledgment and link-start field is ignored, so that frames and acknowledgments
 sent before the far end restarted cannot be taken as new. ``QUIET_TIME`` must cover ``GUARD_TIME`` plus the round trip
 on the slower rail plus the far end's turnaround from a received ``init`` to a sent ``init_ack`` (its receive pipeline
@@ -308,9 +310,9 @@ highest delivered. For a frame with sequence ``s``, with ``d = (s - cum - 1) mod
 
    * - Case
      - Outcome
-   * - ``d >= 63488`` (up to 2,048 behind ``cum`` + 1)
+   * - ``d >= 32768`` (the half of the sequence space behind ``cum`` + 1)
      - Duplicate, discarded and not counted.
-   * - ``2048 <= d < 63488``
+   * - ``2048 <= d < 32768``
      - Out of window, dropped and counted in ``PROTOCOL_ERRORS``.
    * - ``d < 2048`` and ``s`` not yet delivered
      - Delivered on the tunnel receive port.

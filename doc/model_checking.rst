@@ -326,6 +326,7 @@ Bench test: hold both ends in link start, let the far end go ``ACTIVE``, then co
 ``ctl_crc`` of every far-end control word on both rails towards the dut for ``GUARD_TIME`` cycles.
 Expected: both ends stay ``ACTIVE`` once they get there, ``tun_rx_active`` never falls, and every
 word accepted by either end is delivered once. The same test with the dut and the far end swapped.
+It is in the linkstart run, and on the RTL from before the fix the dut restarted and the run failed.
 
 P2: replayed copy counted as out of window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,6 +352,9 @@ sequence space behind ``cum`` + 1 (``d >= 32768``), and ``2048 <= d < 32768`` is
 Bench test: at 2 or more cycles of rail skew, fill the store (2,048 words), drop the far end's
 acknowledgments for ``REPLAY_TIMEOUT`` cycles, then let one through in the cycle after the replay
 starts, and keep offering words. Expected: every word delivered once and ``PROTOCOL_ERRORS`` stays 0.
+It is in the timeout run at skews 2, 3, 4, 8 and 16. On the RTL from before the fix it counted one
+frame at each skew from 3 up. At skew 2 the bench's far end, whose ready is registered, sends its
+first new word two cycles after the acknowledgment, so the copy is judged against the old ``cum``.
 
 P3: the turnaround in ``QUIET_TIME``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,7 +378,9 @@ far end's turnaround. Reset the dut in ``WAIT`` in the cycle after it first send
 the far end's fast rail down, so that the far end goes ``ACTIVE`` on the word on the slow rail after
 the reset. Drop the dut's control words to the far end from the end of the far end's guard time
 until the dut leaves ``QUIET``. Expected: the link comes up once, and neither end restarts while the
-other is ``ACTIVE``.
+other is ``ACTIVE``. It is in the linkstart run. The bench's far end turns round in one cycle, and the
+last stale answer reaches the dut 15 cycles before its ``QUIET`` ends, so the case catches a bound
+that is short by that much, not a missing turnaround of 16 cycles alone.
 
 The pipeline model found no counterexample against the rules of the specification with the
 decisions below, once its only-copy check was limited to runs in which rail B loses nothing.

@@ -268,15 +268,16 @@ Sequence windows across the 16-bit wrap
 
 Sequence numbers are 16 bits and all comparisons are modulo 65,536. At most 2,048 words are outstanding, so for an
 acknowledgment ``a`` with ``d = (a - tail) mod 65536`` the retiring range (``d < head - tail``), the stale range
-(``d >= 63488``) and the error range cannot overlap, and the 4,096 values that are legal are far from aliasing across
-the wrap. The filter's ranges at the receiver have the same shape around ``cum + 1``.
+(``d >= 32768``, the half of the space behind ``tail``) and the error range between them cannot overlap. The filter's
+ranges at the receiver have the same shape around ``cum + 1``: duplicates in the half behind it, the window of 2,048
+ahead of it, and out of window between the two.
 
 The slower return rail brings acknowledgments that are behind ``tail``. Without losses an acknowledgment is stale by at
 most the rail skew in cycles, because ``cum`` then moves by one word a cycle. A gap fill can move ``cum`` by up to
-2,048 at once. When a gap holds ``cum`` back while the store is full, the acknowledgment that fills it retires 2,048
-words, and the older acknowledgments still on the slower rail fall one or more below the stale range for up to the rail
-skew. They are counted in ``PROTOCOL_ERRORS`` and ignored. Late frame copies can do the same at the filter. So the
-error counters stay 0 on loss-free skewed traffic, and the bench checks them there.
+2,048 at once, and a replay that starts just before its acknowledgment arrives sends copies that land more than 2,048
+behind ``cum`` + 1. A stale range of only 2,048 counted both as errors on legal traffic (the protocol model's
+counterexample P2 in Bohinj-LFS model checking), so both ranges cover the half of the space behind. So the
+error counters stay 0 on legal skewed traffic, with or without losses, and the bench checks them there.
 
 Transmit and failover
 ---------------------
@@ -403,8 +404,10 @@ Both ends start at sequence 0 each time they become ``ACTIVE``, so a reset at on
 states ``QUIET``, ``WAIT`` and ``ACTIVE`` and their transitions are given in Bohinj-LFS interface, section Link start.
 The design choices behind them are these:
 
-- ``QUIET`` is entered only after a core reset or on a usable ``init`` that arrives later than ``GUARD_TIME`` after
-  entering ``ACTIVE``. Losing both rails stalls transmit and keeps the state, as above.
+- ``QUIET`` is entered only after a core reset or on a usable ``init`` with ``init_ack`` = 0 that arrives later than
+  ``GUARD_TIME`` after entering ``ACTIVE``. A word with both set comes from a far end in ``WAIT`` that has heard this
+  end already: a lost control word can delay the far end's ``ACTIVE`` past the guard time (the protocol model's
+  counterexample P1). Losing both rails stalls transmit and keeps the state, as above.
 - ``QUIET`` ignores every received frame, acknowledgment and link-start field for ``QUIET_TIME``. Frames and
   acknowledgments sent before a restart can still be in flight on the slower rail (750 cycles one way against 50 on a
   short rail), and taken as new they would mark later words with those numbers as seen.
@@ -568,14 +571,17 @@ sends leaves the tunnel receive port once, with its sequence.
      - Corrupted frame and control fields, and random noise on a cut rail
    * - linkstart
      - Reset of the block alone and of the far end alone in mid-traffic, a late ``init``, old frames in flight on the
-       slower rail, ``tun_rx_active`` and the restart at sequence 0
+       slower rail, ``tun_rx_active`` and the restart at sequence 0, late ``WAIT`` words after the guard time (P1) and
+       ``QUIET_TIME`` at its bound (P3)
    * - resets
      - Each reset alone in mid-traffic, both together, at the minimum lengths, from a random start state, in each cycle
        of a ring write and of a status snapshot, and an access in the first cycle after each reset ends
    * - registers
-     - Register map, defaults, the 16-cycle bounds, a core reset alone followed by reads that agree with behaviour
+     - Register map, defaults, the 16-cycle bounds, a core reset alone followed by reads that agree with behaviour,
+       forged frames and acknowledgments on both sides of each window edge
    * - timeout
-     - A word lost on both rails, recovered by the replay timer
+     - A word lost on both rails, recovered by the replay timer, and a replay on a full store that meets its
+       acknowledgment at skews 2 to 16 (P2)
    * - bitmap
      - Same-word lookups in consecutive cycles, row clears against sets, the 16-bit wrap
 

@@ -44,7 +44,7 @@ module lfs_dup_filter #(
 
   // TYPES
   typedef struct packed {
-    logic        duplicate;   // up to 2,048 behind cum + 1
+    logic        duplicate;   // in the half of the sequence space behind cum + 1
     logic        outside;     // out of window
     logic        lookup;      // in (cum, hi], needs the bitmap
     logic        above;       // in (hi, cum + 2048]
@@ -87,8 +87,8 @@ module lfs_dup_filter #(
 
     from_cum = seq + ~cum_value;
     from_hi = seq + ~hi_value;
-    kind.duplicate = &from_cum[15:11];
-    kind.outside = |from_cum[15:11] & ~&from_cum[15:11];
+    kind.duplicate = from_cum[15];
+    kind.outside = ~from_cum[15] & |from_cum[14:11];
     kind.lookup = ~|from_cum[15:11] & &from_hi[15:11];
     kind.above = ~|from_cum[15:11] & ~|from_hi[15:11];
     kind.jump = kind.above & |from_hi[10:0];

@@ -21,12 +21,15 @@ module lfs_link_start (
   logic        quiet_passed;      // at least QUIET_TIME cycles in the state
   logic        guard_passed;      // more than GUARD_TIME cycles in the state
   logic        init_seen;
+  logic        restart_seen;
   logic        init_ack_seen;
   logic        peer_active_seen;
   logic        quiet_done;
 
   // USABLE LINK START FIELDS
   assign init_seen = (control_a.usable & control_a.init) | (control_b.usable & control_b.init);
+  assign restart_seen = (control_a.usable & control_a.init & ~control_a.init_ack)
+                      | (control_b.usable & control_b.init & ~control_b.init_ack);
   assign init_ack_seen = (control_a.usable & control_a.init_ack) | (control_b.usable & control_b.init_ack);
   assign peer_active_seen = (control_a.usable & ~control_a.init) | (control_b.usable & ~control_b.init);
 
@@ -48,8 +51,10 @@ module lfs_link_start (
           next_state = lfs_pkg::LINK_ACTIVE;
         end
       end
+      // A word with init and init_ack comes from a far end in WAIT that has already heard this end, as a late
+      // word on the slower rail does. Only init without init_ack shows a far end that has restarted.
       lfs_pkg::LINK_ACTIVE: begin
-        if (init_seen && guard_passed) begin
+        if (restart_seen && guard_passed) begin
           next_state = lfs_pkg::LINK_QUIET;
         end
       end

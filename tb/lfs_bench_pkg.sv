@@ -281,13 +281,14 @@ package lfs_bench_pkg;
   localparam int FRAME_OUT_OF_WINDOW = 1;
   localparam int FRAME_IN_WINDOW = 2;
 
+  // Duplicates are the whole half of the sequence space behind cum + 1
   function automatic int frame_class(input logic [15:0] seq, input logic [15:0] cum);
     logic [15:0] distance;
     distance = seq - cum - 16'd1;
-    if (distance >= 16'd63488) begin
+    if (distance >= 16'd32768) begin
       return FRAME_DUPLICATE;
     end
-    if (distance >= 16'd2048) begin
+    if (distance >= 16'(WINDOW)) begin
       return FRAME_OUT_OF_WINDOW;
     end
     return FRAME_IN_WINDOW;

@@ -21,6 +21,8 @@ module lfs_channel
   bit forge_ack_armed = 1'b0; // the next word carries this acknowledgment, with a good CRC
   logic [15:0] forge_ack_seq = '0;
   bit forge_init_armed = 1'b0;
+  bit forge_init_ack = 1'b0;  // init_ack of the forged init word
+  bit strip_acks = 1'b0;      // good control words lose their acknowledgment and keep their beat
   bit forge_frame_armed = 1'b0;
   logic [15:0] forge_seq = '0;
   logic [255:0] forge_data = '0;
@@ -67,6 +69,13 @@ module lfs_channel
       end
     end
 
+    // LOST ACKNOWLEDGMENTS
+    if (strip_acks && word.ack_valid && control_ok(word)) begin
+      word.ack_valid = 1'b0;
+      word.ack_seq = '0;
+      word = seal_control(word);
+    end
+
     // FORGED FIELDS
     if (forge_ack_armed && control_ok(word)) begin
       word.ack_valid = 1'b1;
@@ -76,6 +85,7 @@ module lfs_channel
     end
     if (forge_init_armed && control_ok(word)) begin
       word.init = 1'b1;
+      word.init_ack = forge_init_ack;
       word = seal_control(word);
       forge_init_armed = 1'b0;
     end

@@ -61,6 +61,9 @@ module lfs_port_checker
   longint last_init_in = -1000;
   int active_mismatch = 0;
   longint init_ack_due = -1;
+  longint last_request_in = -1000;  // last good word with init = 1 and init_ack = 0
+  longint request_active_age = 0;
+  longint late_wait_words = 0;      // usable init with init_ack after GUARD_TIME, which must not restart
 
   // TRANSMIT MODEL
   longint head = 0;
@@ -111,6 +114,7 @@ module lfs_port_checker
   longint beat_checks = 0;
   longint claim_checks = 0;
   longint frame_checks = 0;
+  longint late_copies = 0;     // frames that arrive more than a window behind the delivered prefix
 
   // EXPECTED COUNTERS, as ranges where the block's exact cycle is free
   int control_errors_low [2] = '{0, 0};
@@ -292,6 +296,10 @@ module lfs_port_checker
         last_init_in = cycle;
         init_since_quiet = 1'b1;
       end
+      if (control_good[r] && rx[r].init && !rx[r].init_ack) begin
+        last_request_in = cycle;
+        request_active_age = active_age;
+      end
     end
 
     // MONITORS
@@ -357,6 +365,10 @@ module lfs_port_checker
           frame_errors_low[r] = saturating(frame_errors_low[r]);
         end
       end
+      if (rx[r].valid && tun_rx_active && active_age > 16 && rx_delivered_cum >= 0
+          && rx_delivered_cum + 1 - unwrap(rx[r].seq, rx_delivered_cum) > WINDOW && frame_ok(rx[r])) begin
+        late_copies++;
+      end
     end
 
     // LINK STATE AT THE PINS
@@ -365,7 +377,15 @@ module lfs_port_checker
       far_active = 1'b0;
       far_active_age = 0;
     end
+    // Only a restart request after GUARD_TIME ends ACTIVE. The pin falls three edges after the word is sampled.
     if (!tun_rx_active && previous_active) begin
+      if (cycle - last_request_in > 8) begin
+        fail($sformatf("tun_rx_active fell with no init = 1, init_ack = 0 received in the 8 cycles before (last %0d cycles ago)",
+                       cycle - last_request_in));
+      end else if (timing_settled && request_active_age + 4 <= longint'(timing.guard_time)) begin
+        fail($sformatf("tun_rx_active fell on a restart request received %0d cycles into ACTIVE, GUARD_TIME is %0d",
+                       request_active_age, timing.guard_time));
+      end
       fall_age = 0;
       epoch_countdown = 3;
       init_since_quiet = 1'b0;
@@ -392,6 +412,11 @@ module lfs_port_checker
       end
     end
     far_active_age = far_active ? far_active_age + 1 : 0;
+    for (int r = 0; r < 2; r++) begin
+      if (usable[r] && rx[r].init && rx[r].init_ack && tun_rx_active && active_age > longint'(timing.guard_time) + 4) begin
+        late_wait_words++;
+      end
+    end
     sure_active = tun_rx_active && active_age > 16;
 
     // ACKNOWLEDGMENTS IN

@@ -65,6 +65,11 @@ module lfs_reference
   logic [15:0] failovers = '0;
   logic [15:0] replays = '0;
 
+  // EVENTS READ BY THE TESTS
+  int restarts = 0;               // ACTIVE left on a received restart request
+  int late_wait_words = 0;        // init with init_ack after GUARD_TIME, answered without a restart
+  int late_duplicates = 0;        // duplicates more than a window behind cum + 1
+
   initial begin
     monitor_reset(monitor[0]);
     monitor_reset(monitor[1]);
@@ -158,6 +163,9 @@ module lfs_reference
     while (buffer.size() > 0 && drop) begin
       kind = frame_class(buffer[0].seq, cum_seq);
       drop = kind != FRAME_IN_WINDOW || seen[buffer[0].seq];
+      if (kind == FRAME_DUPLICATE && 16'(buffer[0].seq - cum_seq - 16'd1) < 16'(65536 - WINDOW)) begin
+        late_duplicates++;
+      end
       if (kind == FRAME_OUT_OF_WINDOW) begin
         window_drops = saturate(window_drops);
       end
@@ -177,6 +185,7 @@ module lfs_reference
     bit previous_ok [2];
     bit any_init;
     bit any_init_ack;
+    bit any_restart;
     bit any_running;
     bit init_ack_next;
     bit accepted;
@@ -265,11 +274,13 @@ module lfs_reference
     // LINK START
     any_init = 1'b0;
     any_init_ack = 1'b0;
+    any_restart = 1'b0;
     any_running = 1'b0;
     for (int r = 0; r < 2; r++) begin
       if (usable[r]) begin
         any_init |= rx[r].init;
         any_init_ack |= rx[r].init_ack;
+        any_restart |= rx[r].init && !rx[r].init_ack;
         any_running |= !rx[r].init;
       end
     end
@@ -295,11 +306,17 @@ module lfs_reference
           init_ack_next = any_init;
         end
       end
+      // Only init without init_ack restarts. A word with both is a late WAIT word of a far end that has already
+      // heard this end, and it is only answered.
       default: begin
         state_age++;
-        if (any_init && state_age > int'(timing.guard_time)) begin
+        if (any_restart && state_age > int'(timing.guard_time)) begin
+          restarts++;
           enter_quiet();
         end else begin
+          if (any_init && state_age > int'(timing.guard_time)) begin
+            late_wait_words++;
+          end
           init_ack_next = any_init;
           if (any_running) begin
             far_active = 1'b1;

@@ -328,15 +328,35 @@ module lfs_tb;
 
   // LINK EVENTS AT THE PINS
   int active_falls = 0;
+  int active_rises = 0;
+  int active_run = 0;
   int far_quiet_entries = 0;
+  int far_restarts_seen = 0;
   bit active_seen = 1'b0;
   logic [1:0] far_state_seen = QUIET;
+  longint last_answer_in = 0;   // last good init_ack from an ACTIVE far end at the block's pins
 
   always @(negedge clk) begin
     if (bench_armed && tun_rx_active !== 1'b1 && active_seen) begin
       active_falls++;
     end
+    if (bench_armed && tun_rx_active === 1'b1 && !active_seen) begin
+      active_rises++;
+    end
     active_seen = bench_armed && tun_rx_active === 1'b1;
+    active_run = active_seen ? active_run + 1 : 0;
+
+    // The far end may restart only while the block is not ACTIVE, which the pin shows one edge late
+    if (far.restarts != far_restarts_seen) begin
+      far_restarts_seen = far.restarts;
+      if (active_run > 4) begin
+        fail($sformatf("the far end restarted while the block had been ACTIVE for %0d cycles", active_run));
+      end
+    end
+    if ((block_a_rx.init_ack === 1'b1 && block_a_rx.init === 1'b0 && control_ok(block_a_rx))
+        || (block_b_rx.init_ack === 1'b1 && block_b_rx.init === 1'b0 && control_ok(block_b_rx))) begin
+      last_answer_in = ports.cycle;
+    end
     if (far_status.link_state == QUIET && far_state_seen != QUIET) begin
       far_quiet_entries++;
     end
@@ -575,9 +595,9 @@ module lfs_tb;
   task automatic finish_run();
     $display("words: %0d to the far end, %0d to the block, %0d and %0d lost at link restarts, %0d replays seen",
              to_far_delivered, to_block_delivered, to_far_lost, to_block_lost, ports.replays_seen);
-    $display({"checks: %0d rx_up cycles, %0d beat intervals, %0d acknowledgments (%0d values), %0d frames, ",
-              "%0d ring reads, %0d failovers timed"}, ports.up_checks, ports.beat_checks, ports.claim_checks, ports.ack_value_checks, ports.frame_checks,
-             ring.checked_reads, ports.failovers_checked);
+    $display("checks: %0d rx_up cycles, %0d beat intervals, %0d acknowledgments (%0d values), %0d frames,", ports.up_checks,
+             ports.beat_checks, ports.claim_checks, ports.ack_value_checks, ports.frame_checks);
+    $display("checks: %0d ring reads, %0d failovers timed", ring.checked_reads, ports.failovers_checked);
     $display("FIGURE cycles %0d", ports.cycle);
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -1124,11 +1144,214 @@ module lfs_tb;
   endtask
 
   // LINK START
+  // Both ends restart together, and the one that enters WAIT last goes ACTIVE first, on the other's init_ack. The
+  // leader's control words are then lost on both rails past its GUARD_TIME, so the other end stays in WAIT and its
+  // WAIT words (init = 1, init_ack = 1) reach the leader late. They must be answered and restart nothing.
+  task automatic link_start_late_wait(input bit block_leads);
+    timing_t timing;
+    timing_t leader;
+    int lost_words;
+    int waited;
+    int falls;
+    int rises;
+    int far_restarts;
+    longint late_start;
+    longint lost_start [2];
+
+    timing = timing_block;
+    drain(8000);
+    leader = timing;
+    leader.quiet_time = timing.quiet_time + 16'd300;
+    if (block_leads) begin
+      program_timing(leader);
+      timing_far = timing;
+    end else begin
+      timing_far = leader;
+    end
+    lost_words = int'(timing.guard_time) + to_far_b.latency + to_block_b.latency;
+    late_start = block_leads ? ports.late_wait_words : longint'(far.late_wait_words);
+    lost_start[0] = to_far_lost;
+    lost_start[1] = to_block_lost;
+
+    fork
+      core_reset_pulse(8);
+      far_reset_pulse(8);
+    join
+    cycles(4);
+    falls = active_falls;
+    rises = active_rises;
+    far_restarts = far.restarts;
+
+    // Every control word of the leader is lost from its first ACTIVE word on
+    waited = 0;
+    while (block_leads ? !(block_a_tx.init === 1'b0 && block_a_tx.init_ack === 1'b1) : far.state != ACTIVE) begin
+      cycles(1);
+      if (++waited > int'(leader.quiet_time) + 2000) begin
+        fail($sformatf("late WAIT words: the %s never went ACTIVE", block_leads ? "block" : "far end"));
+        break;
+      end
+    end
+    if (block_leads) begin
+      to_far_a.corrupt_controls = lost_words;
+      to_far_b.corrupt_controls = lost_words;
+      if (far.state == ACTIVE) begin
+        fail("late WAIT words: the far end went ACTIVE before the block");
+      end
+    end else begin
+      to_block_a.corrupt_controls = lost_words;
+      to_block_b.corrupt_controls = lost_words;
+      if (tun_rx_active === 1'b1) begin
+        fail("late WAIT words: the block went ACTIVE before the far end");
+      end
+    end
+    wait_until_ready(lost_words + 4000, "after late WAIT words");
+
+    if (block_leads) begin
+      $display("late WAIT words: %0d reached the block after its GUARD_TIME", ports.late_wait_words - late_start);
+      if (ports.late_wait_words == late_start) begin
+        fail("late WAIT words: no init with init_ack reached the ACTIVE block after GUARD_TIME");
+      end
+      program_timing(timing);
+    end else begin
+      $display("late WAIT words: %0d reached the far end after its GUARD_TIME", far.late_wait_words - late_start);
+      if (far.late_wait_words == late_start) begin
+        fail("late WAIT words: no init with init_ack reached the ACTIVE far end after GUARD_TIME");
+      end
+      timing_far = timing;
+    end
+    wait_rails_up(3000, "after late WAIT words");
+    start_traffic(100, 100);
+    wait_flowing(4000, "after late WAIT words");
+    cycles(1000);
+    drain(8000);
+    if (active_falls != falls || active_rises != rises + 1 || far.restarts != far_restarts) begin
+      fail($sformatf("late WAIT words: the block rose %0d times and fell %0d times, the far end restarted %0d times",
+                     active_rises - rises, active_falls - falls, far.restarts - far_restarts));
+    end
+    if (to_far_lost != lost_start[0] || to_block_lost != lost_start[1]) begin
+      fail($sformatf("late WAIT words: %0d and %0d accepted words lost", to_far_lost - lost_start[0],
+                     to_block_lost - lost_start[1]));
+    end
+  endtask
+
+  // The block is reset in WAIT in the cycle after its first init_ack, with rail A toward the far end cut, so the
+  // far end goes ACTIVE on that word from the slow rail and answers the block's QUIET words until its GUARD_TIME
+  // ends. The block's later words are lost until its QUIET has ended. QUIET_TIME at GUARD_TIME plus the slow round
+  // trip plus the far end's turnaround must outlast those answers, so the far end restarts on the block's WAIT
+  // words while the block is not ACTIVE, and the link comes up once.
+  task automatic quiet_time_bound();
+    localparam int FAR_TURNAROUND = 1;   // the reference answers a word in the cycle in which it arrives
+    timing_t timing;
+    timing_t bound;
+    longint release_cycle;
+    longint quiet_end;
+    longint far_active_at;
+    longint far_restart_at;
+    int waited;
+    int falls;
+    int rises;
+    int far_restarts;
+    longint lost_start [2];
+
+    timing = timing_block;
+    drain(8000);
+    bound = timing;
+    bound.quiet_time = 16'(int'(timing.guard_time) + to_far_b.latency + to_block_b.latency + FAR_TURNAROUND);
+    program_timing(bound);
+    timing_far = bound;
+    timing_far.quiet_time = bound.quiet_time + 16'd200;
+    to_far_a.cut = 1'b1;
+    waited = 0;
+    while (far_status.rx_up[0]) begin
+      cycles(1);
+      if (++waited > 1000) begin
+        fail("QUIET_TIME bound: the far end's monitor of rail A stayed up");
+        break;
+      end
+    end
+    lost_start[0] = to_far_lost;
+    lost_start[1] = to_block_lost;
+
+    fork
+      core_reset_pulse(8);
+      far_reset_pulse(8);
+    join
+    waited = 0;
+    while (!(block_a_tx.init === 1'b1 && block_a_tx.init_ack === 1'b1)) begin
+      cycles(1);
+      if (++waited > int'(bound.quiet_time) + 2000) begin
+        fail("QUIET_TIME bound: the block never answered init in WAIT");
+        break;
+      end
+    end
+    if (far.state != QUIET) begin
+      fail("QUIET_TIME bound: the far end left QUIET before the block's first init_ack");
+    end
+    falls = active_falls;
+    rises = active_rises;
+    far_restarts = far.restarts;
+    core_reset_pulse(8);
+    release_cycle = ports.cycle;
+    quiet_end = release_cycle + longint'(bound.quiet_time) + 4;
+
+    waited = 0;
+    while (far.state != ACTIVE) begin
+      cycles(1);
+      if (++waited > 2 * to_far_b.latency) begin
+        fail("QUIET_TIME bound: the far end did not go ACTIVE on the block's init_ack from the slow rail");
+        break;
+      end
+    end
+    far_active_at = ports.cycle;
+    while (far.state == ACTIVE && far.state_age < int'(bound.guard_time) - 3) begin
+      cycles(1);
+    end
+    to_far_b.corrupt_controls = int'(quiet_end + to_far_b.latency + 8 - ports.cycle);
+
+    waited = 0;
+    while (far.restarts == far_restarts) begin
+      cycles(1);
+      if (active_rises != rises) begin
+        fail("QUIET_TIME bound: the block went ACTIVE on the far end's answers to its QUIET words");
+        break;
+      end
+      if (++waited > int'(bound.quiet_time) + 4000) begin
+        fail("QUIET_TIME bound: the far end never restarted");
+        break;
+      end
+    end
+    far_restart_at = ports.cycle;
+    $display("QUIET_TIME bound %0d: the far end went ACTIVE %0d cycles after the block's reset", bound.quiet_time,
+             far_active_at - release_cycle);
+    $display("QUIET_TIME bound: its last init_ack reached the block %0d cycles before QUIET ended, its restart %0d after",
+             quiet_end - last_answer_in, far_restart_at - quiet_end);
+    if (last_answer_in < far_active_at || quiet_end - last_answer_in > 64 || far_restart_at < quiet_end) begin
+      fail("QUIET_TIME bound: the far end's answers did not last into the end of the block's QUIET");
+    end
+    wait_until_ready(int'(timing_far.quiet_time) + 4000, "after the QUIET_TIME bound");
+    program_timing(timing);
+    timing_far = timing;
+    to_far_a.cut = 1'b0;
+    wait_rails_up(3000, "after the QUIET_TIME bound");
+    start_traffic(100, 100);
+    wait_flowing(4000, "after the QUIET_TIME bound");
+    cycles(1000);
+    drain(8000);
+    if (active_falls != falls || active_rises != rises + 1 || far.restarts != far_restarts + 1) begin
+      fail($sformatf("QUIET_TIME bound: the block rose %0d times and fell %0d times, the far end restarted %0d times",
+                     active_rises - rises, active_falls - falls, far.restarts - far_restarts));
+    end
+    if (to_far_lost != lost_start[0] || to_block_lost != lost_start[1]) begin
+      fail($sformatf("QUIET_TIME bound: %0d and %0d accepted words lost", to_far_lost - lost_start[0],
+                     to_block_lost - lost_start[1]));
+    end
+  endtask
+
   task automatic run_linkstart();
     int falls;
     int quiet_entries;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     set_latencies(40, 400, 40, 400);
     bring_up(short_timing(400));
     start_traffic(100, 100);
@@ -1168,6 +1391,11 @@ module lfs_tb;
       fail($sformatf("late init on the slow rail: %0d link restarts, expected one", active_falls - falls));
     end
     cycles(1000);
+
+    // Late WAIT words at either end, and QUIET_TIME at its bound
+    link_start_late_wait(1'b1);
+    link_start_late_wait(1'b0);
+    quiet_time_bound();
     drain(8000);
     check_counters(0, 1'b0);
     check_pointers();
@@ -1532,6 +1760,7 @@ module lfs_tb;
       // An init within GUARD_TIME of ACTIVE is answered and ignored, one after it restarts the link
       if (pass == 0) begin
         int falls;
+        longint late;
         falls = active_falls;
         while (ports.cycle < rise + 200) begin
           cycles(1);
@@ -1540,6 +1769,19 @@ module lfs_tb;
         cycles(600);
         if (active_falls != falls) begin
           fail("an init within GUARD_TIME restarted the link");
+        end
+
+        // A late WAIT word (init = 1, init_ack = 1) after GUARD_TIME is answered and restarts nothing
+        late = ports.late_wait_words;
+        to_block_b.forge_init_ack = 1'b1;
+        to_block_b.forge_init_armed = 1'b1;
+        cycles(100);
+        to_block_b.forge_init_ack = 1'b0;
+        if (ports.late_wait_words != late + 1) begin
+          fail($sformatf("%0d forged late WAIT words reached the block, expected 1", ports.late_wait_words - late));
+        end
+        if (active_falls != falls) begin
+          fail("an init with init_ack after GUARD_TIME restarted the link");
         end
         to_block_b.forge_init_armed = 1'b1;
         cycles(100);
@@ -1589,21 +1831,55 @@ module lfs_tb;
       end
     end
 
-    // Frames out of the window count, duplicates do not
-    cum_seq = delivered_to_block_cum[15:0];
-    begin
-      logic [15:0] offsets [5] = '{16'd2049, 16'd63488, 16'd63489, 16'd0, 16'hFFFF};
-      foreach (offsets[i]) begin
-        to_block_a.forge_seq = cum_seq + offsets[i];
-        to_block_a.forge_data = random_word();
-        to_block_a.forge_frame_armed = 1'b1;
-        cycles(40);
-      end
-    end
     ring_cycles(24);
     reg_read(ADDR_PROTOCOL_ERRORS, errors_after);
     expect_count("acknowledgment errors from forged acknowledgments", int'(errors_after[15:0] - errors_before[15:0]), 4, 4);
-    expect_count("out-of-window frames from forged frames", int'(errors_after[31:16] - errors_before[31:16]), 2, 2);
+
+    // Frames against the filter's table. A word lost on both rails holds cum while the far end fills its store, so
+    // hi is cum + 2048 and d = 2047 names a word already delivered.
+    begin
+      longint target;
+      logic [15:0] distances [8] = '{16'd2047, 16'd2048, 16'd32767, 16'd32768, 16'd63487, 16'd63488, 16'd65534,
+                                     16'd65535};
+      bit counted [8] = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+      timing_far.replay_timeout = 16'hFFFF;
+      target = to_block_head;
+      to_block_a.drop_seq = target[15:0];
+      to_block_b.drop_seq = target[15:0];
+      to_block_a.drop_seq_armed = 1'b1;
+      to_block_b.drop_seq_armed = 1'b1;
+      far_source_on = 1'b1;
+      waited = 0;
+      while (!(far_status.head - far_status.tail == 16'(STORE_WORDS) && to_block_pending == 1)) begin
+        cycles(1);
+        if (++waited > 6000) begin
+          fail("forged frames: the far end's store did not fill behind the lost word");
+          break;
+        end
+      end
+      far_source_on = 1'b0;
+      cycles(100);
+      cum_seq = delivered_to_block_cum[15:0];
+      if (cum_seq != target[15:0] - 16'd1) begin
+        fail($sformatf("forged frames: delivered prefix ends at %0d, expected %0d", cum_seq, target[15:0] - 16'd1));
+      end
+      ring_cycles(24);
+      expect_register(ADDR_RX_POINTERS, {cum_seq + 16'd2048, cum_seq}, 32'hFFFF_FFFF, "RX_POINTERS with cum held by a gap");
+      errors_before = errors_after;
+      foreach (distances[i]) begin
+        to_block_a.forge_seq = cum_seq + 16'd1 + distances[i];
+        to_block_a.forge_data = random_word();
+        to_block_a.forge_frame_armed = 1'b1;
+        cycles(40);
+        ring_cycles(24);
+        reg_read(ADDR_PROTOCOL_ERRORS, errors_after);
+        expect_count($sformatf("out-of-window frames from a forged frame at d = %0d", distances[i]),
+                     int'(errors_after[31:16] - errors_before[31:16]), int'(counted[i]), int'(counted[i]));
+        errors_before = errors_after;
+      end
+      timing_far.replay_timeout = timing.replay_timeout;
+      drain(6000);
+    end
     check_counters(2, 1'b1);
 
     // LINK_STATUS and EVENTS with one rail down in each direction
@@ -1657,15 +1933,115 @@ module lfs_tb;
   endtask
 
   // TIMEOUT
+  // The far end fills its store while every acknowledgment toward it is lost, and the first one let through after
+  // its replay timer fires ends the replay. The replayed copies on the slower rail then land more than 2,048 behind
+  // cum + 1, behind new words on the faster rail, and must be taken as duplicates.
+  task automatic replay_behind_window(input int skew);
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    longint copies_start;
+    int waited;
+
+    to_block_b.latency = to_block_a.latency + skew;
+    cycles(300);
+    copies_start = ports.late_copies;
+    ring_cycles(24);
+    reg_read(ADDR_PROTOCOL_ERRORS, errors_before);
+    to_far_a.strip_acks = 1'b1;
+    to_far_b.strip_acks = 1'b1;
+
+    // Set between the far end's steps, so that the first acknowledgment let through reaches it in the step after
+    // the one in which its timer fires
+    waited = 0;
+    @(posedge clk);
+    while (far.stall_time < int'(timing_far.replay_timeout) - 1) begin
+      @(posedge clk);
+      if (++waited > int'(timing_far.replay_timeout) + 1000) begin
+        fail("replay behind the window: the far end's replay timer did not run");
+        break;
+      end
+    end
+    if (far_status.head - far_status.tail != 16'(STORE_WORDS) || far.replay) begin
+      fail($sformatf("replay behind the window: the far end holds %0d words before its replay, not a full store",
+                     far_status.head - far_status.tail));
+    end
+    to_far_a.strip_acks = 1'b0;
+    to_far_b.strip_acks = 1'b0;
+    @(posedge clk);
+    if (!far.replay) begin
+      fail("replay behind the window: the far end's replay did not start");
+    end
+    @(posedge clk);
+    if (far.replay || far_status.head != far_status.tail) begin
+      fail("replay behind the window: the acknowledgment did not end the replay in the step after it started");
+    end
+    cycles(400);
+    if (far_status.head - far_status.tail > 16'd200) begin
+      fail("replay behind the window: the far end's store did not drain after the acknowledgments returned");
+    end
+    ring_cycles(24);
+    reg_read(ADDR_PROTOCOL_ERRORS, errors_after);
+    $display("replay behind the window at skew %0d: %0d copies arrived more than 2048 behind the delivered words", skew,
+             ports.late_copies - copies_start);
+    // The pins see the copy against the delivered words, which trail the filter's cum, so only a larger skew is
+    // sure to show it there
+    if (skew >= 8 && ports.late_copies == copies_start) begin
+      fail($sformatf("replay behind the window at skew %0d: no replayed copy arrived more than 2048 behind", skew));
+    end
+    expect_count($sformatf("PROTOCOL_ERRORS frames after a replay behind the window at skew %0d", skew),
+                 int'(errors_after[31:16] - errors_before[31:16]), 0, 0);
+    expect_count($sformatf("PROTOCOL_ERRORS acknowledgments after a replay behind the window at skew %0d", skew),
+                 int'(errors_after[15:0] - errors_before[15:0]), 0, 0);
+  endtask
+
+  // The same toward the far end: the block's store fills while the far end holds its acknowledgments
+  task automatic replay_behind_far_window(input int skew);
+    longint duplicates_start;
+    logic [15:0] drops_start;
+    int seen_start;
+    int waited;
+
+    to_far_b.latency = to_far_a.latency + skew;
+    cycles(300);
+    duplicates_start = far.late_duplicates;
+    drops_start = far_status.window_drops;
+    far_ack_hold = 1'b1;
+    seen_start = ports.replays_seen;
+    waited = 0;
+    while (ports.replays_seen == seen_start) begin
+      cycles(1);
+      if (++waited > int'(timing_block.replay_timeout) + 1000) begin
+        fail("replay behind the far window: the block's replay timer did not fire");
+        break;
+      end
+    end
+    if (ports.head - ports.tail != STORE_WORDS) begin
+      fail($sformatf("replay behind the far window: the block's store holds %0d words, not a full store",
+                     ports.head - ports.tail));
+    end
+    far_ack_hold = 1'b0;
+    cycles(400);
+    $display("replay behind the far window at skew %0d: %0d copies taken more than 2048 behind cum + 1", skew,
+             far.late_duplicates - duplicates_start);
+    if (far.late_duplicates == duplicates_start) begin
+      fail($sformatf("replay behind the far window at skew %0d: no copy arrived more than 2048 behind cum + 1", skew));
+    end
+    expect_count("far end's out-of-window frames after a replay behind its window", int'(far_status.window_drops - drops_start),
+                 0, 0);
+  endtask
+
   task automatic run_timeout();
     timing_t timing;
     int waited;
+    int p2_skews [5] = '{2, 3, 4, 8, 16};
+    timing_t timing_far_start;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 70000;
     timing = short_timing(24);
     timing.replay_timeout = 16'd600;
     set_latencies(20, 20, 20, 20);
     bring_up(timing);
+    timing_far_start = timing_far;
     ports.check_ack_values = 1'b1;
     start_traffic(100, 100);
     cycles(500);
@@ -1706,6 +2082,21 @@ module lfs_tb;
       end
     end
     wait_flowing(3000, "after the store was full");
+
+    // Full stores and replays behind the window in both directions, acknowledgments sent every cycle
+    timing.replay_timeout = 16'd2600;
+    timing.ack_interval = 16'd1;
+    program_timing(timing);
+    timing_far.replay_timeout = 16'd2600;
+    foreach (p2_skews[i]) begin
+      replay_behind_window(p2_skews[i]);
+    end
+    replay_behind_far_window(64);
+    to_block_b.latency = 20;
+    to_far_b.latency = 20;
+    timing.ack_interval = 16'd16;
+    program_timing(timing);
+    timing_far.replay_timeout = timing_far_start.replay_timeout;
 
     // Both rails lost for a while toward the far end
     timing.replay_timeout = 16'd2500;
