@@ -82,8 +82,9 @@ set_max_delay 4000 -ignore_clock_latency -from [get_ports {ring_node_id[*]}]
 set_false_path -hold -from [get_ports {ring_node_id[*]}]
 
 # TEST
-# The scan inputs reach only the scan flops' SI pins, which scan_en = 0 blocks in this mode. They get the
-# shift mode's budget against the core clock so that no input is left without a delay.
+# The scan inputs reach only the scan flops' SI pins, which scan_en = 0 blocks in this mode. The flow
+# leaves scan_en free so that repair sees the shift paths, and it then times these inputs against the
+# core clock: they get half its period, as the rail inputs do, and the shift budget stays in shift.sdc.
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core -max 4000 $scan_inputs
+set_input_delay {*}$core -max 500 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs

@@ -1,53 +1,38 @@
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um, the average of its lowest layers. The trunk
-# is routed high, so the tree builder gets the resistance of M5 and M6 instead.
+# The platform estimates clock wires at 51 ohm/um, the average of its lowest layers. Clock
+# nets route on M4 to M7 and the long branches high, so the estimate uses M5 and M6 instead.
 set_wire_rc -clock -layers {M5 M6}
 
 # CLOCK ROOTS
-# Each clock port reaches its test clock mux through the port buffer. Placement leaves them
-# where the timing of their nets pulled them, so they are moved back beside the pin, and the
-# mux, an AO21 from synthesis, is made the strong SLVT one, because every register's insertion
-# starts with it.
+# The port buffers and the test clock muxes behind clk, scan_clk and ring_clk go beside their
+# pins and stay fixed until the tree is built, because the tree builder moves a root driver
+# that is not a buffer to the middle of its sinks. The mux, an AO21 from synthesis, becomes
+# the strong SLVT one, since every register's insertion starts with it.
 set block [ord::get_db_block]
 set core_area [$block getCoreArea]
 set db [ord::get_db]
+set ::clock_roots {}
 foreach port {clk scan_clk ring_clk} {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
   set x [expr {max([$core_area xMin], min([$box xMin], [$core_area xMax]))}]
   set y [expr {max([$core_area yMin], min([$box yMin], [$core_area yMax]))}]
   set net [$bterm getNet]
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      $inst setLocation $x $y
-      if {[regexp {^AO21x[12]_ASAP7_75t_} $master]} {
-        $inst swapMaster [$db findMaster AO21x2_ASAP7_75t_SL]
-      } elseif {[regexp {^BUF} $master]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    if {$next eq "NULL"} break
-    set net $next
-  }
-}
-
-# The tree builder moves a root driver that is not a buffer to the middle of its sinks, which
-# would start every register's insertion with the wire back to the pin. The roots are
-# legalized where they stand and fixed until the tree is built.
-set ::clock_roots {}
-foreach port {clk scan_clk ring_clk} {
-  set net [[$block findBTerm $port] getNet]
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
     set next "NULL"
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {$inst ni $::clock_roots} { lappend ::clock_roots $inst }
-      if {[regexp {^BUF} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
+      set master [[$inst getMaster] getName]
+      if {$inst ni $::clock_roots} {
+        lappend ::clock_roots $inst
+        $inst setLocation $x $y
+      }
+      if {[regexp {^AO21x[12]_ASAP7_75t_} $master]} {
+        $inst swapMaster [$db findMaster AO21x2_ASAP7_75t_SL]
+      } elseif {[regexp {^BUF} $master]} {
+        set next [[$inst findITerm Y] getNet]
+      }
     }
     set net $next
   }
@@ -71,22 +56,15 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
 }
 utl::report "Macro clocks: [llength $::macro_clock_pins] clock pins taken off the tree"
 
-# CLOCK GATES
-# Each gate drives the tree of its slice of about 32 registers, so it is made the SLVT gate
-# of four times the drive.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
-  lappend gated_nets [[$inst findITerm GCLK] getNet]
-}
-
-# TRUNK
-# The core clock runs from the mux at the south-west corner to the middle of the core on a
-# repeated trunk, then through a four-level H-tree of SLVT buffers to sixteen taps, one for
-# each region of 1/4 by 1/4 of the core. The tree builder then builds the leaves below the
-# taps. Its own H-tree starts from the middle of the sinks with short segments and came out
-# about 200 ps slower to the far corner.
+# TREE
+# The core clock gets a tree of our own. The tree builder's trees came to 380 to 520 ps of
+# insertion at placement: its last level is a star of long wires, its balance buffers sit on
+# top of that, and each level costs a buffer of about 35 ps at SS however short its wires.
+# Here the registers without a clock gate are grouped in small clusters, each with a leaf
+# buffer, and the clock gates stand at the level of the leaf buffers. From a buffer beside
+# the mux in the south-west corner the drivers are split in quarters at the medians until a
+# group fits one buffer, each quarter getting a buffer at its centroid. Long branches get
+# repeaters about 110 um apart, where wire and buffer delay per um are least.
 set dbu [$block getDbUnitsPerMicron]
 set core_clock "NULL"
 foreach inst $::clock_roots {
@@ -95,6 +73,7 @@ foreach inst $::clock_roots {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] eq [[$block findBTerm clk] getNet]} {
         set core_clock [[$inst findITerm Y] getNet]
+        set core_mux $inst
       }
     }
   }
@@ -104,8 +83,8 @@ if {$core_clock eq "NULL"} {
 }
 set ::core_clock $core_clock
 
-set ::trunk_buffers {}
-proc trunk_buffer {name master x y input} {
+set ::tree_buffers {}
+proc tree_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set core [$block getCoreArea]
@@ -115,99 +94,214 @@ proc trunk_buffer {name master x y input} {
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block "${name}_clk"]
   $output setSigType CLOCK
-  [$inst findITerm A] connect $input
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
   [$inst findITerm Y] connect $output
-  lappend ::trunk_buffers $inst
+  lappend ::tree_buffers $inst
   return $output
 }
 
-set sinks [lmap iterm [$core_clock getITerms] {
-  expr {[$iterm isInputSignal] ? $iterm : [continue]}
-}]
-set x0 [$core_area xMin]
-set y0 [$core_area yMin]
-set width [expr {[$core_area xMax] - $x0}]
-set height [expr {[$core_area yMax] - $y0}]
-set middle_x [expr {$x0 + $width / 2.0}]
-set middle_y [expr {$y0 + $height / 2.0}]
-set root [lindex [lsort [lmap inst $::clock_roots {expr {[[$inst findITerm Y] getNet] eq $core_clock ? $inst : [continue]}}]] 0]
-lassign [$root getLocation] root_x root_y
-
-# Repeaters at most 80 um apart along the trunk, east and then north, the last one at the middle.
-set spacing [expr {80.0 * $dbu}]
-set run_x [expr {abs($middle_x - $root_x)}]
-set length [expr {$run_x + abs($middle_y - $root_y)}]
-set stages [expr {int(ceil($length / $spacing))}]
-set net [trunk_buffer clock_trunk_0 BUFx24_ASAP7_75t_SL $root_x $root_y $core_clock]
-for {set stage 1} {$stage <= $stages} {incr stage} {
-  set along [expr {$length * $stage / $stages}]
-  if {$along <= $run_x} {
-    set x [expr {$root_x + $along}]
-    set y $root_y
-  } else {
-    set x $middle_x
-    set y [expr {$root_y + $along - $run_x}]
-  }
-  set net [trunk_buffer clock_trunk_$stage BUFx24_ASAP7_75t_SL $x $y $net]
-}
-
-# H-tree: each level splits its region in two, across x first, and drives the middles of
-# both halves.
-set nodes [list [list $net $x0 $y0 $width $height]]
-set names [list clock_tree]
-for {set level 0} {$level < 4} {incr level} {
-  set next {}
-  set next_names {}
-  foreach node $nodes name $names {
-    lassign $node input left bottom w h
-    foreach half {0 1} {
-      if {$level % 2 == 0} {
-        set region [list [expr {$left + $half * $w / 2.0}] $bottom [expr {$w / 2.0}] $h]
-      } else {
-        set region [list $left [expr {$bottom + $half * $h / 2.0}] $w [expr {$h / 2.0}]]
-      }
-      lassign $region rl rb rw rh
-      set master [expr {$level < 3 ? "BUFx16f_ASAP7_75t_SL" : "BUFx12f_ASAP7_75t_SL"}]
-      set output [trunk_buffer ${name}_$half $master [expr {$rl + $rw / 2.0}] [expr {$rb + $rh / 2.0}] $input]
-      lappend next [list $output $rl $rb $rw $rh]
-      lappend next_names ${name}_$half
-    }
-  }
-  set nodes $next
-  set names $next_names
-}
-
-# TAPS
-# Every sink moves to the tap of the region that it lies in.
-set tap_nets {}
-foreach node $nodes {
-  lappend tap_nets [lindex $node 0]
-}
-foreach iterm $sinks {
+# Each item is {iterm x y}, with the pin's cell centre in database units.
+proc pin_item {iterm} {
   set box [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  foreach node $nodes {
-    lassign $node tap left bottom w h
-    if {$x >= $left && $x <= $left + $w && $y >= $bottom && $y <= $bottom + $h} break
-  }
-  $iterm disconnect
-  $iterm connect $tap
+  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
+
+proc centroid {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+proc span {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+              + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Halves of equal count, cut at the median of x (index 1) or y (index 2).
+proc halves {items index} {
+  set sorted [lsort -real -index $index $items]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+proc quarters {items} {
+  set result {}
+  foreach half [halves $items 1] {
+    if {[llength $half] < 2} {
+      lappend result $half
+      continue
+    }
+    lappend result {*}[halves $half 2]
+  }
+  return [lmap quarter $result {expr {[llength $quarter] ? $quarter : [continue]}}]
+}
+
+proc groups {items count size} {
+  if {[llength $items] <= $count && [span $items] <= $size} {
+    return [list $items]
+  }
+  set result {}
+  foreach quarter [quarters $items] {
+    lappend result {*}[groups $quarter $count $size]
+  }
+  return $result
+}
+
+# Leaf buffers for a set of register clock pins, hung on the given net.
+set ::leaf_count 0
+proc leaves {registers net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inputs {}
+  foreach group [groups $registers 24 [expr {36 * $dbu}]] {
+    lassign [centroid $group] x y
+    set output [tree_buffer clock_leaf_$::leaf_count BUFx12f_ASAP7_75t_SL $x $y $net]
+    foreach item $group {
+      [lindex $item 0] connect $output
+    }
+    lappend inputs [pin_item [[lindex $::tree_buffers end] findITerm A]]
+    incr ::leaf_count
+  }
+  return $inputs
+}
+
+# SINKS
+set gates {}
+set registers {}
+foreach iterm [$core_clock getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [pin_item $iterm]
+  } else {
+    lappend registers [pin_item $iterm]
+  }
+}
+foreach item [concat $gates $registers] {
+  [lindex $item 0] disconnect
+}
+
+# CLOCK GATES
+# A gate is the SLVT gate of four times the drive, and drives its registers directly as a
+# leaf buffer does. Where a slice is spread, such as the store's write data beside its
+# sixteen macros, the gate is cloned for each local group of its registers, since one gate
+# with a tree below it came out 100 ps later than the free registers.
+set gated_nets {}
+set clones 0
+foreach item $gates {
+  set gate [[lindex $item 0] getInst]
+  $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  set output [[$gate findITerm GCLK] getNet]
+  lappend gated_nets $output
+  set slice [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? [pin_item $iterm] : [continue]}}]
+  if {[llength $slice] == 0} continue
+  set local [groups $slice 40 [expr {40 * $dbu}]]
+  lassign [centroid [lindex $local 0]] x y
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  foreach group [lrange $local 1 end] {
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$clones"]
+    lassign [centroid $group] x y
+    $clone setLocation [expr {round($x)}] [expr {round($y)}]
+    $clone setPlacementStatus PLACED
+    foreach pin {ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$output getName]_clone_$clones"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach member $group {
+      [lindex $member 0] disconnect
+      [lindex $member 0] connect $clone_net
+    }
+    lappend gated_nets $clone_net
+    lappend gates [pin_item [$clone findITerm CLK]]
+    incr clones
+  }
+}
+
+# LEAVES
+set drivers [concat $gates [leaves $registers ""]]
+
+# BRANCHES
+# A group of at most 24 drivers within 90 um hangs on one buffer, and a quarter of three
+# drivers or fewer hangs on the buffer above.
+set ::node_count 0
+proc branch {x0 y0 x1 y1 input} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set stages [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / (110.0 * $dbu))))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
+    set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
+    set input [tree_buffer clock_tree_$::node_count BUFx24_ASAP7_75t_SL $x $y $input]
+    incr ::node_count
+  }
+  return $input
+}
+
+proc build {items net x0 y0} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $items] <= 24 && [span $items] <= 90 * $dbu} {
+    foreach item $items {
+      [lindex $item 0] connect $net
+    }
+    return
+  }
+  foreach quarter [quarters $items] {
+    if {[llength $quarter] <= 3} {
+      foreach item $quarter {
+        [lindex $item 0] connect $net
+      }
+      continue
+    }
+    lassign [centroid $quarter] x y
+    build $quarter [branch $x0 $y0 $x $y $net] $x $y
+  }
+}
+
+# ROOT
+# The first buffer stands beside the mux, so that the mux drives no long wire.
+lassign [$core_mux getLocation] mux_x mux_y
+set trunk [tree_buffer clock_tree_$::node_count BUFx24_ASAP7_75t_SL $mux_x $mux_y $core_clock]
+incr ::node_count
+build $drivers $trunk $mux_x $mux_y
 detailed_placement
-foreach inst $::trunk_buffers {
+foreach inst $::tree_buffers {
   $inst setPlacementStatus FIRM
 }
 
-# The tree builder builds the leaves below the taps and the clock gates, and the ring clock.
-# Given by name, the nets above the taps keep the trunk as it stands.
+# WIDE WIRES
+# The nets between tree buffers carry the long branches, so they route at twice the width
+# and spacing, which halves the wire resistance that sets most of a long branch's delay.
+create_ndr -name clock_double -width {M1:M3 *1 M4:M7 *2 M8:M9 *1} -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
+set wide 0
+foreach inst $::tree_buffers {
+  if {![string match clock_tree_* [$inst getName]]} continue
+  assign_ndr -ndr clock_double -net [[[$inst findITerm Y] getNet] getName]
+  incr wide
+}
+utl::report "Clock tree: $::leaf_count leaf buffers, [llength $gates] clock gates ($clones of them clones) and $::node_count tree buffers"
+
+# RING CLOCK
+# The tree builder builds the ring clock's tree and the trees of any clock gate outside the
+# core tree.
 set ring_clock "NULL"
 foreach inst $::clock_roots {
   if {[regexp {^AO21} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne $core_clock} {
     set ring_clock [[$inst findITerm Y] getNet]
   }
 }
-set clock_nets [lmap net [concat $tap_nets $gated_nets [list $ring_clock]] {$net getName}]
+set clock_nets [list [$ring_clock getName]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output ni $gated_nets} {
+    lappend clock_nets [$output getName]
+  }
+}
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $clock_nets { }]]]
-utl::report "Clock trunk: [llength $::trunk_buffers] buffers to [llength $tap_nets] taps for [llength $sinks] sinks"
-

@@ -1,3 +1,4 @@
+# TREE BUILT
 set ::clock_tree_built 1
 foreach inst $::clock_roots {
   $inst setPlacementStatus PLACED
@@ -28,11 +29,9 @@ proc delay_before {iterm master} {
 }
 
 proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER"} {
-      set name [[$iterm getMTerm] getName]
-      if {$name in {A CLK}} { return $iterm }
-    }
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
   }
   return NULL
 }
@@ -45,8 +44,8 @@ proc output_of {inst} {
 }
 
 # CORE CLOCK TREE
-# The cells of the core tree below the mux, each with the registers and cells that it drives.
-# A cell below a clock gate is marked gated.
+# The buffers and clock gates of the core tree below the mux, each with the registers and
+# cells that it drives. A cell below a clock gate is marked gated.
 proc clock_tree {net gated} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -54,7 +53,7 @@ proc clock_tree {net gated} {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set name [$master getName]
-    if {[string match ICG* $name] || ![$master isSequential]} {
+    if {[regexp {^(BUF|ICG)} $name] && [[$iterm getMTerm] getName] in {A CLK}} {
       set output [output_of $inst]
       if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
       set output [$output getNet]
@@ -62,7 +61,7 @@ proc clock_tree {net gated} {
       set ::tree_gated($inst) $gated
       set ::tree_output($inst) $output
       clock_tree $output [expr {$gated || [string match ICG* $name]}]
-    } else {
+    } elseif {[$master isSequential]} {
       lappend ::tree_flops($net) $iterm
     }
   }
@@ -90,10 +89,10 @@ proc latest_below {net arrivals} {
 }
 
 # LATENCY BALANCE
-# The tree builder balances each of its nets alone, so the taps' subtrees and the free and
-# gated registers below them differ by up to 200 ps. Each subtree that ends early gets a
-# chain of delay buffers at its input, from the root down, until its latest register is
-# within one step of the latest register of the clock.
+# The tree's branches differ in length and depth, so the registers near the mux come about
+# 170 ps before the farthest. Each subtree that ends early gets a chain of delay buffers at
+# its input, from the root down, until its latest register is within 20 ps of the latest
+# register of the clock. Padding to the latest itself would add buffers for no gain in skew.
 set step 18.0
 set padded 0
 for {set round 0} {$round < 4} {incr round} {
@@ -105,7 +104,7 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set arrivals [flop_arrivals]
   if {$round == 0} {
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - 20.0}]
   }
   set queue [list [list $::core_clock 0.0]]
   set inserted 0
@@ -117,7 +116,7 @@ for {set round 0} {$round < 4} {incr round} {
       set deficit [expr {$target - [latest_below $output $arrivals] - $shift}]
       set count [expr {int(($deficit + 0.3 * $step) / $step)}]
       set added 0.0
-      if {$count > 0 && ![string match clock_trunk* [$inst getName]]} {
+      if {$count > 0} {
         for {set k 0} {$k < $count} {incr k} {
           delay_before [input_of $inst] BUFx2_ASAP7_75t_L
         }
@@ -236,7 +235,7 @@ foreach record $::macro_clock_pins {
     lassign [$inst getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
     set slack [expr {$target - $arrival}]
-    if {$slack < 45.0} continue
+    if {$slack < 40.0 + 0.3 * $distance} continue
     set score [expr {$slack + 0.5 * $distance}]
     if {$score < $best_score} {
       set best_score $score
@@ -293,6 +292,9 @@ foreach entry $macro_buffers {
     [[$iterm getMTerm] getName] [macro_arrival $iterm] $target $best]
 }
 utl::report "Clock balance: $padded delay buffers in the tree, [llength $macro_buffers] macro clock buffers"
+
+# SCAN ORDER
+source $::env(FLOW_DIR)/scan_reorder.tcl
 
 # CONSTRAINTS
 # The SDC is read again so that the port delays follow the mean clock arrival of the built

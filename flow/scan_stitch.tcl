@@ -129,10 +129,9 @@ while {$filled < $size && [llength $core]} {
   lappend near $unit
   incr filled [llength [lindex $unit 2]]
 }
-set out [serpentine $near $band 1 1]
-if {[lindex $out end 0] > [lindex [lsort -real -index 0 $near] [expr {[llength $near] / 2}] 0]} {
-  set out [serpentine $near $band 1 0]
-}
+# The outermost band is crossed toward the south edge, where the ring flops begin.
+set bands [llength [lsort -unique [lmap unit $near {expr {int([lindex $unit 1] / $band)}}]]]
+set out [serpentine $near $band 1 [expr {($bands - 1) % 2}]]
 set chains [list [flops_of [concat $out [serpentine $late $band 0 1]]]]
 
 # WEDGES

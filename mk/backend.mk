@@ -5,7 +5,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLACED_RESULTS := $(abspath $(BUILD)/flow)/results/asap7/bohinj_lfs/base
 BACKEND_WORK ?= $(abspath $(BUILD)/flow)
-BACKEND_CORES := 6
+BACKEND_CORES := 8
 BACKEND_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/base
 BACKEND_STAMPS = $(BACKEND_WORK)/stamps
 BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -19,14 +19,14 @@ BACKEND_CONFIG := flow/config.mk flow/config_backend.mk
 # so each stage reruns when the content of its inputs changes, whatever their dates.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@cat $(filter-out backend-always,$^) | sha1sum > $@.new
+	@cat $(filter-out backend-always flow-always,$^) | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
 backend-always:
 
 $(BACKEND_STAMPS)/cts.sha1: $(PLACED_RESULTS)/3_place.odb $(PLACED_RESULTS)/3_place.sdc $(BACKEND_CONFIG) \
-  flow/cts.tcl flow/post_cts.tcl constraints/func.sdc backend-always
+  flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl constraints/func.sdc backend-always
 	$(content_stamp)
 
 $(BACKEND_STAMPS)/grt.sha1: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_CONFIG) flow/global_route.tcl backend-always
@@ -65,7 +65,7 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/final.sha1
 # project's own checks. Both run even when the first fails, and either failure fails the target.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 
-signoff: final
+signoff: final power-sources
 	status=0; \
 	signoff run signoff/bohinj_lfs.toml --out $(SIGNOFF_OUT) || status=1; \
 	if $(MAKE) --no-print-directory -n own-checks >/dev/null 2>&1; then \
@@ -74,3 +74,4 @@ signoff: final
 	  echo "signoff: the project's own checks have no make target own-checks, so they did not run"; status=1; \
 	fi; \
 	exit $$status
+

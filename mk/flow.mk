@@ -13,22 +13,36 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/
   flow/pdn.tcl flow/pdn_store.tcl
 PLACE_INPUTS := $(wildcard flow/place_*.tcl flow/scan_stitch.tcl)
 
-.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-case signoff-early synth-modules
+.PHONY: synth floorplan place power-sources flow-always flow-ci check-floorplan check-floorplan-case signoff-early synth-modules
 
-# Each stage is cleared and run again when its own inputs change, and ORFS then
-# follows its own chain of results from there.
+# Each stage is cleared and run again when the content of its own inputs changes, and ORFS
+# then follows its own chain of results from there. The stamps hold the inputs' hash, so a
+# fresh checkout over a kept build folder reruns nothing that is unchanged.
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+
+$(FLOW_STAMPS)/synth.sha1: $(SYNTH_INPUTS) flow-always
+	$(content_stamp)
+
+$(FLOW_STAMPS)/floorplan.sha1: $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOORPLAN_INPUTS) flow-always
+	$(content_stamp)
+
+$(FLOW_STAMPS)/place.sha1: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(PLACE_INPUTS) flow-always
+	$(content_stamp)
+
+flow-always:
+
 synth: $(FLOW_RESULTS)/1_synth.odb
-$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha1
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha1
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
 place: $(FLOW_RESULTS)/3_place.odb
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha1
 	$(ORFS) clean_place
 	$(ORFS) place
 
@@ -64,3 +78,11 @@ synth-modules: $(FLOW_RESULTS)/1_synth.odb
 	$(ORFS) vars
 	cd $(FLOW_HOME) && . $(FLOW_WORK)/objects/asap7/bohinj_lfs/base/vars.sh && \
 	  yosys -q -l $(FLOW_LOGS)/1_modules.log -c $(abspath flow/module_stat.tcl)
+
+# POWER SOURCES
+# The bump model's feed points follow the die and the grid, so they are written from the
+# floorplan. The file is committed, because every sign-off run reads it; a rebuilt
+# floorplan rewrites it, and a difference then shows in the checkout.
+power-sources: $(FLOW_RESULTS)/2_floorplan.odb scripts/power_sources.tcl
+	POWER_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_SOURCES=signoff/power_sources.toml \
+	  openroad -no_init -no_splash -exit scripts/power_sources.tcl

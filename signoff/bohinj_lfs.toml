@@ -1,4 +1,4 @@
-include = "signoff/bohinj_lfs.limits.toml"
+include = ["signoff/bohinj_lfs.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -32,7 +32,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 0.5]
 
 [[inserted]]
 hold = { scan_en = 0 }
