@@ -168,6 +168,9 @@ same formula, and it is fixed at RTL freeze. ``EB_DEPTH`` moves the size most. T
 at ``EB_DEPTH`` 4 and about 834 cells for each buffer word across both rails, well below the plan's 2,000, so we set
 ``EB_DEPTH`` to 6, the value nearest to 50,000 cells. The run record of the first synthesis gives the count by unit.
 
+The outline is fixed at RTL freeze. Synthesis of the frozen RTL gives a die of 269.46 x 224.64 um (ratio 1.1995) with
+a core of 265.14 x 220.32 um inside a 2.16 um margin, at 53.0% starting utilization.
+
 ===================================================  ======================================
 Part                                                 Cells after scan (estimate)
 ===================================================  ======================================
@@ -227,12 +230,24 @@ Clock plan
 
 The tree starts at the ``clk`` pin in the south-west corner. The farthest loads are the hub and rail registers in the
 north-east corner, 264 + 220 = 484 um away along the routing. Insertion must be at most 350 ps from the pin to each
-flop and macro clock pin at SS, and skew at most 80 ps. The trunk is buffered on M6 and M7.
+flop and macro clock pin at SS, and skew at most 80 ps.
 
-A 484 um trunk with the test mux, a clock gate and two leaf levels comes to 337 to 378 ps (estimate), which leaves no
-margin against 350 ps. So the trunk and the far-corner clock gates use SLVT buffers, the tree builder is given the M6
-and M7 wire resistance instead of the platform's default, and wide registers have one gate per local slice of about
-32 bits to keep gated nets short.
+A 484 um path with the test mux, a clock gate and two leaf levels comes to 337 to 378 ps (estimate), which leaves no
+margin against 350 ps. At SS an SLVT buffer stage costs 35 to 40 ps with its wire, so the number of stages on the
+longest path sets the insertion. We therefore build the core tree ourselves (flow/cts.tcl) with as few stages as the
+distance needs:
+
+- Registers without a clock gate are grouped in clusters of at most 24 within 36 um, each behind a leaf buffer.
+- A clock gate drives its own registers, as a leaf buffer does. Where a slice is spread, as the store's write data is
+  beside its sixteen macros, the gate is cloned for each local group of its registers.
+- From a buffer beside the mux, the leaf buffers and gates are split in quarters at the medians until a group of at
+  most 24 within 90 um fits one buffer. Each quarter gets a buffer at its centroid, and a branch longer than 110 um gets
+  repeaters on the way. The branches between tree buffers route at twice the width and spacing.
+- The subtrees that end early get delay buffers at their inputs until each is within 20 ps of the latest register.
+
+The far-corner path then has the mux, about five repeaters, two levels and the clock gate, one stage above the least
+that the distance allows. The tree builder's own trees, tried first, came to 380 to 520 ps at placement, mostly from
+a last level of long star wires and from balance buffers above it.
 
 Macro clock pins arrive 40 ps (plus or minus 5) ahead of the flops that write and read them:
 

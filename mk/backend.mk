@@ -12,7 +12,7 @@ BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath f
   WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(BACKEND_CORES)
 BACKEND_CONFIG := flow/config.mk flow/config_backend.mk
 
-.PHONY: cts grt route final signoff backend-always
+.PHONY: cts grt route final eco signoff backend-always
 
 # STAMPS
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash changes,
@@ -60,18 +60,41 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/final.sha1
 	$(BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(BACKEND) do-gds
 
+# ECO
+# The last timing misses are repaired on the routed design, which becomes the fill stage of
+# the variant eco; the flow then makes that variant's final report and GDS. The ORFS run
+# target passes the script's exit status through tee, so the result is checked by name.
+ECO_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/eco
+
+$(BACKEND_STAMPS)/eco.sha1: $(BACKEND_RESULTS)/6_final.odb $(BACKEND_CONFIG) flow/eco.tcl flow/final_report.tcl \
+  flow/final_timing.tcl backend-always
+	$(content_stamp)
+
+$(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/6_final.gds
+
+eco: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco.sha1
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
+	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb -a -f $(ECO_RESULTS)/6_1_fill.sdc
+	$(BACKEND) FLOW_VARIANT=eco do-6_report
+	$(BACKEND) FLOW_VARIANT=eco do-gds
+
 # SIGN-OFF
 # The full run rebuilds what changed down to the GDS, then runs the sign-off command and the
 # project's own checks. Both run even when the first fails, and either failure fails the target.
+# SIGNOFF_VARIANT=eco judges the design after the ECO stage instead of the routed one.
+SIGNOFF_VARIANT ?= base
 SIGNOFF_OUT := $(BUILD)/signoff/full
+FINAL_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/$(SIGNOFF_VARIANT)
+SIGNOFF_STAGE := $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
 
-signoff: final power-sources
+signoff: $(SIGNOFF_STAGE) power-sources
 	status=0; \
-	signoff run signoff/bohinj_lfs.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/bohinj_lfs.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	if $(MAKE) --no-print-directory -n own-checks >/dev/null 2>&1; then \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	else \
 	  echo "signoff: the project's own checks have no make target own-checks, so they did not run"; status=1; \
 	fi; \
 	exit $$status
-

@@ -3,7 +3,7 @@
 # command line, for example make scan-sim SCAN_NETLIST=other.v.
 OWN_WORK := $(abspath $(BUILD)/own_checks)
 OWN_RUNS ?= $(OWN_WORK)
-OWN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+OWN_ODB ?= $(FINAL_RESULTS)/6_final.odb
 OWN_NETLIST ?= $(OWN_WORK)/netlist/$(basename $(notdir $(OWN_ODB))).v
 MACRO_MODELS := $(wildcard models/macros/*.sv)
 OPENROAD = openroad -no_init -no_splash -exit
@@ -71,7 +71,7 @@ CLOCK_CORNERS := SS TT FF
 CLOCK_SDC_func ?= constraints/func.sdc
 CLOCK_SDC_shift ?= constraints/shift.sdc
 SIGNOFF_OUT ?= $(BUILD)/signoff/bohinj_lfs
-CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/CORNER.spef $(FLOW_RESULTS)/6_final.spef
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/CORNER.spef $(FINAL_RESULTS)/6_final.spef
 CLOCK_RUNS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),clock-report-$(mode)-$(corner)))
 
 clock-report: $(CLOCK_ODB)

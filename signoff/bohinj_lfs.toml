@@ -2,10 +2,15 @@ include = ["signoff/bohinj_lfs.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The routed design of the flow's base variant; -D variant=eco judges the design after the
+# ECO stage.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/bohinj_lfs/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bohinj_lfs/base/6_final.odb"
-gds = "build/flow/results/asap7/bohinj_lfs/base/6_final.gds"
+odb = "build/flow/results/asap7/bohinj_lfs/$variant/6_final.odb"
+gds = "build/flow/results/asap7/bohinj_lfs/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,70 @@
+# ROUTED DESIGN
+# The routed and filled design of the base variant, with its constraints as the flow last
+# wrote them (built tree, scan_en free) and the parasitics that its final report extracted,
+# read for each corner.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# CELLS BEFORE
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+# Setup first, then hold with the same margins as the flow. The fillers leave room for the
+# new buffers, and the global routing follows each change.
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
+detailed_placement
+check_placement
+
+# CHANGED NETS
+# Each net on a new, moved or resized cell loses its wires, so that the router draws it
+# again to the cell's pins as they now stand.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "ECO: [dict size $changed] nets to route again"
+global_route -end_incremental
+
+# ROUTING AND FILL
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# RESULT
+# The result stands as the fill stage of the eco variant, whose final report and GDS the
+# flow then makes.
+set eco_results [file join [file dirname $::env(RESULTS_DIR)] eco]
+file mkdir $eco_results
+write_db $eco_results/6_1_fill.odb
+write_sdc -no_timestamp $eco_results/6_1_fill.sdc

@@ -1,0 +1,149 @@
+Clock tree
+==========
+
+These runs decided the structure of the core clock tree. All figures are the ``clk`` arrival at the register clock pins
+at SS (0.63 V, 100 C) with 5% late derate, in ps from the ``clk`` pin. Unless a row says otherwise they rest on placement
+parasitics with the clock wires estimated at the average of M5 and M6, and no delay buffers for balance. Rows that name
+global-route parasitics rest on those. The first two tables ran on the placed netlist from before the link start and
+filter fixes (same size and floorplan), the last on the placed netlist of the first full pass.
+
+The limits are 350 ps of insertion and 80 ps of skew. The far registers lie 484 um from the pin along the routing, and
+an SLVT buffer stage with its wire costs 35 to 40 ps at SS, so the stage count on the longest path sets the insertion.
+
+Tree builder
+------------
+
+The tree builder (``clock_tree_synthesis``) with SLVT buffers, sink clustering and the clock gates' nets listed or
+not. Its last level is a star of long wires from one buffer to ten leaf buffers (50 fF, 100 ps), and with balance on
+it adds three delay buffers above the root::
+
+     1   19.9  113.3   55.6   57.5 ^ _72140_/Y (AO21x2_ASAP7_75t_SL)
+     1   18.0   24.0   51.6  109.2 ^ wire19994/Y (BUFx12f_ASAP7_75t_SL)
+     ...
+    10   56.6   17.4   29.2  393.5 ^ clkbuf_4_5_0_core_clk_regs/Y (BUFx16f_ASAP7_75t_SL)
+    17   11.2   28.7  123.7  517.2 ^ clkbuf_leaf_7_core_clk_regs/Y (BUFx16f_ASAP7_75t_SL)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Minimum
+     - Mean
+     - Maximum
+   * - stock tree from the mux, balance on
+     - 426
+     - 465
+     - 518
+   * - our repeaters from the mux to the centroid, tree builder below
+     - 384
+     - 444
+     - 578
+   * - the same with the clock gates' nets listed
+     - 389
+     - 452
+     - 511
+   * - the same with smaller clusters (12 within 25 um)
+     - 383
+     - 454
+     - 546
+
+Own tree
+--------
+
+flow/cts.tcl builds the core tree itself, as the specification's clock plan describes. Each step below fixed the cause
+that the worst path showed in the step before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Minimum
+     - Mean
+     - Maximum
+   * - halves, a buffer each, repeaters every 60 um: ten levels on the far path, a store write gate driving 32
+       registers spread over 100 um (344 ps slew)
+     - 434
+     - 497
+     - 646
+   * - quarters, repeaters every 100 um, spread gates given leaf buffers
+     - 363
+     - 425
+     - 570
+   * - spread gates cloned for each local group of their registers
+     - 384
+     - 412
+     - 468
+   * - root beside the mux instead of a trunk to the centroid, 130 um
+     - 286
+     - 348
+     - 454
+   * - quarters of three drivers or fewer hang on the buffer above, groups of 24 within 90 um, 110 um
+       (the first full pass)
+     - 257
+     - 335
+     - 428
+   * - the same, groups of 40 within 120 um
+     - 257
+     - 334
+     - 417
+
+After the step before last the far path has the mux, the root, four repeaters, two levels of quarters, the bottom
+buffer and the clock gate, one stage above the least that the distance allows::
+
+     1    1.9   14.9   19.3 1020.9 ^ _72140_/Y (AO21x2_ASAP7_75t_SL)
+     4   33.2   22.3   22.6 1043.5 ^ clock_tree_0/Y (BUFx24_ASAP7_75t_SL)
+     1   16.7   22.9   56.3 1099.8 ^ clock_tree_69/Y (BUFx24_ASAP7_75t_SL)
+     1   16.7   18.8   38.4 1138.2 ^ clock_tree_70/Y (BUFx24_ASAP7_75t_SL)
+     1   17.5   18.8   37.7 1175.9 ^ clock_tree_71/Y (BUFx24_ASAP7_75t_SL)
+     4   42.7   37.0   42.5 1218.3 ^ clock_tree_72/Y (BUFx24_ASAP7_75t_SL)
+     4   30.7   29.9   41.2 1259.5 ^ clock_tree_73/Y (BUFx24_ASAP7_75t_SL)
+    18   57.6   37.5   38.4 1297.9 ^ clock_tree_75/Y (BUFx24_ASAP7_75t_SL)
+    32   19.7   57.9   57.4 1355.3 ^ u_transmit.u_store.g_channel[2].g_slice[7].u_write_gate.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+
+(This is the early capture path of a setup report, so it reads about 60 ps below the late arrival in the table.)
+
+First full pass and the next step
+---------------------------------
+
+On the placed netlist of the first full pass the tree was built as in the fifth row of the own tree, with the branches
+between tree buffers on wires of twice the width and spacing, and then balanced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Minimum
+     - 1st percentile
+     - Mean
+     - 99th percentile
+     - Maximum
+   * - after balance (1,011 delay buffers), placement parasitics
+     - 369
+     - 395
+     - 411
+     - 435
+     - 444
+   * - the same with global-route parasitics, before the repair at global route
+     - 360
+     - 386
+     - 415
+     - 466
+     - 485
+   * - unbalanced, global-route parasitics
+     - 253
+     - 257
+     - 330
+     - 453
+     - 469
+   * - unbalanced, repeaters every 200 um and groups of 40 within 120 um, global-route parasitics
+     - 260
+     - 272
+     - 332
+     - 415
+     - 429
+
+Global-route parasitics add 30 to 60 ps at the far registers, and they spread the balanced tree from 40 ps between
+the 1st and 99th percentile to 80 ps, because the balance was made on placement parasitics. Repeaters every 200 um on
+the wide wires and larger bottom groups take about 40 ps off the far registers. That change was measured after the
+first full pass had started and is not in it. Neither brings the insertion to 350 ps: the far registers still need
+about eight stages of 35 to 45 ps. What remains open is listed in signoff/pending.
