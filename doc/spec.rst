@@ -242,7 +242,9 @@ distance needs:
   beside its sixteen macros, the gate is cloned for each local group of its registers.
 - From a buffer beside the mux, the leaf buffers and gates are split in quarters at the medians until a group of at
   most 24 within 90 um fits one buffer. Each quarter gets a buffer at its centroid, and a branch longer than 110 um gets
-  repeaters on the way. The branches between tree buffers route at twice the width and spacing.
+  repeaters on the way. Global routing keeps room for the branches between tree buffers at twice the width and
+  spacing, but detailed routing draws them at the normal width, since the wide shapes broke the kit's rect-only rule
+  on M4 and M5 at every jog and via.
 - The subtrees that end early get delay buffers at their inputs until each is within 20 ps of the latest register.
 
 The far-corner path then has the mux, about five repeaters, two levels and the clock gate, one stage above the least

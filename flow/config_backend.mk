@@ -30,3 +30,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl

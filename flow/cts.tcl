@@ -276,8 +276,9 @@ foreach inst $::tree_buffers {
 }
 
 # WIDE WIRES
-# The nets between tree buffers carry the long branches, so they route at twice the width
-# and spacing, which halves the wire resistance that sets most of a long branch's delay.
+# The nets between tree buffers carry the long branches, so global routing keeps room for
+# them at twice the width and spacing. Detailed routing draws them at the normal width
+# (flow/detail_route.tcl), because the wide shapes break the kit's rect-only rule.
 create_ndr -name clock_double -width {M1:M3 *1 M4:M7 *2 M8:M9 *1} -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
 set wide 0
 foreach inst $::tree_buffers {

@@ -32,7 +32,7 @@ $(BACKEND_STAMPS)/cts.sha1: $(PLACED_RESULTS)/3_place.odb $(PLACED_RESULTS)/3_pl
 $(BACKEND_STAMPS)/grt.sha1: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_CONFIG) flow/global_route.tcl backend-always
 	$(content_stamp)
 
-$(BACKEND_STAMPS)/route.sha1: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_CONFIG) backend-always
+$(BACKEND_STAMPS)/route.sha1: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_CONFIG) flow/detail_route.tcl backend-always
 	$(content_stamp)
 
 $(BACKEND_STAMPS)/final.sha1: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_CONFIG) flow/final_report.tcl \
