@@ -105,8 +105,10 @@ buffer and the clock gate, one stage above the least that the distance allows::
 First full pass and the next step
 ---------------------------------
 
-On the placed netlist of the first full pass the tree was built as in the fifth row of the own tree, with the branches
-between tree buffers on wires of twice the width and spacing, and then balanced.
+On the placed netlist of the first full pass the tree was built as in the fifth row of the own tree and then
+balanced. The branches between tree buffers had a rule of twice the width and spacing. Detailed routing left about
+560 rect-only markers on M4 and M5 with it, all on those nets, after ten passes (about 50 minutes), so the rule now
+stays for global routing only and the detailed router draws the branches at the normal width.
 
 .. list-table::
    :header-rows: 1

@@ -89,3 +89,12 @@ are estimates.
      - not routed
      - 29,707 at synthesis, 8,259 of cells placed
      - trial_netlist.rst
+   * - first full pass: own clock tree, routed (base variant)
+     - sign-off
+     - -85.4
+     - -11,100
+     - -108.4 in func at FF, -307.9 in shift at SS
+     - 0
+     - 0 router markers; one VDD to VSS short on M8
+     - 9,624 cells and 23,408 macros
+     - first_full_pass.rst, clock_tree.rst
