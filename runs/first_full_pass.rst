@@ -91,7 +91,8 @@ exceptions. The open ones are real misses, now in signoff/pending:
    * - ir
      - 3.95% on VDD and 4.34% on VSS at the bitmap macros (at most 3%), with the bump model
    * - record
-     - runs/signoff.csv had no row; a second run with ``--record`` wrote it
+     - runs/signoff.csv had no row. A second full run with ``--record`` on the same database wrote its 15 figures, with
+       the same verdicts; it read the pending list from before the rows above were removed
 
 The main figures of that run::
 
