@@ -87,7 +87,7 @@ exceptions. The open ones are real misses, now in signoff/pending:
    * - electrical
      - 123 pins over 320 ps of slew at SS, worst 434 ps on the enables of cloned store read gates
    * - routing, lvs
-     - one VDD to VSS short on M8 at (52.760, 16.200) um, where the store's M8 straps meet the core grid's
+     - one VDD to VSS short on M8 at (52.760, 16.200) um, where the M8 to M9 via at the south end of a store-grid M9 VSS strap (1.6 um square, y 14.64 to 16.24 um) reaches 0.08 um into the next VDD M8 strap
    * - ir
      - 3.95% on VDD and 4.34% on VSS at the bitmap macros (at most 3%), with the bump model
    * - record

@@ -91,12 +91,12 @@ synthesis to GDS with the designed floorplan, pins, grid, scan chains and clock 
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The clock tree misses insertion (617 ps against 350 at SS) and skew (251 ps against 80). Our own tree met 440 ps at
-  placement, but it was balanced on placement parasitics and spread once routed. runs/clock_tree.rst gives each
+- The clock tree misses insertion (617 ps against 350 at SS) and skew (251 ps against 80). Our own tree came to 444 ps at
+  most at placement, but it was balanced on placement parasitics and spread once routed. runs/clock_tree.rst gives each
   trial; repeaters every 200 um took another 40 ps off at global routing and are not yet in the flow.
 - Setup (-85 ps) and hold (-108 ps in func at FF, -308 ps in shift) on the routed design. The ECO stage
   (`make eco`, flow/eco.tcl) has not yet completed a run that sign-off judged.
-- One VDD to VSS short on M8 at (52.76, 16.20) um where the store's denser M8 straps meet the core grid's.
+- One VDD to VSS short on M8 at (52.76, 16.20) um where the M8 to M9 via at the south end of a store-grid M9 VSS strap (1.6 um square, y 14.64 to 16.24 um) reaches 0.08 um into the next VDD M8 strap.
 - Static IR drop of 3.95% and 4.34% at the bitmap macros with the bump model, against 3%.
 - Slew on the enables of cloned clock gates (434 ps against 320) and on 782 clock pins at TT (75 ps against 60).
 
