@@ -249,7 +249,9 @@ distance needs:
 
 The far-corner path then has the mux, about five repeaters, two levels and the clock gate, one stage above the least
 that the distance allows. The tree builder's own trees, tried first, came to 380 to 520 ps at placement, mostly from
-a last level of long star wires and from balance buffers above it.
+a last level of long star wires and from balance buffers above it. Our tree came to 444 ps at most after balance with
+placement parasitics, and to 617 ps with 251 ps of skew at SS once routed and extracted, so the clock targets are not
+met yet.
 
 Macro clock pins arrive 40 ps (plus or minus 5) ahead of the flops that write and read them:
 
