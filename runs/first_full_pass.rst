@@ -150,8 +150,10 @@ What did not run
   crashed in repair's buffer removal (SIGSEGV in ``stitchTrees``), and its second stopped when the incremental global
   route ended with local overflow (GRT-0116); the script now skips buffer removal and lets the router resolve the
   overflow. The third repaired setup from -85.4 to +0.002 ps (175 cells resized) and hold in func to its 10 ps
-  margin, then had 11,472 changed nets to route again; the detailed router left 15,801 markers after its first pass
-  and had not finished when this record was written, so no sign-off run has judged the result. It repairs with the
-  func constraints only, so the shift-mode hold misses are outside its reach as written.
+  margin, then had 11,472 changed nets to route again. The detailed router left 15,801 markers after its first pass
+  and 666 after its second, and then stopped in its third with DRT-1231 (no access point on the D pin of
+  ``u_transmit.u_store.replay_seq[2]``), so the stage wrote no result and no sign-off run has judged it. The next
+  step is to take the wires off such nets too and route again. It repairs with the func constraints only, so the
+  shift-mode hold misses are outside its reach as written.
 - The tree with repeaters every 200 um and larger bottom groups (runs/clock_tree.rst) was measured to global routing
   only and is not in this pass.

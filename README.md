@@ -52,7 +52,7 @@ input), and `signoff run --early` on the placed database.
 | `make test` | The CI checks above, about 25 minutes on 8 cores |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
 | `make signoff` | Every stage from a clean checkout to GDS, then `signoff run` and the project's own checks (about 3 hours on 8 cores) |
-| `make eco`, `make signoff SIGNOFF_VARIANT=eco` | The ECO stage on the routed design, and sign-off of its result (its first complete run had not finished routing when this landed) |
+| `make eco`, `make signoff SIGNOFF_VARIANT=eco` | The ECO stage on the routed design, and sign-off of its result (its runs so far stopped before a result, see runs/first_full_pass.rst) |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, clock report, hold, SLVT, utilization and outline |
 | `make own-checks-selftest` | Each own check on its bad input in `tests/cases`, which must fail |
 | `make power-sources` | The bump model's feed points for the IR drop check, written from the floorplan |
@@ -96,7 +96,8 @@ Open, each listed in `signoff/pending` with its figure:
   trial; repeaters every 200 um took another 40 ps off at global routing and are not yet in the flow.
 - Setup (-85 ps) and hold (-108 ps in func at FF, -308 ps in shift) on the routed design. The ECO stage
   (`make eco`, flow/eco.tcl) repaired setup to +0.002 ps and func hold to its margin with the extracted
-  parasitics, but its routing had not finished when this landed, and no sign-off run has judged it.
+  parasitics, but its detailed routing then stopped on a pin without an access point (DRT-1231), so it has no
+  result yet.
 - One VDD to VSS short on M8 at (52.76, 16.20) um where the M8 to M9 via at the south end of a store-grid M9 VSS strap (1.6 um square, y 14.64 to 16.24 um) reaches 0.08 um into the next VDD M8 strap.
 - Static IR drop of 3.95% and 4.34% at the bitmap macros with the bump model, against 3%.
 - Slew on the enables of cloned clock gates (434 ps against 320) and on 782 clock pins at TT (75 ps against 60).
