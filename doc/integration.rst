@@ -174,28 +174,268 @@ The reset synchronizers are the only flops outside the chains. In scan shift the
 ``ring_rst_n`` directly. ``scan_in`` and ``scan_out`` are timed with the external delay of Bohinj-LFS specification,
 section Port budgets. The chain lengths come from the scan insertion report.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-The Makefile builds these from the final routed database:
+``make views`` builds the hand-off views from the routed database that ``make signoff`` judges. It takes the database
+as it is and never starts the flow. ``VIEWS_ODB``, ``VIEWS_GDS`` and ``VIEWS_SPEF_SS``, ``_TT`` and ``_FF`` name
+other inputs, for example a copy. The large views stay in the build folder. The small ones are copied into the
+repository's ``views`` folder by ``make views-commit``, and the sign-off run holds each of them equal to the one just
+built (Liberty figures within 1%), so they must be copied again after every change of the layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - Layout of the block with the macros
-   * - LEF
-     - Abstract with pins, obstructions and supply pins
-   * - Liberty
-     - Timing abstract of the ports at the sign-off corners
+     - ``build/views/bohinj_lfs.gds``
+     - The flow's own GDS of the database, with fill
    * - Netlist
-     - Verilog after scan insertion and routing repair
+     - ``build/views/bohinj_lfs.v``
+     - Verilog written from the database, after scan insertion, the clock tree and repair
    * - SPEF
-     - Extracted parasitics of the routed block
+     - ``build/views/spef/bohinj_lfs_SS.spef``, ``_TT``, ``_FF``
+     - Parasitics of the routed block. Sign-off's own extraction is taken when it is newer than the database or is
+       named on the command line. Otherwise OpenRCX extracts the database with the platform's rules. The rules have
+       one process corner, so the three files are equal either way. A ``.source`` file beside each says which was used.
+   * - LEF
+     - ``views/bohinj_lfs.lef``
+     - Abstract, 269.46 by 224.64 um. Signal pins on their layers and edges, M1 to M7 obstructed over the whole
+       block, and the ``VDD`` and ``VSS`` straps on M8 and M9 as pins
+   * - Liberty
+     - ``views/bohinj_lfs_func_SS.lib``, ``_TT``, ``_FF``
+     - Timing abstract of the ``func`` mode, one corner per file
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
+     - ``views/func.sdc``, ``views/shift.sdc``
+     - Constraints of both modes, resolved for this database
+
+The chip places the block from the LEF and plans its timing with the Liberty views. Timing at the chip's sign-off
+should read the netlist and the SPEF of each instance flat, with the SDC views applied to each instance, because the
+abstract leaves out what is listed below. The committed views come from the routed database of the first full pass,
+which is not signed off. Its open items stand in the sign-off pending list.
+
+Pin groups
+~~~~~~~~~~
+
+Pins are spread evenly over their span, each on a track of its layer, and every bus runs from bit 0 at the start of
+the span. The spans below are those of the present LEF, in um along the edge from its south or west end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layer
+     - Pins
+     - Span
+   * - ``tun_tx_valid``, ``tun_tx_data``, ``tun_tx_ready``
+     - west, south half
+     - M4
+     - 258
+     - 4.2 to 111.1
+   * - ``tun_rx_*``
+     - west, north half
+     - M4
+     - 274
+     - 113.5 to 220.4
+   * - ``rail_a_rx_*``, then ``rail_a_tx_*``
+     - north, from the west
+     - M5
+     - 359 and 359
+     - 4.2 to 134.6 and 134.9 to 265.3
+   * - ``rail_b_tx_*`` from the north-east corner, then ``rail_b_rx_*``
+     - east
+     - M4
+     - 359 and 359
+     - 220.5 to 112.5 and 112.2 to 4.1 (bit 0 at the north end)
+   * - ``clk``, ``scan_clk``
+     - south, at the south-west corner
+     - M5
+     - 2
+     - 1.5 and 2.5
+   * - test, resets, ``ring_clk``, ``ring_node_id``, ``ring_in_*``, ``ring_out_*``
+     - south
+     - M5
+     - 119
+     - 4.5 to 122.5, one micron apart
+
+SDC views
+~~~~~~~~~
+
+The project's constraints place each port budget at the clock tree's mean arrival. They do so with a Tcl library that is
+part of the sign-off installation (``source /opt/signoff/sdc.tcl`` and ``at_mean_arrival``), which the chip does not
+have. The chip therefore gets the constraints resolved. The line that sources it is removed, and each ``at_mean_arrival``
+call is replaced by the register clock pin that it chose, as ``-clock clk -reference_pin [get_pins {...}]``. The pin
+is chosen with SS, TT and FF loaded together, and a comment above it gives its distance from the mean at each corner
+(at most 2.8 ps on the present database). Sign-off resolves each corner alone and can choose another register near
+the mean. The pin names are those of the netlist view, so at the chip they take the instance's path. The tree is
+built, so the clocks must be propagated after the SDC is read. The reference registers change with every layout.
+
+Timing abstract
+~~~~~~~~~~~~~~~
+
+Each Liberty view was written with only its own corner loaded, from the ``func`` constraints without
+``set_driving_cell``, because the abstract would otherwise count the clock port's driving cell into every arc. The
+chip adds its own drivers. Its limits:
+
+- It covers the ``func`` mode alone. Scan shift is timed flat.
+- Each arc has one delay table. A clock-to-output arc carries the longest path to the port, so hold at the outputs read
+  from the abstract is optimistic, by up to 366 ps in the check below. Hold at the block's edge must be timed flat.
+- The setup and hold arcs at the inputs came out 9 to 45 ps optimistic against flat timing with the sign-off
+  derates, and a derate on the block's cell does not change them.
+- There are no combinational paths from an input to an output, flat or in the abstract.
+- Every arc that passes a macro rests on the typical-only views of ``fakeram_256x128`` and ``fakeregfile_64x64`` and
+  is an estimate.
+
+We timed a few port paths on the first full pass's database flat (its sign-off SPEF and derates) and through the
+abstract alone, with the ``func`` budgets counted from the clock at the ``clk`` and ``ring_clk`` pins (the abstract has
+no register inside to refer to) and no derate on the abstract. ``make views-compare`` repeats it. The difference is
+the abstract's slack less the flat slack, in ps, so a positive figure means the abstract is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``tun_tx_data[0]`` to register
+     - +25.7
+     - +19.7
+     - +16.3
+     - +27.1
+     - +20.4
+     - +16.8
+   * - ``tun_tx_valid`` to register
+     - +33.3
+     - +26.4
+     - +22.4
+     - +32.1
+     - +25.9
+     - +22.3
+   * - ``rail_a_rx_data[128]`` to register
+     - +25.4
+     - +19.3
+     - +15.9
+     - +25.4
+     - +19.9
+     - +16.4
+   * - ``rail_b_rx_seq[0]`` to register
+     - +31.2
+     - +24.7
+     - +21.0
+     - +30.8
+     - +25.1
+     - +21.5
+   * - ``ring_in_addr[0]`` to register
+     - +45.3
+     - +33.6
+     - +27.6
+     - +14.8
+     - +11.1
+     - +9.2
+   * - register to ``tun_rx_data[255]``
+     - +34.4
+     - +27.3
+     - +23.6
+     - +365.6
+     - +290.8
+     - +250.6
+   * - register to ``tun_tx_ready``
+     - +27.6
+     - +21.8
+     - +19.3
+     - +75.1
+     - +55.1
+     - +44.0
+   * - register to ``rail_a_tx_data[0]``
+     - +14.6
+     - +12.3
+     - +11.1
+     - +61.1
+     - +43.6
+     - +34.4
+   * - register to ``rail_b_tx_crc[31]``
+     - +18.1
+     - +16.1
+     - +15.1
+     - +64.0
+     - +48.1
+     - +39.5
+   * - register to ``ring_out_data[0]``
+     - +5.1
+     - +4.5
+     - +4.5
+     - +33.4
+     - +23.6
+     - +18.7
+
+At TT we also read the abstract with the sign-off derates applied to its arcs. The output setup figures then came
+within 8 ps of flat timing, on the pessimistic side, and the input figures did not change. The chip's own derate on
+the block's cell therefore covers the outputs' setup but not the inputs.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers, so the neighbours' port registers must
+be balanced to that arrival. On the first full pass's database, with its sign-off extraction, it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 415.1 ps
+     - 334.4 ps
+     - 289.9 ps
+   * - ``ring_clk``
+     - 203.0 ps
+     - 155.2 ps
+     - 129.5 ps
+   * - ``scan_clk`` (``shift``)
+     - 454.5 ps
+     - 360.1 ps
+     - 307.7 ps
+
+These are that database's figures. The tree does not meet its targets yet (617.2 ps of insertion and 251.2 ps of skew
+at SS against 350 and 80), so they will change. The Liberty views give the spread of the rising ``clk`` edge from the
+pin to the registers as the clock tree path: 330.8 to 585.3 ps at SS, 262.8 to 502.9 ps at TT and 225.5 to 459.4 ps
+at FF. The clock report gives insertion and skew per flop group and per macro.
+
+Supply connection
+~~~~~~~~~~~~~~~~~
+
+The chip connects ``VDD`` and ``VSS`` from above, on the M9 straps, which run north to south at a 10.8 um pitch with
+added straps over the store. M8 carries the straps that join M9 to M7 and is given as pins too, but no connection is
+expected there. The IR-drop figure of the sign-off run rests on the bump model of the sign-off configuration, which
+feeds each supply at points on the M9 straps under 16 um bump pads at a 50 um pitch (section Supply above). On the
+first full pass it read 3.95% on ``VDD`` and 4.34% on ``VSS`` against the 3% limit, worst at the bitmap macros in the
+north-east corner, with the macro power estimated. A chip with sparser bumps over the block will see more drop.
+
+Resets, rail skew and guard time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are as given in the sections above. Each reset must be held for its minimum length (8 cycles of ``clk`` for
+``rst_n``, 4 cycles of ``ring_clk`` for ``ring_rst_n``) with its clock running, and needs no release timing at the
+chip. The rails' skew must stay below 2,048 cycles. ``GUARD_TIME`` and ``QUIET_TIME`` are set from the slower rail's
+latency by the rules in section Fiber lengths and timers, and both ends are programmed alike.
+
+What was run
+~~~~~~~~~~~~
+
+On the first full pass's database (a copy of the base variant's ``6_final.odb``) with that pass's sign-off SPEF:
+``make views``, ``make views-compare`` and a sign-off run of the ``rebuilt`` check alone, which passed. The resolved
+``func`` SDC, read back at SS in a session of its own, gave a setup WNS of -85.4 ps and a worst hold slack of
+-35.5 ps, equal to the sign-off run's ``func`` figures at SS. ``make views`` has not yet run inside a full
+``make signoff``, and the chip has not read the views. The OpenRCX path for the SPEF has not been run.
 
 The kit has only a typical Liberty view of the SRAM macros, applied with a 10% derate, and the project supplies its own
 model of ``fakeregfile_64x64``. Every timing figure in the hand-off that involves a macro, including the block's Liberty

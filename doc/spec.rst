@@ -604,6 +604,12 @@ sends leaves the tunnel receive port once, with its sequence.
    * - bitmap
      - Same-word lookups in consecutive cycles, row clears against sets, the 16-bit wrap
 
+The failover run also fails over with acknowledgments flowing, so that ``tail`` passes the replay pointer while the
+last accepted words are written. It holds the first replayed frame to edge n + 7, or n + 8 when the word accepted at
+edge n + 3 goes to the bank of the first read, since a replay read waits only for a write to its own bank. The
+registers run ends in scan capture (``test_mode`` 1, ``scan_en`` 0), where both domains run on ``scan_clk`` and the
+resets come straight from their pins, and the ring node must serve packets and take its ring reset there.
+
 Two Murphi models run before the RTL of the protocol units, through ``make model``: the protocol model (link start,
 two lossy rails with skew, store, acknowledgments, timeout, failover, replay, filter) and the filter model (two heads,
 bitmap banks, two-cycle lookup, forwarding, gap list, row clear, merge order). Their findings, the decisions their

@@ -61,8 +61,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/place_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_detail.tcl
 
+# PARASITIC ESTIMATES
+# The platform's layer table with the layers set to the fit of sign-off's extraction. The
+# platform assigns its own file after this one, so it is overridden here.
+override export SET_RC_TCL = $(FLOW_DIR)/set_rc.tcl
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 -include $(FLOW_DIR)/config_backend.mk

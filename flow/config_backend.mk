@@ -22,6 +22,7 @@ export TNS_END_PERCENT = 100
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE
@@ -31,3 +32,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+
+# SHIFT MODE
+# The post-CTS hook repairs hold in the shift mode too, with this SDC read on top of the func one.
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
+
+# DESIGN RULES
+# Repair keeps slews 20% inside the Liberty limit, since routing adds to the estimate: the first
+# full pass, repaired to the limit on global-route parasitics, came out with 123 pins over it.
+export SLEW_MARGIN = 20

@@ -1,7 +1,10 @@
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um, the average of its lowest layers. Clock
-# nets route on M4 to M7 and the long branches high, so the estimate uses M5 and M6 instead.
-set_wire_rc -clock -layers {M5 M6}
+# The tree's branches route on M6 and M7 (about 12 ohm/um) and the nets from the last
+# buffers and clock gates to the registers on M2 to M4 (18 to 31 ohm/um, flow/set_rc.tcl).
+# In a global route of this tree about a quarter of the clock wire was on M6 and M7, so the
+# placement estimate takes 26 ohm/um and 0.17 fF/um. The balance below does not rest on it:
+# it is made on global-route parasitics in flow/post_cts.tcl.
+set_wire_rc -clock -resistance 2.6E-02 -capacitance 1.7E-01
 
 # CLOCK ROOTS
 # The port buffers and the test clock muxes behind clk, scan_clk and ring_clk go beside their
@@ -64,7 +67,9 @@ utl::report "Macro clocks: [llength $::macro_clock_pins] clock pins taken off th
 # buffer, and the clock gates stand at the level of the leaf buffers. From a buffer beside
 # the mux in the south-west corner the drivers are split in quarters at the medians until a
 # group fits one buffer, each quarter getting a buffer at its centroid. Long branches get
-# repeaters about 110 um apart, where wire and buffer delay per um are least.
+# repeaters about 200 um apart: on M6 and M7 a BUFx24 stage costs 0.37 ps/um at 150 to 200
+# um with the extracted wire RC, and fewer stages took 40 ps off the far registers at global
+# routing (runs/clock_path.rst, runs/clock_tree.rst).
 set dbu [$block getDbUnitsPerMicron]
 set core_clock "NULL"
 foreach inst $::clock_roots {
@@ -83,11 +88,40 @@ if {$core_clock eq "NULL"} {
 }
 set ::core_clock $core_clock
 
+# A point that falls on a macro (with its 2 um halo) moves to the nearest edge of it. The
+# legalizer would otherwise move the buffer to a far row, and the first full pass had tree
+# legs that ran 40 um out to a channel between store macros and back.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [expr {2 * $dbu}]
+  lappend ::macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc off_macros {x y} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach box $::macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+      set best [lindex [lsort -real -index 0 [list \
+        [list [expr {$x - $x0}] [expr {$x0 - 1}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - 1}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1}]]]] 0]
+      lassign $best distance x y
+      set moved 1
+    }
+    if {!$moved} break
+  }
+  return [list $x $y]
+}
+
 set ::tree_buffers {}
 proc tree_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set core [$block getCoreArea]
+  lassign [off_macros $x $y] x y
   set x [expr {max([$core xMin], min(round($x), [$core xMax] - [[$inst getMaster] getWidth]))}]
   set y [expr {max([$core yMin], min(round($y), [$core yMax] - [[$inst getMaster] getHeight]))}]
   $inst setLocation $x $y
@@ -229,12 +263,12 @@ foreach item $gates {
 set drivers [concat $gates [leaves $registers ""]]
 
 # BRANCHES
-# A group of at most 24 drivers within 90 um hangs on one buffer, and a quarter of three
+# A group of at most 40 drivers within 120 um hangs on one buffer, and a quarter of three
 # drivers or fewer hangs on the buffer above.
 set ::node_count 0
 proc branch {x0 y0 x1 y1 input} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set stages [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / (110.0 * $dbu))))}]
+  set stages [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / (200.0 * $dbu))))}]
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
     set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
@@ -246,7 +280,7 @@ proc branch {x0 y0 x1 y1 input} {
 
 proc build {items net x0 y0} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  if {[llength $items] <= 24 && [span $items] <= 90 * $dbu} {
+  if {[llength $items] <= 40 && [span $items] <= 120 * $dbu} {
     foreach item $items {
       [lindex $item 0] connect $net
     }
@@ -265,27 +299,35 @@ proc build {items net x0 y0} {
 }
 
 # ROOT
-# The first buffer stands beside the mux, so that the mux drives no long wire.
+# The first buffer stands beside the mux, so that the mux drives no long wire, and each of
+# its quarters starts from a buffer of its own beside it. One buffer driving the four long
+# first legs got a repair buffer of the tree builder behind it and a slow first leg; a
+# buffer a quarter took 27 ps off the far registers at global routing (runs/clock_tree.rst).
 lassign [$core_mux getLocation] mux_x mux_y
 set trunk [tree_buffer clock_tree_$::node_count BUFx24_ASAP7_75t_SL $mux_x $mux_y $core_clock]
 incr ::node_count
-build $drivers $trunk $mux_x $mux_y
+foreach quarter [quarters $drivers] {
+  if {[llength $quarter] <= 3} {
+    foreach item $quarter {
+      [lindex $item 0] connect $trunk
+    }
+    continue
+  }
+  set first [tree_buffer clock_tree_$::node_count BUFx24_ASAP7_75t_SL $mux_x $mux_y $trunk]
+  incr ::node_count
+  lassign [centroid $quarter] x y
+  build $quarter [branch $mux_x $mux_y $x $y $first] $x $y
+}
 detailed_placement
 foreach inst $::tree_buffers {
   $inst setPlacementStatus FIRM
 }
 
-# WIDE WIRES
-# The nets between tree buffers carry the long branches, so global routing keeps room for
-# them at twice the width and spacing. Detailed routing draws them at the normal width
-# (flow/detail_route.tcl), because the wide shapes break the kit's rect-only rule.
-create_ndr -name clock_double -width {M1:M3 *1 M4:M7 *2 M8:M9 *1} -spacing {M1:M3 *1 M4:M7 *2 M8:M9 *1}
-set wide 0
-foreach inst $::tree_buffers {
-  if {![string match clock_tree_* [$inst getName]]} continue
-  assign_ndr -ndr clock_double -net [[[$inst findITerm Y] getNet] getName]
-  incr wide
-}
+# WIRE WIDTH
+# The branches keep the normal width. A rule of twice the width and spacing kept room in
+# global routing, but the detailed router cannot draw it under the rect-only rule of M4 to
+# M7, and global-route parasitics taken with it put half the real resistance on the
+# branches (runs/clock_path.rst).
 utl::report "Clock tree: $::leaf_count leaf buffers, [llength $gates] clock gates ($clones of them clones) and $::node_count tree buffers"
 
 # RING CLOCK

@@ -28,6 +28,23 @@ set_dont_use $::env(DONT_USE_CELLS)
 # design with the extracted parasitics.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
+
+# SHIFT MODE HOLD
+# As after the clock tree: hold in shift with the shift SDC read on top and scan_en free,
+# then the func constraints restored and setup in func repaired again.
+read_sdc $::env(SHIFT_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+utl::report "ECO shift mode before hold repair:"
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
+delete_clock [get_clocks scan_clk]
+read_sdc $::env(RESULTS_DIR)/6_final.sdc
+unset_case_analysis [get_ports {scan_en rst_n ring_rst_n}]
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+report_worst_slack -max
+report_worst_slack -min
 detailed_placement
 check_placement
 
@@ -61,7 +78,23 @@ utl::report "ECO: [dict size $changed] nets to route again"
 global_route -end_incremental -allow_congestion
 
 # ROUTING AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# The router can stop in its pin access step (DRT-1231) on a pin whose net was not touched,
+# where a moved or resized neighbour took the access point. Then every signal net loses its
+# wires and is routed again along its global route.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+  utl::warn FLW 941 "ECO: incremental detailed routing stopped ($message); routing every signal net again"
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  utl::report "ECO: $cleared nets to route again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -25,7 +25,27 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACROS
-# The M5 straps cross the macros, whose supply pins run along M4.
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} \
+# The M5 straps cross the store macros, whose supply pins run along M4.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x128 \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# BITMAP MACROS
+# On the core grid alone the bitmap macros reach M8 through M6 straps that run up to
+# 13 um to the nearest M7 pair, and they saw the block's worst drop. Their own grid
+# puts two M7 pairs over each macro body, joined to the core M6 and M8 straps, and five
+# M5 pairs down to the supply rails. The straps stay at least 2 um from the signal pin
+# edge, which is west for R0 and MX and east for MY and R180. The halo is zero because
+# pdngen shortens the straps by the halo and would leave the top rails open.
+foreach {grid orients m5_offset m7_offset} {
+  bitmap_pins_west {R0 MX} 2.3 2.5
+  bitmap_pins_east {MY R180} 1.0 1.2
+} {
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells fakeregfile_64x64 -orient $orients -halo {0 0 0 0}
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset $m5_offset -number_of_straps 5
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.16 -pitch 2.7 -offset $m7_offset -number_of_straps 2
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}

@@ -30,8 +30,14 @@ proc straps {net layer} {
   return $found
 }
 
-# A via at the middle of every crossing of two straps of one net.
+# A via at the middle of every full crossing of two straps of one net.
+# A crossing clipped by a strap end, as where an added strap starts at the store's
+# edge, is smaller than the via, and a via in its middle reaches the next strap of
+# the other net. Such crossings get no via.
 proc join_straps {wire via lower upper} {
+  set via_box [$via getBBox]
+  set via_width [expr {[$via_box xMax] - [$via_box xMin]}]
+  set via_height [expr {[$via_box yMax] - [$via_box yMin]}]
   set count 0
   foreach a $lower {
     lassign $a ax0 ay0 ax1 ay1
@@ -41,7 +47,7 @@ proc join_straps {wire via lower upper} {
       set y0 [expr {max($ay0, $by0)}]
       set x1 [expr {min($ax1, $bx1)}]
       set y1 [expr {min($ay1, $by1)}]
-      if {$x0 < $x1 && $y0 < $y1} {
+      if {$x1 - $x0 >= $via_width && $y1 - $y0 >= $via_height} {
         odb::dbSBox_create $wire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
         incr count
       }

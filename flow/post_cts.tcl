@@ -7,6 +7,23 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_propagated_clock [all_clocks]
 
+# PARASITICS FOR BALANCE
+# The tree is balanced on global-route parasitics: on placement estimates the first full
+# pass came out 80 ps wider once routed, since the estimate takes one layer pair and no
+# detour (runs/clock_tree.rst). The design is routed globally once here with the flow's
+# layers, and each change below is routed incrementally before the next measurement.
+source $::env(FLOW_DIR)/route_layers.tcl
+global_route -congestion_iterations 30 -allow_congestion
+proc clock_parasitics {} {
+  estimate_parasitics -global_routing
+}
+proc begin_change {} {
+  global_route -start_incremental
+}
+proc end_change {} {
+  global_route -end_incremental -allow_congestion
+}
+
 # DELAY CELLS
 # Delay chains in front of a clock pin, each a buffer placed at the pin's cell.
 set ::delay_count 0
@@ -101,13 +118,14 @@ for {set round 0} {$round < 4} {incr round} {
   array unset ::tree_output
   array unset ::tree_gated
   clock_tree $::core_clock 0
-  estimate_parasitics -placement
+  clock_parasitics
   set arrivals [flop_arrivals]
   if {$round == 0} {
     set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - 20.0}]
   }
   set queue [list [list $::core_clock 0.0]]
   set inserted 0
+  begin_change
   while {[llength $queue]} {
     set queue [lassign $queue entry]
     lassign $entry net shift
@@ -126,10 +144,49 @@ for {set round 0} {$round < 4} {incr round} {
       lappend queue [list $output [expr {$shift + $added}]]
     }
   }
+  end_change
   incr padded $inserted
   utl::report [format "Clock balance round %d: target %.1f ps, %d delay buffers" $round $target $inserted]
   if {$inserted == 0} break
 }
+
+# RING TREE
+# In shift mode scan_clk reaches the ring flops through the ring clock's mux and tree, and the
+# core flops through the core tree, which is some 200 ps longer. The chains and the ring
+# ports then see the ring flops launch that much before the core flops capture, a hold race
+# in shift. So the ring tree gets delay buffers at its root until its latest flop is at the
+# core tree's target. In func the ring flops keep their own skew, and the ring ports follow
+# the ring clock's mean arrival.
+set ring_net "NULL"
+foreach inst $::clock_roots {
+  if {[regexp {^AO21} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne $::core_clock} {
+    set ring_net [[$inst findITerm Y] getNet]
+  }
+}
+if {$ring_net eq "NULL"} {
+  utl::error FLW 932 "Ring tree: no test clock mux found behind the ring_clk port"
+}
+set ring_loads [lmap iterm [$ring_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set ring_padded 0
+for {set round 0} {$round < 4} {incr round} {
+  clock_parasitics
+  set ring_latest -1e9
+  foreach pin [all_registers -clock [get_clocks ring_clk] -clock_pins -edge_triggered] {
+    set ring_latest [expr {max($ring_latest, [get_property $pin arrival_max_rise])}]
+  }
+  set count [expr {int(($target - $ring_latest + 0.3 * $step) / $step)}]
+  utl::report [format "Ring tree round %d: latest %.1f ps, target %.1f ps" $round $ring_latest $target]
+  if {$count <= 0} break
+  begin_change
+  foreach iterm $ring_loads {
+    for {set k 0} {$k < $count} {incr k} {
+      delay_before $iterm BUFx2_ASAP7_75t_L
+    }
+  }
+  end_change
+  incr ring_padded [expr {$count * [llength $ring_loads]}]
+}
+utl::report "Ring tree: $ring_padded delay buffers at its root"
 
 # MACRO CLOCKS
 # Each SRAM clock pin runs 40 ps ahead of the registers that write and read it, so that
@@ -137,7 +194,7 @@ for {set round 0} {$round < 4} {incr round} {
 # read data still has the time to reach the read registers. The pin gets its own buffer,
 # fed from the free-running tree net nearest in time ahead of it, with delay buffers between.
 set offset 40.0
-estimate_parasitics -placement
+clock_parasitics
 set arrivals [flop_arrivals]
 set candidates {}
 foreach net [array names ::tree_children] {
@@ -207,6 +264,7 @@ proc related_registers {macro} {
 }
 
 set macro_buffers {}
+begin_change
 foreach record $::macro_clock_pins {
   lassign $record macro pin_name original
   set total 0.0
@@ -254,6 +312,7 @@ foreach record $::macro_clock_pins {
   $iterm connect $net
   lappend macro_buffers [list $buffer $iterm $target [$macro getName]]
 }
+end_change
 
 # Delay buffers go in front of each macro buffer until it is within one step, and the macro
 # buffer is then sized to come nearest the target.
@@ -261,8 +320,9 @@ proc macro_arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 for {set round 0} {$round < 6} {incr round} {
-  estimate_parasitics -placement
+  clock_parasitics
   set inserted 0
+  begin_change
   foreach entry $macro_buffers {
     lassign $entry buffer iterm target
     set count [expr {int(($target - [macro_arrival $iterm] + 0.3 * $step) / $step)}]
@@ -271,8 +331,10 @@ for {set round 0} {$round < 6} {incr round} {
       incr inserted
     }
   }
+  end_change
   if {$inserted == 0} break
 }
+clock_parasitics
 set sizes {BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
   BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 foreach entry $macro_buffers {
@@ -306,9 +368,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
+# The clock gate clones share their enable nets, which now reach gates far apart, so the
+# design rules are repaired before timing. Only setup is repaired here, on placement
+# parasitics: hold is repaired at global routing, in both modes, where the clock arrivals
+# are those that the tree was balanced on.
 detailed_placement
 estimate_parasitics -placement
-repair_timing_helper
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -27,9 +27,10 @@ proc scan_successor {net} {
   return NULL
 }
 
+# Database names, as in the stitching.
 set ring [dict create]
 foreach cell [all_registers -clock [get_clocks ring_clk] -cells] {
-  dict set ring [get_full_name $cell] 1
+  dict set ring [[sta::sta_to_db_inst $cell] getName] 1
 }
 
 set report [open [file join $::env(REPORTS_DIR) scan_chains.rpt] w]

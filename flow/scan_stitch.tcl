@@ -24,9 +24,11 @@ if {$open_inputs != [llength $flops]} {
 # shorter than the core tree. A chain therefore steps only from core flops into ring flops,
 # which is a launch after capture with 10 ns of setup, and never the other way, which would
 # be a hold race of the whole core insertion.
+# The set holds database names, in which bus bits keep their escaped brackets, since the
+# timer's names of the same cells would match only the flops without a bus index.
 set ring [dict create]
 foreach cell [all_registers -clock [get_clocks ring_clk] -cells] {
-  dict set ring [get_full_name $cell] 1
+  dict set ring [[sta::sta_to_db_inst $cell] getName] 1
 }
 
 # SYNCHRONIZERS
@@ -87,6 +89,16 @@ foreach unit $units {
   set polar [list [expr {atan2($dy, $dx)}] [expr {hypot($dx, $dy)}] $members]
   if {$on_ring} { lappend late $polar } else { lappend core $polar }
 }
+# Each ring flop's name must be one that the database knows, or the ring flops would pass for core
+# flops and the chains would step from ring flops into core flops.
+foreach name [dict keys $ring] {
+  if {[$block findInst $name] eq "NULL"} {
+    utl::error FLW 913 "Scan: ring_clk flop $name is not a database instance name"
+  }
+}
+set ring_scan 0
+foreach unit $late { incr ring_scan [llength [lindex $unit 2]] }
+utl::report "Scan: $ring_scan of the [dict size $ring] ring_clk flops are scan flops"
 
 # Units in bands of 4.32 um of distance from the pins, outward or inward, each band crossed
 # in turn one way and the other. The first band is crossed forward or backward.

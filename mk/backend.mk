@@ -10,7 +10,7 @@ BACKEND_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/base
 BACKEND_STAMPS = $(BACKEND_WORK)/stamps
 BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(BACKEND_CORES)
-BACKEND_CONFIG := flow/config.mk flow/config_backend.mk
+BACKEND_CONFIG := flow/config.mk flow/config_backend.mk flow/set_rc.tcl
 
 .PHONY: cts grt route final eco signoff backend-always
 
@@ -26,10 +26,12 @@ endef
 backend-always:
 
 $(BACKEND_STAMPS)/cts.sha1: $(PLACED_RESULTS)/3_place.odb $(PLACED_RESULTS)/3_place.sdc $(BACKEND_CONFIG) \
-  flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl constraints/func.sdc backend-always
+  flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/route_layers.tcl constraints/func.sdc \
+  constraints/shift.sdc backend-always
 	$(content_stamp)
 
-$(BACKEND_STAMPS)/grt.sha1: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_CONFIG) flow/global_route.tcl backend-always
+$(BACKEND_STAMPS)/grt.sha1: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_CONFIG) flow/global_route.tcl \
+  flow/global_route_post.tcl flow/route_layers.tcl backend-always
 	$(content_stamp)
 
 $(BACKEND_STAMPS)/route.sha1: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_CONFIG) flow/detail_route.tcl backend-always

@@ -11,7 +11,7 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SYNTH_INPUTS := design.json $(FLOW_RTL) flow/config.mk flow/lfs_clock_gate.v constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/macro_place.tcl \
   flow/pdn.tcl flow/pdn_store.tcl
-PLACE_INPUTS := $(wildcard flow/place_*.tcl flow/scan_stitch.tcl)
+PLACE_INPUTS := $(wildcard flow/place_*.tcl flow/scan_stitch.tcl) flow/set_rc.tcl
 
 .PHONY: synth floorplan place power-sources flow-always flow-ci check-floorplan check-floorplan-case signoff-early synth-modules
 

@@ -62,36 +62,47 @@ design-figures: $(FIGURES_ODB) $(FIGURES_START_ODB)
 	  grep -q '^DESIGN FIGURES PASS' $(OWN_RUNS)/design_figures.log && exit $$status || exit 1
 
 # CLOCK REPORT
-# One report for each mode and corner, three at a time. Parasitics come from the first file
-# in CLOCK_SPEF (CORNER stands for the corner) that is newer than the database: signoff's
-# extraction, then the flow's. Without one the report rests on placement estimates and says so.
+# One measurement for each mode and corner, one after another because each reads the full
+# SPEF, and then the report. CLOCK_SPEF names the parasitics with CORNER for the corner, or
+# is "estimate" for placement estimates on a block that was never routed. In shift, scan_en
+# is timed free, because a clock gate whose SE is held at 1 passes no rising edge in the timer.
 CLOCK_ODB ?= $(OWN_ODB)
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/CORNER.spef
+CLOCK_REPORT ?= runs/clock_report.rst
 CLOCK_MODES := func shift
 CLOCK_CORNERS := SS TT FF
 CLOCK_SDC_func ?= constraints/func.sdc
 CLOCK_SDC_shift ?= constraints/shift.sdc
-SIGNOFF_OUT ?= $(BUILD)/signoff/bohinj_lfs
-CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/CORNER.spef $(FINAL_RESULTS)/6_final.spef
+CLOCK_NAMES_func := clk ring_clk
+CLOCK_NAMES_shift := scan_clk
+CLOCK_RELEASE_shift := scan_en
 CLOCK_RUNS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),clock-report-$(mode)-$(corner)))
 
 clock-report: $(CLOCK_ODB)
 	mkdir -p $(OWN_RUNS)/clock
-	rm -f $(OWN_RUNS)/clock/*.txt
-	$(MAKE) --no-print-directory -k -j3 $(CLOCK_RUNS); status=$$?; \
-	  grep -h '^clock .*:' $(OWN_RUNS)/clock/*.txt; exit $$status
+	rm -f $(OWN_RUNS)/clock/*.records
+	@status=0; \
+	for run in $(CLOCK_RUNS); do \
+	  $(MAKE) --no-print-directory $$run || status=1; \
+	done; \
+	STEP=assemble ODB=$(CLOCK_ODB) PLAN="$(foreach mode,$(CLOCK_MODES),$(mode) {$(CLOCK_NAMES_$(mode))})" \
+	  CORNERS="$(CLOCK_CORNERS)" RECORDS_DIR=$(OWN_RUNS)/clock REPORT=$(CLOCK_REPORT) \
+	  $(OPENROAD) scripts/clock_report.tcl > $(OWN_RUNS)/clock/assemble.log 2>&1 || status=1; \
+	grep -E '^(CLOCK REPORT FAIL|clock report|Error)' $(OWN_RUNS)/clock/assemble.log; \
+	echo "clock-report: $(CLOCK_REPORT)"; \
+	exit $$status
 
 clock-report-%: $(CLOCK_ODB)
 	@mkdir -p $(OWN_RUNS)/clock
-	@spef=""; \
-	for candidate in $(CLOCK_SPEF); do \
-	  candidate=$${candidate//CORNER/$(lastword $(subst -, ,$*))}; \
-	  if [[ -f $$candidate && $$candidate -nt $(CLOCK_ODB) ]]; then spef=$$candidate; break; fi; \
-	done; \
-	echo "clock-report $*: parasitics $${spef:-estimated from placement}"; \
-	ODB=$(CLOCK_ODB) SDC="$(CLOCK_SDC_$(firstword $(subst -, ,$*)))" MODE=$(firstword $(subst -, ,$*)) \
-	  CORNER=$(lastword $(subst -, ,$*)) SPEF=$$spef REPORT=$(OWN_RUNS)/clock/$*.txt FLOW_HOME=$(FLOW_HOME) \
+	@mode=$(firstword $(subst -, ,$*)); corner=$(lastword $(subst -, ,$*)); \
+	spef=$(CLOCK_SPEF); spef=$${spef//CORNER/$$corner}; \
+	echo "clock-report $*: parasitics $$spef"; \
+	STEP=measure ODB=$(CLOCK_ODB) MODE=$$mode CORNER=$$corner SPEF=$$spef \
+	  SDC="$(CLOCK_SDC_$(firstword $(subst -, ,$*)))" RELEASE="$(CLOCK_RELEASE_$(firstword $(subst -, ,$*)))" \
+	  RECORDS=$(OWN_RUNS)/clock/$*.records FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) scripts/clock_report.tcl > $(OWN_RUNS)/clock/$*.log 2>&1 || \
-	  { echo "clock-report $*: failed, see $(OWN_RUNS)/clock/$*.log"; exit 1; }
+	  { grep -E '^(CLOCK REPORT FAIL|Error)' $(OWN_RUNS)/clock/$*.log | head -20; \
+	    echo "clock-report $*: FAIL, see $(OWN_RUNS)/clock/$*.log"; exit 1; }
 
 # ALL
 OWN_CHECKS := scan-sim reset-sim design-figures clock-report
@@ -115,7 +126,18 @@ $(CASE_ODB): $(CASES)/small_block_bad.tcl $(CASES)/small_block_bad.v
 	mkdir -p $(@D)
 	OUT_ODB=$@ FLOW_HOME=$(FLOW_HOME) $(OPENROAD) $< > $(CASE_RUNS)/small_block_bad.log 2>&1
 
-own-checks-selftest: $(CASE_ODB) $(CELL_MODELS)
+# The clock case has registers and a macro pin that cannot be timed, no ring_clk, and a tree
+# over both limits. Its gated flops must still be timed in shift.
+CLOCK_CASE_ODB := $(CASE_RUNS)/clock_block_bad.odb
+CLOCK_CASE_FAILURES := 'stray_flop/CLK has no clock arrival' 'register rvt_flop has no clock pin in the timer' \
+  'bitmap/rclk has no clock arrival' \
+  'section summary of ring_clk missing' 'clk insertion .* over the 350 ps limit' 'clk skew .* over the 80 ps limit'
+
+$(CLOCK_CASE_ODB): $(CASES)/clock_block_bad.tcl $(CASES)/clock_block_bad.v
+	mkdir -p $(@D)
+	OUT_ODB=$@ FLOW_HOME=$(FLOW_HOME) $(OPENROAD) $< > $(CASE_RUNS)/clock_block_bad.log 2>&1
+
+own-checks-selftest: $(CASE_ODB) $(CLOCK_CASE_ODB) $(CELL_MODELS)
 	@failed=""; \
 	expect_failure() { \
 	  local name=$$1; shift; \
@@ -147,10 +169,16 @@ own-checks-selftest: $(CASE_ODB) $(CELL_MODELS)
 	      { echo "selftest figures: $$figure did not fail"; failed="$$failed figures"; }; \
 	  done; \
 	fi; \
-	if expect_failure clock clock-report CLOCK_ODB=$(CASE_ODB) CLOCK_SPEF= \
-	    CLOCK_SDC_func=$(CASES)/small_block_bad.sdc CLOCK_SDC_shift=$(CASES)/small_block_bad.sdc; then \
-	  [[ $$(grep -c '^clock clk: insertion .* FAIL$$' $(CASE_RUNS)/clock.log) -eq 6 ]] || \
-	    { echo "selftest clock: not every mode and corner failed"; failed="$$failed clock"; }; \
+	if expect_failure clock clock-report CLOCK_ODB=$(CLOCK_CASE_ODB) CLOCK_SPEF=estimate \
+	    CLOCK_SDC_func=$(CASES)/clock_block_bad_func.sdc CLOCK_SDC_shift=$(CASES)/clock_block_bad_shift.sdc \
+	    CLOCK_REPORT=$(CASE_RUNS)/clock/clock_report.rst; then \
+	  for failure in $(CLOCK_CASE_FAILURES); do \
+	    grep -qE "^CLOCK REPORT FAIL .*$$failure" $(CASE_RUNS)/clock.log || \
+	      { echo "selftest clock: no failure '$$failure'"; failed="$$failed clock"; }; \
+	  done; \
+	  [[ $$(cat $(CASE_RUNS)/clock/clock/shift-*.records | grep -c '^release scan_en [0-9]* 0 [0-9]* 2 ') -eq 3 ]] && \
+	    ! grep -q 'gated_flop.* no clock arrival' $(CASE_RUNS)/clock.log || \
+	    { echo "selftest clock: the gated flops were not timed in shift"; failed="$$failed clock"; }; \
 	fi; \
 	grep -h 'FAIL' $(CASE_RUNS)/*.log | grep -v '^make' | sort -u | head -40; \
 	if [[ -n $$failed ]]; then echo "own-checks-selftest FAIL:$$failed"; exit 1; fi; \

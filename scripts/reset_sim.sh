@@ -28,6 +28,39 @@ for lengths in "8 4" "16 8"; do
   fi
 done
 
+# RANDOM START
+# Verilator on the RTL, every state variable drawn from the printed seed, at the minimum lengths. The design's
+# assertions stay off until both resets have ended, and every seed must give the same control outputs.
+root=$(cd "$(dirname "$0")/.." && pwd)
+if [[ -n ${RESET_RTL:-} ]]; then
+  read -r -a rtl <<< "$RESET_RTL"
+else
+  mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+    "$root/design.json")
+fi
+if ! (cd "$root" && verilator --binary --timing --assert --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+    --top-module reset_sim_tb --Mdir "$work/random_obj" -o reset_sim "$@" "${rtl[@]}" "$bench") \
+    > "$work/random_compile.log" 2>&1; then
+  echo "RESET_SIM FAIL verilator stopped, see $work/random_compile.log"
+  status=1
+else
+  traces=()
+  for seed in 1 2 3 4; do
+    log=$work/random_${seed}.log
+    "$work/random_obj/reset_sim" +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1
+    grep '^RESET_SIM' "$log" | head -8
+    last=$(grep '^RESET_SIM' "$log" | tail -1)
+    if [[ $last != "RESET_SIM PASS"* ]] || grep -qi 'assertion failed\|%Error' "$log"; then
+      status=1
+    fi
+    traces+=("${last##* trace }")
+  done
+  if [[ $(printf '%s\n' "${traces[@]}" | sort -u | wc -l) -ne 1 ]]; then
+    echo "RESET_SIM FAIL the control outputs differ between random starts: ${traces[*]}"
+    status=1
+  fi
+fi
+
 if [[ $status -ne 0 ]]; then
   echo "RESET SIM FAIL, logs in $work"
   exit 1

@@ -67,15 +67,29 @@ module reset_sim_tb;
   wire [2:0] ring_controls = {ring_out_valid, ring_out_write, ring_out_done};
 
   integer unknown = 0;
+  integer wrong = 0;
   integer checked = 0;
   logic checking = 1'b0;
+  logic [31:0] trace = 32'h0;
+
+  // Values that the interface fixes in QUIET with nothing received: no frame, no tunnel word, init without
+  // init_ack, no acknowledgment and both receive monitors down.
+  wire [11:0] quiet_controls = {tun_tx_ready, tun_rx_valid, tun_rx_active, rail_a_tx_valid, rail_b_tx_valid,
+    rail_a_tx_init, rail_b_tx_init, rail_a_tx_init_ack, rail_b_tx_init_ack, rail_a_tx_ack_valid,
+    rail_b_tx_ack_valid, |{rail_a_tx_rx_up, rail_b_tx_rx_up}};
 
   always @(negedge clk) begin
     if (checking) begin
       checked = checked + 1;
+      trace = {trace[30:0], trace[31]} ^ core_controls[31:0] ^ core_controls[63:32] ^ core_controls[95:64]
+              ^ core_controls[127:96] ^ {12'h0, core_controls[147:128]};
       if ((^core_controls) === 1'bx) begin
         unknown = unknown + 1;
         if (unknown <= 5) $display("RESET_SIM unknown core control output at %0.3f ns: %b", $realtime, core_controls);
+      end else if (quiet_controls !== 12'b000_00_11_00_00_0) begin
+        wrong = wrong + 1;
+        if (wrong <= 5) $display("RESET_SIM core control outputs at %0.3f ns are not those of QUIET: %b", $realtime,
+                                 quiet_controls);
       end
     end
   end
@@ -97,7 +111,15 @@ module reset_sim_tb;
   int core_cycles = 8;
   int ring_cycles = 4;
 
+  // A Verilator run from random state keeps the design's assertions off until both resets have ended.
+  int seed = 0;
+
   initial begin
+`ifdef VERILATOR
+    $assertoff;
+`endif
+    if ($value$plusargs("verilator+seed+%d", seed)) $display("RESET_SIM start from random state, seed %0d", seed);
+    else $display("RESET_SIM start from the four-state unknown state");
     void'($value$plusargs("core_reset_cycles=%d", core_cycles));
     void'($value$plusargs("ring_reset_cycles=%d", ring_cycles));
     if (core_cycles < 8 || ring_cycles < 4) begin
@@ -109,11 +131,17 @@ module reset_sim_tb;
       #(ring_cycles * 4.0) ring_rst_n = 1'b1;
       #17 checking = 1'b1;
     join
+`ifdef VERILATOR
+    #4 $asserton;
+    #396;
+`else
     #400;
+`endif
     if (checked == 0) $display("RESET_SIM FAIL nothing was checked");
     else if (unknown != 0) $display("RESET_SIM FAIL %0d unknown samples of %0d", unknown, checked);
-    else $display("RESET_SIM PASS %0d samples, resets of %0d clk and %0d ring_clk cycles", checked, core_cycles,
-                  ring_cycles);
+    else if (wrong != 0) $display("RESET_SIM FAIL %0d samples of %0d not in QUIET", wrong, checked);
+    else $display("RESET_SIM PASS %0d samples, resets of %0d clk and %0d ring_clk cycles, trace %08h", checked,
+                  core_cycles, ring_cycles, trace);
     $finish;
   end
 

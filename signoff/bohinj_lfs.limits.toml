@@ -57,3 +57,7 @@ macro_mw.fakeregfile_64x64 = 1.0
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 256.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 60532.0

@@ -80,3 +80,26 @@ reason = "the held status snapshot is loaded only while the handshake is idle an
 scheme = "static"
 from = ["ring_node_id"]
 reason = "the node number is a strap that changes only while ring_rst_n is asserted"
+
+# Hand-off views, written by make views from the judged database and copied by make views-commit.
+[[rebuilt]]
+committed = "views/bohinj_lfs.lef"
+built = "build/views/bohinj_lfs.lef"
+
+[[rebuilt]]
+committed = "views/bohinj_lfs_func_*.lib"
+built = "build/views/bohinj_lfs_func_*.lib"
+
+[[rebuilt]]
+committed = "views/func.sdc"
+built = "build/views/func.sdc"
+
+[[rebuilt]]
+committed = "views/shift.sdc"
+built = "build/views/shift.sdc"
+
+# The resets run again from random state, drawn from the seed of the command line
+[[extra_bench]]
+top = "lfs_tb"
+files = ["tb/lfs_bench_pkg.sv", "tb/lfs_reference.sv", "tb/lfs_channel.sv", "tb/lfs_ring_master.sv", "tb/lfs_scoreboard.sv", "tb/lfs_port_checker.sv", "tb/lfs_tb.sv"]
+plusargs = ["+test=resets +verilator+rand+reset+2"]

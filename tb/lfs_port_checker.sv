@@ -28,6 +28,7 @@ module lfs_port_checker
 
   bit check_failover = 1'b1;   // the failover obligation, cleared by a test where the carrying rail is unknown
   bit check_ack_values = 1'b0; // set by a test whose gaps are all filled from their first sequence up
+  bit check_failover_edge = 1'b0; // exact failover edge, set by a test whose acknowledgments move tail by one at most
 
   // TIME
   bit armed = 1'b0;           // outputs are judged once a reset has acted
@@ -634,6 +635,24 @@ module lfs_port_checker
             end
             if (index < failover_tail_low || index > tail) begin
               fail($sformatf("first replayed frame %0d after a failover does not carry tail %0d", frame.seq, tail[15:0]));
+            end
+            // The first read waits a cycle only for the write of the word accepted at edge n + 3 to its own bank.
+            // Acknowledgments can move tail by one during that wait, so the read then carries the next word.
+            if (check_failover_edge) begin
+              bit written;
+              bit same_bank;
+              bit moved_bank;
+              longint last_word;
+              last_word = head - 1;
+              written = accepted_at[last_word % RECORD] == failover_edge + 3;
+              same_bank = written && last_word % 8 == index % 8;
+              moved_bank = written && last_word % 8 == (index - 1) % 8 && tail_at(16) != tail;
+              if (cycle - failover_edge == 7 ? same_bank : (cycle - failover_edge != 8 || !(same_bank || moved_bank))) begin
+                string where;
+                where = !written ? "no word" : same_bank ? "its own bank" : moved_bank ? "the bank before it" : "another bank";
+                fail($sformatf("first replayed frame %0d at edge n + %0d, with a write at n + 3 to %s",
+                               frame.seq, cycle - failover_edge, where));
+              end
             end
             if (cycle - failover_edge > failover_latency_worst) begin
               failover_latency_worst = cycle - failover_edge;

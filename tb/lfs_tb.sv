@@ -22,9 +22,11 @@ module lfs_tb;
     forever #(2.005) ring_clk = !ring_clk;
   end
 
-  // Toggled only in a run that gives +scan_period_ns, with test_mode held at 0 so that the block must ignore it
+  // Toggled only in a run that gives +scan_period_ns, with test_mode held at 0 so that the block must ignore it.
+  // The scan capture check instead makes it follow ring_clk.
   real scan_period_ns = 0.0;
   logic scan_clk = 1'b0;
+  bit scan_follows_ring = 1'b0;
 
   initial begin
     if ($value$plusargs("scan_period_ns=%f", scan_period_ns) && scan_period_ns > 0.0) begin
@@ -33,11 +35,39 @@ module lfs_tb;
     end
   end
 
+  always @(ring_clk) begin
+    if (scan_follows_ring) begin
+      scan_clk = ring_clk;
+    end
+  end
+
+  // TEST PORTS
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+
   // RESETS
   // Released at time zero and asserted just after, so that an asynchronous reset sees a falling edge
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
   logic far_reset = 1'b1;
+
+  // START STATE
+  // A run given +verilator+rand+reset+2 starts from random state, so every assertion stays off until both resets have
+  // acted and ended. The seed is printed so that the start can be repeated.
+  int start_seed = 0;
+  int start_fill = 0;
+
+  initial begin
+    $assertoff;
+    void'($value$plusargs("verilator+seed+%d", start_seed));
+    void'($value$plusargs("verilator+rand+reset+%d", start_fill));
+    $display("start state: %s, seed %0d", start_fill == 2 ? "random" : start_fill == 1 ? "all ones" : "zeros", start_seed);
+    wait (rst_n === 1'b0);
+    wait (ring_rst_n === 1'b0);
+    wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
+    repeat (4) @(posedge clk);
+    $asserton;
+  end
 
   // BLOCK PORTS
   logic         tun_tx_valid = 1'b0;
@@ -73,8 +103,8 @@ module lfs_tb;
     .scan_clk            (scan_clk),
     .rst_n               (rst_n),
     .ring_rst_n          (ring_rst_n),
-    .test_mode           (1'b0),
-    .scan_en             (1'b0),
+    .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .scan_in             (8'h00),
     .scan_out            (scan_out),
     .tun_tx_valid        (tun_tx_valid),
@@ -361,7 +391,7 @@ module lfs_tb;
       far_quiet_entries++;
     end
     far_state_seen = far_status.link_state;
-    if (bench_armed && scan_out !== 8'h00) begin
+    if (bench_armed && test_mode === 1'b0 && scan_out !== 8'h00) begin
       fail($sformatf("scan_out is %h in functional operation", scan_out));
     end
   end
@@ -888,6 +918,7 @@ module lfs_tb;
     seen_start = ports.replays_seen;
 
     // Rail A carries while it is enabled, so it fails over to rail B, once with each alignment of head - 1 - tail
+    ports.check_failover_edge = 1'b1;
     foreach (residues[i]) begin
       residues[i] = 1'b0;
     end
@@ -930,6 +961,38 @@ module lfs_tb;
     if (!residues[0]) begin
       fail("no failover was reported with (head - 1 - tail) mod 8 = 0");
     end
+
+    // Acknowledgments keep flowing through the failover, so tail passes the replay pointer while the last
+    // accepted words are still being written. Only a write to tail's own bank may delay the replay.
+    for (int target = 0; target < 8; target++) begin
+      checked = ports.failovers_checked;
+      cycles(80);
+      to_far_a.cut = 1'b1;
+      waited = 0;
+      while (far_status.rx_up[0]) begin
+        cycles(1);
+        if (++waited > 400) begin
+          fail("the far end never reported rail A down");
+          break;
+        end
+      end
+      // Idle cycles move head against tail, and so the bank of the last write against the first read
+      block_idle = target;
+      waited = 0;
+      while (ports.failovers_checked == checked) begin
+        cycles(1);
+        if (++waited > 600) begin
+          fail("failover from rail A with acknowledgments flowing was not checked");
+          break;
+        end
+      end
+      $display("failover with acknowledgments flowing: first replayed frame %0d at edge n + %0d",
+               ports.last_replay_index[15:0], ports.last_replay_cycle - ports.failover_edge);
+      cycles(200);
+      to_far_a.cut = 1'b0;
+      wait_rails_up(3000, "after failover with acknowledgments flowing");
+    end
+    ports.check_failover_edge = 1'b0;
 
     // Standby rail B lost while rail A carries: no replay
     begin
@@ -1017,8 +1080,8 @@ module lfs_tb;
     if (replays_end - replays_start != ports.replays_seen - seen_start) begin
       fail("EVENTS replays disagree with the replays seen at the pins");
     end
-    if (failovers_end - failovers_start != 8) begin
-      fail($sformatf("%0d failovers counted for 8 losses of rail A", failovers_end - failovers_start));
+    if (failovers_end - failovers_start != 16) begin
+      fail($sformatf("%0d failovers counted for 16 losses of rail A", failovers_end - failovers_start));
     end
     check_counters(0, 1'b1);
     check_pointers();
@@ -1930,6 +1993,36 @@ module lfs_tb;
     start_traffic(100, 100);
     wait_flowing(3000, "at node 9");
     drain(4000);
+    scan_capture();
+  endtask
+
+  // SCAN CAPTURE
+  // With test_mode 1 and scan_en 0 every flop takes its functional input on scan_clk, and both resets come straight
+  // from their pins. The core is held in reset first, then scan_clk follows ring_clk, so the ring node must serve
+  // packets as in functional operation and must take its ring reset.
+  task automatic scan_capture();
+    int reads_before;
+    #(0.3);
+    rst_n = 1'b0;
+    cycles(16);
+    scan_follows_ring = 1'b1;
+    ring_cycles(2);
+    test_mode = 1'b1;
+    ring_cycles(4);
+    reads_before = ring.checked_reads;
+    expect_register(ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID in scan capture");
+    reg_write(ADDR_BEAT_PERIOD, 32'd77);
+    expect_register(ADDR_BEAT_PERIOD, 32'd77, 32'hFFFF_FFFF, "BEAT_PERIOD written in scan capture");
+    ring_reset_pulse(4);
+    ring_cycles(2);
+    expect_register(ADDR_BEAT_PERIOD, 32'd64, 32'hFFFF_FFFF, "BEAT_PERIOD after a ring reset in scan capture");
+    $display("scan capture: %0d ring reads checked on scan_clk", ring.checked_reads - reads_before);
+    test_mode = 1'b0;
+    ring_cycles(2);
+    scan_follows_ring = 1'b0;
+    #(0.3);
+    rst_n = 1'b1;
+    cycles(16);
   endtask
 
   // TIMEOUT

@@ -1,5 +1,4 @@
 # BREAKS figures hold_buffer_area_pct slvt_cells_pct start_utilization_pct outline_ratio
-# BREAKS clock insertion skew
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL} {

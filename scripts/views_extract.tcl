@@ -1,0 +1,6 @@
+# EXTRACTION
+# The platform's rules have one process corner, so one extraction serves SS, TT and FF.
+read_db $::env(ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(OUT)
