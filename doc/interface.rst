@@ -9,7 +9,9 @@ plan of the implementation is in the Bohinj-LFS specification.
 
 All times are in cycles of ``clk`` unless a clock is named. A rising edge of ``clk`` is called an edge, and "the word at
 edge n" means the values on the pins that are sampled by edge n. Inputs are sampled only at the rising edge of their
-clock. Only two modes are defined: functional (``test_mode`` and ``scan_en`` both 0) and scan shift (both 1).
+clock. Two modes are timed: functional (``test_mode`` and ``scan_en`` both 0) and scan shift (both 1). In scan capture
+(``test_mode`` 1, ``scan_en`` 0) every flop and macro takes its functional input at each ``scan_clk`` edge and both
+resets come straight from their pins; this mode is simulated, not timed.
 
 Clocks and resets
 -----------------

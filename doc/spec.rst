@@ -239,19 +239,24 @@ distance needs:
 
 - Registers without a clock gate are grouped in clusters of at most 24 within 36 um, each behind a leaf buffer.
 - A clock gate drives its own registers, as a leaf buffer does. Where a slice is spread, as the store's write data is
-  beside its sixteen macros, the gate is cloned for each local group of its registers.
-- From a buffer beside the mux, the leaf buffers and gates are split in quarters at the medians until a group of at
-  most 24 within 90 um fits one buffer. Each quarter gets a buffer at its centroid, and a branch longer than 110 um gets
-  repeaters on the way. Global routing keeps room for the branches between tree buffers at twice the width and
-  spacing, but detailed routing draws them at the normal width, since the wide shapes broke the kit's rect-only rule
-  on M4 and M5 at every jog and via.
-- The subtrees that end early get delay buffers at their inputs until each is within 20 ps of the latest register.
+  beside its sixteen macros, the gate is cloned for each local group of its registers, and its enable net is then
+  repaired like any data net.
+- A buffer beside the mux drives one buffer beside it for each quarter of the leaf buffers and gates, split at the
+  medians. Each quarter is split again until a group of at most 40 within 120 um fits one buffer. Each quarter gets a
+  buffer at its centroid (moved off a macro to the nearest edge), and a branch longer than 200 um gets repeaters on
+  the way. The branches between tree buffers route on M6 and M7, whose wires have about 12 ohm/um against 19 on M4
+  and M5, at the normal width: a double-width rule could not be drawn under the kit's rect-only rule.
+- The tree is routed globally with the flow's layers, and the subtrees that end early get delay buffers at their
+  inputs until each is within 20 ps of the latest register, on global-route parasitics with a layer table fitted to
+  the extraction (runs/clock_path.rst). Balance on placement parasitics, in the first full pass, spread by 250 ps once
+  routed.
 
-The far-corner path then has the mux, about five repeaters, two levels and the clock gate, one stage above the least
-that the distance allows. The tree builder's own trees, tried first, came to 380 to 520 ps at placement, mostly from
-a last level of long star wires and from balance buffers above it. Our tree came to 444 ps at most after balance with
-placement parasitics, and to 617 ps with 251 ps of skew at SS once routed and extracted, so the clock targets are not
-met yet.
+The far-corner path then has the mux, the root and its quarter buffer, one or two repeaters, three levels and the
+clock gate. The tree builder's own trees, tried first, came to 380 to 520 ps at placement, mostly from a last level of
+long star wires and from balance buffers above it. In the first full pass our tree came to 617 ps with 251 ps of skew
+at SS once routed and extracted. The trials of runs/clock_tree.rst put the far registers of the present tree at about
+530 ps at SS on global-route parasitics before balance: a stage of a BUFx24 with its branch costs 45 to 80 ps there,
+against the 35 to 40 ps of the first estimate, so the insertion limit is not met.
 
 Macro clock pins arrive 40 ps (plus or minus 5) ahead of the flops that write and read them:
 
@@ -271,7 +276,10 @@ report script has measured the routed tree. The script gives insertion and skew 
 port registers of each interface) and per macro, with each macro's offset.
 
 The ``ring_clk`` tree is small and stays in the south band. ``scan_clk`` reaches the flops through the two muxes, so
-its insertion and skew follow the functional trees.
+in shift the two trees must arrive together: the chains step from core flops into ring flops, and the ring ports are
+timed against the mean arrival of ``scan_clk``. The ring tree therefore gets delay buffers at its root until its latest
+register is at the core tree's balance target. In ``func`` this moves the ring registers and their port budgets
+together, so only the insertion from the ``ring_clk`` pin changes.
 
 Replay store depth
 ~~~~~~~~~~~~~~~~~~

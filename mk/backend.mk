@@ -83,8 +83,10 @@ $(ECO_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco.sha1
 	$(BACKEND) FLOW_VARIANT=eco do-gds
 
 # SIGN-OFF
-# The full run rebuilds what changed down to the GDS, then runs the sign-off command and the
-# project's own checks. Both run even when the first fails, and either failure fails the target.
+# The full run rebuilds what changed down to the GDS, builds the hand-off views (a make of its
+# own, which finds the database once it exists), then runs the sign-off command, whose rebuilt
+# check holds the committed views to these, and the project's own checks. Each runs even when
+# one before it fails, and any failure fails the target.
 # SIGNOFF_VARIANT=eco judges the design after the ECO stage instead of the routed one.
 SIGNOFF_VARIANT ?= base
 SIGNOFF_OUT := $(BUILD)/signoff/full
@@ -93,6 +95,7 @@ SIGNOFF_STAGE := $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
 
 signoff: $(SIGNOFF_STAGE) power-sources
 	status=0; \
+	$(MAKE) --no-print-directory views SIGNOFF_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	signoff run signoff/bohinj_lfs.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	if $(MAKE) --no-print-directory -n own-checks >/dev/null 2>&1; then \
 	  $(MAKE) --no-print-directory own-checks || status=1; \

@@ -163,6 +163,10 @@ own-checks-selftest: $(CASE_ODB) $(CLOCK_CASE_ODB) $(CELL_MODELS)
 	  [[ $$(grep -c '^RESET_SIM FAIL [0-9]* unknown' $(CASE_RUNS)/reset.log) -eq 2 ]] || \
 	    { echo "selftest reset: not both runs saw the unknown output"; failed="$$failed reset"; }; \
 	fi; \
+	if expect_failure reset_random reset-sim RESET_RTL=$(CASES)/reset_random_bad.sv; then \
+	  [[ $$(grep -c '^RESET_SIM FAIL' $(CASE_RUNS)/reset_random.log) -ge 4 ]] || \
+	    { echo "selftest reset_random: not every random start failed"; failed="$$failed reset_random"; }; \
+	fi; \
 	if expect_failure figures design-figures FIGURES_ODB=$(CASE_ODB) FIGURES_START_ODB=$(CASE_ODB); then \
 	  for figure in $$(sed -n 's/^# BREAKS figures //p' $(CASES)/small_block_bad.tcl); do \
 	    grep -qE "^$$figure .* FAIL$$" $(CASE_RUNS)/figures.log || \

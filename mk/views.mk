@@ -51,13 +51,12 @@ $(VIEWS_WORK)/bohinj_lfs.v: $(VIEWS_DB)
 	mv $@.tmp $@
 
 # PARASITICS
-# Sign-off's extraction serves when it is newer than the database, or when it is named on the
-# command line. Otherwise OpenRCX extracts the database with the platform's rules. The rules have
+# OpenRCX extracts the database with the platform's rules, so that make views gives the same
+# views from the same database whether or not a sign-off run came first. VIEWS_SPEF_SS,
+# VIEWS_SPEF_TT and VIEWS_SPEF_FF name other extractions, for example sign-off's. The rules have
 # one process corner, so SS, TT and FF get the same file. A .source file beside each says which
 # was used.
-VIEWS_SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
-VIEWS_SPEF_FOUND = $(or $(VIEWS_SPEF_$(1)),$(shell [[ -f $(call VIEWS_SIGNOFF_SPEF,$(1)) && \
-  $(call VIEWS_SIGNOFF_SPEF,$(1)) -nt $(VIEWS_DB) ]] && echo $(call VIEWS_SIGNOFF_SPEF,$(1))))
+VIEWS_SPEF_FOUND = $(VIEWS_SPEF_$(1))
 
 $(VIEWS_WORK)/spef/extracted.spef: $(VIEWS_DB)
 	mkdir -p $(@D)

@@ -149,3 +149,60 @@ the 1st and 99th percentile to 80 ps, because the balance was made on placement 
 the wide wires and larger bottom groups take about 40 ps off the far registers. That change was measured after the
 first full pass had started and is not in it. Neither brings the insertion to 350 ps: the far registers still need
 about eight stages of 35 to 45 ps. What remains open is listed in signoff/pending.
+
+Closure: layers, estimates and the root
+---------------------------------------
+
+The worst register's clock path on the routed database of the first full pass, net by net with its layers, length,
+vias, extracted resistance and capacitance and the estimates that the tree was balanced on, is in runs/clock_path.rst
+(made by ``scripts/clock_path_table.tcl``). It decided the next step: the extracted arrival there was 617 ps, the
+placement estimate 419 ps and the global-route estimate 486 ps. The global-route estimate kept the double-width rule
+that detailed routing does not draw, and 77% of the branch wire was on M4 and M5 at about 19 ohm/um. Capacitance
+agreed within 1% over the 822 clock nets; resistance was 43% higher once routed. With the rule taken off and the layer
+resistance and capacitance fitted to the extraction, the global-route estimate came to 594 ps (-4%).
+
+The trials below build the tree on the placed netlist of the first full pass and route it globally, without balance.
+Figures are the ``clk`` arrival at the register clock pins at SS, late, in ps. The first three use the platform's layer
+table, the last the fitted one of flow/set_rc.tcl (``build/ctsx``, trials e10, e11, e13 and e14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Minimum
+     - 1st percentile
+     - Mean
+     - 99th percentile
+     - Maximum
+   * - branches on M4 to M7, no width rule, repeaters every 200 um, bottom groups of 40 within 120 um
+     - 312
+     - 319
+     - 403
+     - 575
+     - 608
+   * - the same with the branches on M6 and M7 (the router keeps the clock layer range for the nets between tree
+       buffers; the nets to the registers take the signal layers)
+     - 287
+     - 290
+     - 361
+     - 510
+     - 524
+   * - the same with one buffer beside the root for each of its quarters
+     - 264
+     - 266
+     - 345
+     - 487
+     - 497
+   * - the same with the fitted layer table and tree buffers kept off the macros (flow/cts.tcl as run in the second
+       full pass)
+     - 266
+     - 268
+     - 362
+     - 519
+     - 531
+
+The width rule had made the earlier trial (429 ps with repeaters every 200 um) look 100 ps faster than the routed
+tree could be. On the far path a stage of a BUFx24 with its branch costs 45 to 80 ps (0.4 to 0.6 ps per um of wire,
+runs/clock_path.rst), and the far registers still sit eight stages from the pin. The tree of the second full pass is
+balanced on global-route parasitics with the fitted table (flow/post_cts.tcl), so its skew after routing should follow
+the estimate; its insertion stays near the maximum above, over the 350 ps limit.

@@ -494,6 +494,18 @@ module lfs_tb;
     endcase
   endtask
 
+  // Rail A's fiber toward the far end is cut: wait until the far end reports rail A down.
+  task automatic wait_far_reports_a_down();
+    int waited = 0;
+    while (far_status.rx_up[0]) begin
+      cycles(1);
+      if (++waited > 400) begin
+        fail("the far end never reported rail A down");
+        break;
+      end
+    end
+  endtask
+
   task automatic wait_until_ready(input int limit, input string what);
     int waited;
     waited = 0;
@@ -927,14 +939,7 @@ module lfs_tb;
       cycles(80);
       checked = ports.failovers_checked;
       to_far_a.cut = 1'b1;
-      waited = 0;
-      while (far_status.rx_up[0]) begin
-        cycles(1);
-        if (++waited > 400) begin
-          fail("the far end never reported rail A down");
-          break;
-        end
-      end
+      wait_far_reports_a_down();
 
       // The report reaches the block's pins one channel latency later; idle cycles set the alignment there
       @(posedge clk);
@@ -968,14 +973,7 @@ module lfs_tb;
       checked = ports.failovers_checked;
       cycles(80);
       to_far_a.cut = 1'b1;
-      waited = 0;
-      while (far_status.rx_up[0]) begin
-        cycles(1);
-        if (++waited > 400) begin
-          fail("the far end never reported rail A down");
-          break;
-        end
-      end
+      wait_far_reports_a_down();
       // Idle cycles move head against tail, and so the bank of the last write against the first read
       block_idle = target;
       waited = 0;
