@@ -186,3 +186,74 @@ the interface and the RTL. Each has a testbench case, and the P1 and P2 cases fa
      - medium
      - ``QUIET_TIME`` must also cover the far end's turnaround, stated in the interface; the defaults have the margin
      - protocol model; linkstart run with ``QUIET_TIME`` at the bound and one rail cut
+
+Closure of the first full pass
+------------------------------
+
+The first full pass reached the GDS and the full sign-off run. Its misses were read back to their causes in the same
+way, each with its failing case, and fixed in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The worst register's clock arrived at 617 ps once routed and extracted, against 419 ps on the placement
+       estimate and 486 ps on the global-route estimate that the tree was balanced on, so 251 ps of skew appeared
+       after routing. The global-route estimate kept a double-width rule that detailed routing did not draw, and 77% of
+       the branch wire was on M4 and M5.
+     - high
+     - Branches on M6 and M7 at the normal width, a layer table fitted to the extraction, and the balance measured on
+       global-route parasitics (runs/clock_path.rst, runs/clock_tree.rst)
+     - clock report at three corners; sign-off ``clocks``
+   * - C2
+     - The scan stitching compared the timer's cell names with the database's, which escape bus brackets, so 510 of
+       the 523 ``ring_clk`` flops were stitched among core flops. In shift every such step launched from the early
+       ring tree into the late core tree: hold -308 ps at SS.
+     - high
+     - Database names on both sides; the stitching stops on a ring flop whose name the database does not know
+     - placement log (521 ring scan flops at the end of the first chain); sign-off ``slack`` in shift; scan shift
+       simulation
+   * - C3
+     - In shift the ring flops took ``scan_clk`` about 250 ps before the core flops, so ``ring_out_data`` missed output
+       hold by 107 ps against the mean arrival of ``scan_clk``
+     - medium
+     - The ring tree gets delay buffers at its root up to the core tree's balance target
+     - sign-off ``slack`` in shift; clock report in shift
+   * - C4
+     - In shift the timer passed no rising edge through a clock gate whose SE is held at 1, so 7,792 registers had no
+       arrival, and the clock report left them out
+     - medium
+     - The report times the shift clock network with ``scan_en`` free and ``test_mode`` held, and checks that no clock
+       pin moves when ``scan_en`` is released
+     - clock report and its bad input in ``make own-checks-selftest``
+   * - C5
+     - A store-grid M8 to M9 via at a crossing clipped by a strap end sat off the crossing's centre and reached 0.08 um
+       into the next VDD strap: a VDD to VSS short at (52.76, 16.20) um
+     - high
+     - Vias only where two straps of one net fully cross
+     - sign-off ``routing`` and ``lvs``
+   * - C6
+     - The bitmap macros reached M8 only through M6 runs of up to 13 um to one M7 pair, and saw 3.95% (VDD) and 4.34%
+       (VSS) of static drop
+     - medium
+     - A grid of their own with five M5 pairs and two M7 pairs over each macro body (trial on the first pass's layout:
+       2.16% and 2.72%)
+     - sign-off ``ir`` and ``grid``
+   * - C7
+     - The enables of cloned clock gates reached clones up to 100 um apart with no repair after the cloning: 434 ps of
+       slew against 320
+     - medium
+     - Design-rule repair after the tree, and repair to 20% inside the slew limit
+     - sign-off ``electrical``
+   * - C8
+     - The ECO stage's detailed routing stopped on a pin without an access point (DRT-1231), on a net it had not
+       touched
+     - low
+     - On that error every signal net is routed again along its global route
+     - ECO stage

@@ -27,7 +27,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Buffer removal is left out: its slack estimate crashed (SIGSEGV in stitchTrees) on this
 # design with the extracted parasitics.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
+# Repair stops with RSZ-0060 once its buffers reach a fifth of the instances; what it placed
+# by then stays, and the stage goes on.
+proc repair_hold {} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0} message]} {
+    utl::warn FLW 942 "ECO: hold repair stopped: $message"
+  }
+}
+repair_hold
 
 # SHIFT MODE HOLD
 # As after the clock tree: hold in shift with the shift SDC read on top and scan_en free,
@@ -37,7 +44,7 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 utl::report "ECO shift mode before hold repair:"
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
+repair_hold
 delete_clock [get_clocks scan_clk]
 read_sdc $::env(RESULTS_DIR)/6_final.sdc
 unset_case_analysis [get_ports {scan_en rst_n ring_rst_n}]

@@ -31,7 +31,7 @@ $(BACKEND_STAMPS)/cts.sha1: $(PLACED_RESULTS)/3_place.odb $(PLACED_RESULTS)/3_pl
 	$(content_stamp)
 
 $(BACKEND_STAMPS)/grt.sha1: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_CONFIG) flow/global_route.tcl \
-  flow/global_route_post.tcl flow/route_layers.tcl backend-always
+  flow/global_route_post.tcl flow/route_layers.tcl mk/backend.mk backend-always
 	$(content_stamp)
 
 $(BACKEND_STAMPS)/route.sha1: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_CONFIG) flow/detail_route.tcl backend-always
@@ -49,9 +49,15 @@ $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_STAMPS)/cts.sha1
 	  cp $(PLACED_RESULTS)/3_place.odb $(PLACED_RESULTS)/3_place.sdc $(BACKEND_RESULTS)/; fi
 	$(BACKEND) do-4_1_cts do-4_cts
 
+# Hold is not repaired at global routing: the negative margin, which ORFS documents for
+# skipping hold repair, leaves it to the ECO stage on the extracted parasitics. On global-route
+# parasitics each buffer reroutes its nets, and the second full pass's func hold repair there
+# (4,975 endpoints, -138 ps) had reached a third of its way after 100 minutes.
+GRT_HOLD_SLACK_MARGIN := -1000
+
 grt: $(BACKEND_RESULTS)/5_1_grt.odb
 $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_STAMPS)/grt.sha1
-	$(BACKEND) do-5_1_grt
+	$(BACKEND) HOLD_SLACK_MARGIN=$(GRT_HOLD_SLACK_MARGIN) do-5_1_grt
 
 route: $(BACKEND_RESULTS)/5_route.odb
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_STAMPS)/route.sha1
