@@ -36,20 +36,10 @@ proc repair_hold {} {
 }
 repair_hold
 
-# SHIFT MODE HOLD
-# As after the clock tree: hold in shift with the shift SDC read on top and scan_en free,
-# then the func constraints restored and setup in func repaired again.
-read_sdc $::env(SHIFT_SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-utl::report "ECO shift mode before hold repair:"
-report_worst_slack -min
-repair_hold
-delete_clock [get_clocks scan_clk]
-read_sdc $::env(RESULTS_DIR)/6_final.sdc
-unset_case_analysis [get_ports {scan_en rst_n ring_rst_n}]
-set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+# SHIFT MODE
+# Hold in shift is not repaired here: reading the shift SDC on top of the func one crashed the
+# timer after the global-route stage's repair (ORD-2018, a reference pin of an input delay that
+# is no pin), and the same read follows a repair here.
 report_worst_slack -max
 report_worst_slack -min
 detailed_placement

@@ -342,24 +342,28 @@ proc driving_port {iterm} {
   return ""
 }
 
-# The scan flop whose SI a net reaches through buffers and inverters, or "".
+# The scan flop whose SI a net reaches through buffers and inverters, or "". Every branch is
+# followed, since repair may buffer a flop's output for its functional loads and for the
+# next SI apart.
 proc next_scan_flop {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 256} {incr depth} {
-    set through ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        return [$iterm getInst]
-      }
-      if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set through [$iterm getInst]
+  set nets [list $net]
+  for {set depth 0} {[llength $nets] && $depth < 256} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [$iterm getInst]
+        }
+        if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isOutputSignal]} { lappend next [$pin getNet] }
+          }
+        }
       }
     }
-    if {$through eq ""} break
-    set net "NULL"
-    foreach iterm [$through getITerms] {
-      if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
-    }
+    set nets $next
   }
   return ""
 }

@@ -1,5 +1,5 @@
 # func mode of bohinj_lfs for chip integration, written by make views from the func constraints
-# and the routed database with sha1 1101467c749d. Each port budget refers to the register nearest the
+# and the routed database with sha1 3e7bd23edc4e. Each port budget refers to the register nearest the
 # clock tree's mean arrival at SS, TT and FF, which changes with every layout.
 # The macro timing rests on the typical-only abstract views of fakeram_256x128 and
 # fakeregfile_64x64, so every figure through a macro is an estimate.
@@ -38,8 +38,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 
 # CLK: TUNNEL
-# clk: the reference register is -2.5 ps (SS), 0.9 ps (TT), 2.8 ps (FF) from the mean arrival of 415.1 ps (SS), 334.4 ps (TT), 289.9 ps (FF)
-set core [list -clock clk -reference_pin [get_pins {u_transmit.u_store.g_channel[3].g_slice[3].write_slice[29]$_DFF_P_/CLK}]]
+# clk: the reference register is 2.1 ps (SS), -0.0 ps (TT), -1.6 ps (FF) from the mean arrival of 506.9 ps (SS), 395.7 ps (TT), 333.4 ps (FF)
+set core [list -clock clk -reference_pin [get_pins {u_receive.u_ack.elapsed[3]$_SDFFE_PP0P_/CLK}]]
 set tunnel_inputs [get_ports {tun_tx_valid tun_tx_data[*]}]
 set tunnel_outputs [get_ports {tun_tx_ready tun_rx_*}]
 set_input_delay {*}$core -max 400 $tunnel_inputs
@@ -56,8 +56,8 @@ set_output_delay {*}$core -max 500 $rail_outputs
 set_output_delay {*}$core -min 0 $rail_outputs
 
 # RING_CLK: REGISTER RING
-# ring_clk: the reference register is 0.1 ps (SS), -0.0 ps (TT), -0.2 ps (FF) from the mean arrival of 203.0 ps (SS), 155.2 ps (TT), 129.5 ps (FF)
-set ring [list -clock ring_clk -reference_pin [get_pins {u_status_crossing.shadow_status[208]$_SDFFE_PP0P_/CLK}]]
+# ring_clk: the reference register is 0.1 ps (SS), 0.0 ps (TT), -0.1 ps (FF) from the mean arrival of 472.6 ps (SS), 346.3 ps (TT), 272.9 ps (FF)
+set ring [list -clock ring_clk -reference_pin [get_pins {u_config_crossing.held_config[92]$_DFFE_PP_/CLK}]]
 set ring_inputs [get_ports {ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]
 set_input_delay {*}$ring -max 1600 $ring_inputs
