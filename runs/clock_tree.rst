@@ -206,3 +206,40 @@ tree could be. On the far path a stage of a BUFx24 with its branch costs 45 to 8
 runs/clock_path.rst), and the far registers still sit eight stages from the pin. The tree of the second full pass is
 balanced on global-route parasitics with the fitted table (flow/post_cts.tcl), so its skew after routing should follow
 the estimate; its insertion stays near the maximum above, over the 350 ps limit.
+
+Second full pass, routed
+------------------------
+
+The tree above, balanced on global-route parasitics to a target of 521.5 ps at SS (1,393 delay buffers, the ring tree
+16 more), came out as follows once routed and extracted by sign-off (runs/clock_report.rst, ``make clock-report``),
+over registers and macro clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Register mean
+     - Insertion
+     - Skew
+   * - SS
+     - 482.8
+     - 543.6
+     - 680.3
+     - 197.5
+   * - TT
+     - 367.5
+     - 423.4
+     - 564.1
+     - 196.5
+   * - FF
+     - 302.5
+     - 356.1
+     - 499.7
+     - 197.2
+
+Skew fell from 251 to 198 ps, and the ``ring_clk`` registers now arrive within the core's range (504 ps mean at SS,
+14 ps of skew). Insertion rose from 617 to 680 ps: the routed tree is about 140 ps later than the global-route
+estimate at its latest pins, against the 23 ps that the fitted layer table left on the first pass's worst path. That
+gap has not been traced yet; the delay buffers that legalization moved away from their loads (up to 4.3 um, and
+branches whose first leg runs 110 um from a bottom buffer) are the first suspects.

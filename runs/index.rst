@@ -98,3 +98,13 @@ are estimates.
      - 0 router markers; one VDD to VSS short on M8
      - 9,624 cells and 23,408 macros
      - first_full_pass.rst, clock_tree.rst
+   * - second full pass: tree on M6 and M7 balanced on global-route parasitics, ring tree balanced, bitmap grid,
+       hold left to the ECO stage (base variant)
+     - sign-off
+     - -84.0
+     - -8,409
+     - -133.1 in func at FF and -130.0 in shift at SS, not repaired
+     - 0
+     - 0 router markers; no short
+     - 8,869 cells and 23,408 macros
+     - second_full_pass.rst, clock_tree.rst, clock_path.rst

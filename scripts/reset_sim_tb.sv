@@ -70,6 +70,9 @@ module reset_sim_tb;
   integer wrong = 0;
   integer checked = 0;
   logic checking = 1'b0;
+  // QUIET is judged from 8 clk cycles after the release of rst_n, which covers its synchronizer, the subsystems'
+  // reset copies and the output registers; before that the outputs hold their reset values.
+  logic quiet_checking = 1'b0;
   logic [31:0] trace = 32'h0;
 
   // Values that the interface fixes in QUIET with nothing received: no frame, no tunnel word, init without
@@ -86,7 +89,7 @@ module reset_sim_tb;
       if ((^core_controls) === 1'bx) begin
         unknown = unknown + 1;
         if (unknown <= 5) $display("RESET_SIM unknown core control output at %0.3f ns: %b", $realtime, core_controls);
-      end else if (quiet_controls !== 12'b000_00_11_00_00_0) begin
+      end else if (quiet_checking && quiet_controls !== 12'b000_00_11_00_00_0) begin
         wrong = wrong + 1;
         if (wrong <= 5) $display("RESET_SIM core control outputs at %0.3f ns are not those of QUIET: %b", $realtime,
                                  quiet_controls);
@@ -130,6 +133,7 @@ module reset_sim_tb;
       #(core_cycles * 1.0) rst_n = 1'b1;
       #(ring_cycles * 4.0) ring_rst_n = 1'b1;
       #17 checking = 1'b1;
+      #(core_cycles * 1.0 + 8.0) quiet_checking = 1'b1;
     join
 `ifdef VERILATOR
     #4 $asserton;
