@@ -213,7 +213,7 @@ built (Liberty figures within 1%), so they must be copied again after every chan
 
 The chip places the block from the LEF and plans its timing with the Liberty views. Timing at the chip's sign-off
 should read the netlist and the SPEF of each instance flat, with the SDC views applied to each instance, because the
-abstract leaves out what is listed below. The committed views come from the routed database of the first full pass,
+abstract leaves out what is listed below. The committed views come from the routed database of the second full pass,
 which is not signed off. Its open items stand in the sign-off pending list.
 
 Pin groups
@@ -383,7 +383,8 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the block's registers, so the neighbours' port registers must
-be balanced to that arrival. On the first full pass's database, with its sign-off extraction, it is:
+be balanced to that arrival. On the second full pass's database, with its sign-off extraction (sign-off's figures in
+runs/signoff.csv), it is:
 
 .. list-table::
    :header-rows: 1
@@ -393,22 +394,23 @@ be balanced to that arrival. On the first full pass's database, with its sign-of
      - TT
      - FF
    * - ``clk``
-     - 415.1 ps
-     - 334.4 ps
-     - 289.9 ps
+     - 506.9 ps
+     - 395.7 ps
+     - 333.4 ps
    * - ``ring_clk``
-     - 203.0 ps
-     - 155.2 ps
-     - 129.5 ps
+     - 472.6 ps
+     - 346.3 ps
+     - 272.9 ps
    * - ``scan_clk`` (``shift``)
-     - 454.5 ps
-     - 360.1 ps
-     - 307.7 ps
+     - 556.1 ps
+     - 428.7 ps
+     - 356.9 ps
 
-These are that database's figures. The tree does not meet its targets yet (617.2 ps of insertion and 251.2 ps of skew
-at SS against 350 and 80), so they will change. The Liberty views give the spread of the rising ``clk`` edge from the
-pin to the registers as the clock tree path: 330.8 to 585.3 ps at SS, 262.8 to 502.9 ps at TT and 225.5 to 459.4 ps
-at FF. The clock report gives insertion and skew per flop group and per macro.
+These are that database's figures. The tree does not meet its targets yet (680.3 ps of insertion and 197.5 ps of skew
+at SS against 350 and 80), so they will change. The ``ring_clk`` tree is now delayed to the core tree's arrival, so
+that both trees take ``scan_clk`` together in shift. The first full pass's views gave the spread of the rising ``clk``
+edge from the pin to the registers as 330.8 to 585.3 ps at SS; the Liberty views of the second pass have not been
+read for itat FF. The clock report gives insertion and skew per flop group and per macro.
 
 Supply connection
 ~~~~~~~~~~~~~~~~~
@@ -417,8 +419,8 @@ The chip connects ``VDD`` and ``VSS`` from above, on the M9 straps, which run no
 added straps over the store. M8 carries the straps that join M9 to M7 and is given as pins too, but no connection is
 expected there. The IR-drop figure of the sign-off run rests on the bump model of the sign-off configuration, which
 feeds each supply at points on the M9 straps under 16 um bump pads at a 50 um pitch (section Supply above). On the
-first full pass it read 3.95% on ``VDD`` and 4.34% on ``VSS`` against the 3% limit, worst at the bitmap macros in the
-north-east corner, with the macro power estimated. A chip with sparser bumps over the block will see more drop.
+second full pass it read 2.29% on ``VDD`` and 2.76% on ``VSS`` against the 3% limit (3.95% and 4.34% in the first,
+before the bitmap macros got a grid of their own), with the macro power estimated. A chip with sparser bumps over the block will see more drop.
 
 Resets, rail skew and guard time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,8 +436,10 @@ What was run
 On the first full pass's database (a copy of the base variant's ``6_final.odb``) with that pass's sign-off SPEF:
 ``make views``, ``make views-compare`` and a sign-off run of the ``rebuilt`` check alone, which passed. The resolved
 ``func`` SDC, read back at SS in a session of its own, gave a setup WNS of -85.4 ps and a worst hold slack of
--35.5 ps, equal to the sign-off run's ``func`` figures at SS. ``make views`` has not yet run inside a full
-``make signoff``, and the chip has not read the views. The OpenRCX path for the SPEF has not been run.
+-35.5 ps, equal to the sign-off run's ``func`` figures at SS; the abstract comparison above is from that database.
+On the second full pass's database: ``make views`` with OpenRCX's extraction (the default now, so that the views do
+not depend on an earlier sign-off run), ``make views-commit``, and the ``rebuilt`` check, which passed.
+``make views-compare`` has not been run on it, and the chip has not read the views.
 
 The kit has only a typical Liberty view of the SRAM macros, applied with a 10% derate, and the project supplies its own
 model of ``fakeregfile_64x64``. Every timing figure in the hand-off that involves a macro, including the block's Liberty

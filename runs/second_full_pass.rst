@@ -136,6 +136,20 @@ The setup misses are the frame CRC after the bank read, as in the first pass (-5
 misses hold because the macro clocks, which should lead their registers by 40 ps, lag at FF for the same reason as the
 registers' spread.
 
+Own checks
+----------
+
+``make own-checks`` on the routed database, with sign-off's extraction for the clock report:
+
+- Scan shift simulation: 8 chains of 1,302 or 1,303 flops flushed, PASS.
+- Four-state reset simulation on the netlist (Icarus, resets of 8/4 and 16/8 cycles) and four random-start runs on the
+  RTL (Verilator, seeds 1 to 4): PASS once the QUIET values were judged from 8 cycles after the release of ``rst_n``.
+  The first run of this check failed: it judged them from a fixed 17 ns, inside the 16-cycle reset of the second run,
+  where the outputs still held their reset values (3 samples). The random-start bad input still fails at every seed.
+- Design figures: hold buffers 0% of cell area (none, hold was not repaired), SLVT 12.25% of cells, PASS.
+- Clock report (runs/clock_report.rst): FAIL. Insertion 680.3 ps at SS, 564.1 ps at TT, 499.7 ps at FF; skew 197.5,
+  196.5 and 197.2 ps; in shift 734.8 ps and 197.5 ps at SS. Every register and macro pin is timed in both modes.
+
 What is still open, and why
 ---------------------------
 
