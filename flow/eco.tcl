@@ -1,12 +1,14 @@
 # ROUTED DESIGN
-# The routed and filled design of the base variant, with its constraints as the flow last
-# wrote them (built tree, scan_en free) and the parasitics that its final report extracted,
-# read for each corner.
+# The routed design after the clock balance stage (ECO_INPUT, relative to the base variant's
+# results), with its constraints as the flow last wrote them (built tree, scan_en free) and
+# its extraction (ECO_SPEF, OpenRCX with the platform's rules and cut resistances, which
+# matched the sign-off extraction net for net on the second full pass), read for each corner.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+source [file join [file dirname [info script]] eco_route.tcl]
+load_design $::env(ECO_INPUT) [file rootname $::env(ECO_INPUT)].sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -24,9 +26,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-# Buffer removal is left out: its slack estimate crashed (SIGSEGV in stitchTrees) on this
-# design with the extracted parasitics.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+# Setup is repaired by sizing, Vt and pin swaps only. Buffering and gate cloning rebuild a
+# net from its global route, and a routed design loaded from its database has none to give
+# (RSZ-0074 stopped the stage); buffer removal crashed its slack estimate (SIGSEGV in
+# stitchTrees) with the extracted parasitics. On the second full pass this repair alone took
+# setup from -84 to +0.03 ps (111 cells) in a trial.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal \
+  -skip_buffering -skip_gate_cloning
 # Repair stops with RSZ-0060 once its buffers reach a fifth of the instances; what it placed
 # by then stays, and the stage goes on.
 proc repair_hold {} {
@@ -42,8 +48,9 @@ repair_hold
 # is no pin), and the same read follows a repair here.
 report_worst_slack -max
 report_worst_slack -min
-detailed_placement
-check_placement
+
+# LEGALISATION
+eco_legalise $before
 
 # CHANGED NETS
 # Each net on a new, moved or resized cell loses its wires, so that the router draws it
@@ -75,23 +82,7 @@ utl::report "ECO: [dict size $changed] nets to route again"
 global_route -end_incremental -allow_congestion
 
 # ROUTING AND FILL
-# The router can stop in its pin access step (DRT-1231) on a pin whose net was not touched,
-# where a moved or resized neighbour took the access point. Then every signal net loses its
-# wires and is routed again along its global route.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
-  utl::warn FLW 941 "ECO: incremental detailed routing stopped ($message); routing every signal net again"
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  utl::report "ECO: $cleared nets to route again"
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-}
+eco_detailed_route eco_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -12,7 +12,7 @@ BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath f
   WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(BACKEND_CORES)
 BACKEND_CONFIG := flow/config.mk flow/config_backend.mk flow/set_rc.tcl
 
-.PHONY: cts grt route final eco signoff backend-always
+.PHONY: cts grt route final eco eco-clock signoff backend-always
 
 # STAMPS
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash changes,
@@ -31,7 +31,7 @@ $(BACKEND_STAMPS)/cts.sha1: $(PLACED_RESULTS)/3_place.odb $(PLACED_RESULTS)/3_pl
 	$(content_stamp)
 
 $(BACKEND_STAMPS)/grt.sha1: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_CONFIG) flow/global_route.tcl \
-  flow/global_route_post.tcl flow/route_layers.tcl mk/backend.mk backend-always
+  flow/global_route_post.tcl flow/route_layers.tcl mk/grt.mk backend-always
 	$(content_stamp)
 
 $(BACKEND_STAMPS)/route.sha1: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_CONFIG) flow/detail_route.tcl backend-always
@@ -49,12 +49,6 @@ $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_STAMPS)/cts.sha1
 	  cp $(PLACED_RESULTS)/3_place.odb $(PLACED_RESULTS)/3_place.sdc $(BACKEND_RESULTS)/; fi
 	$(BACKEND) do-4_1_cts do-4_cts
 
-# Hold is not repaired at global routing: the negative margin, which ORFS documents for
-# skipping hold repair, leaves it to the ECO stage on the extracted parasitics. On global-route
-# parasitics each buffer reroutes its nets, and the second full pass's func hold repair there
-# (4,975 endpoints, -138 ps) had reached a third of its way after 100 minutes.
-GRT_HOLD_SLACK_MARGIN := -1000
-
 grt: $(BACKEND_RESULTS)/5_1_grt.odb
 $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_STAMPS)/grt.sha1
 	$(BACKEND) HOLD_SLACK_MARGIN=$(GRT_HOLD_SLACK_MARGIN) do-5_1_grt
@@ -69,21 +63,77 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/final.sha1
 	$(BACKEND) do-gds
 
 # ECO
-# The last timing misses are repaired on the routed design, which becomes the fill stage of
-# the variant eco; the flow then makes that variant's final report and GDS. The ORFS run
-# target passes the script's exit status through tee, so the result is checked by name.
+# Two stages on the routed design, each judged on its own extraction (OpenRCX with the
+# platform's rules and cut resistances, flow/eco_extract.tcl):
+# - clock balance: the tree is measured at SS and FF, one corner a session
+#   (flow/eco_clock_measure.tcl), its delay buffers are planned again on those arrivals
+#   (flow/eco_clock_plan.py), and the plan is applied and routed (flow/eco_clock.tcl);
+# - repair: setup and hold on the balanced design's extraction (flow/eco.tcl).
+# The result becomes the fill stage of the variant eco, whose final report and GDS the flow
+# then makes. The ORFS run target passes the script's exit status through tee, so each
+# result is checked by name.
 ECO_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/eco
-
-$(BACKEND_STAMPS)/eco.sha1: $(BACKEND_RESULTS)/6_final.odb $(BACKEND_CONFIG) flow/eco.tcl flow/final_report.tcl \
-  flow/final_timing.tcl backend-always
-	$(content_stamp)
+ECO_SESSION = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(BACKEND_CORES)
+ECO_MEASURE_SESSION = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 4
 
 $(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/6_final.gds
 
+$(BACKEND_STAMPS)/eco_extract.sha1: $(BACKEND_RESULTS)/6_final.odb flow/eco_extract.tcl backend-always
+	$(content_stamp)
+
+$(ECO_RESULTS)/routed.spef: $(BACKEND_STAMPS)/eco_extract.sha1
+	mkdir -p $(@D)
+	ODB=$(BACKEND_RESULTS)/6_final.odb OUT=$@.tmp $(ECO_SESSION) flow/eco_extract.tcl > $(@D)/extract_routed.log 2>&1 || \
+	  { tail -5 $(@D)/extract_routed.log; exit 1; }
+	mv $@.tmp $@
+
+$(BACKEND_STAMPS)/eco_measure.sha1: $(ECO_RESULTS)/routed.spef flow/eco_clock_measure.tcl flow/post_cts.tcl \
+  constraints/func.sdc backend-always
+	$(content_stamp)
+
+# Both corners run side by side, each in a session of its own.
+$(ECO_RESULTS)/tree_SS.txt $(ECO_RESULTS)/tree_FF.txt &: $(BACKEND_STAMPS)/eco_measure.sha1
+	for corner in SS FF; do \
+	  ODB=$(BACKEND_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/routed.spef CORNER=$$corner SDC=constraints/func.sdc \
+	    OUT=$(ECO_RESULTS)/tree_$$corner.txt.tmp $(ECO_MEASURE_SESSION) flow/eco_clock_measure.tcl \
+	    > $(ECO_RESULTS)/measure_$$corner.log 2>&1 & \
+	done; status=0; for job in 1 2; do wait -n || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -3 $(ECO_RESULTS)/measure_*.log; exit 1; fi
+	mv $(ECO_RESULTS)/tree_SS.txt.tmp $(ECO_RESULTS)/tree_SS.txt
+	mv $(ECO_RESULTS)/tree_FF.txt.tmp $(ECO_RESULTS)/tree_FF.txt
+
+$(ECO_RESULTS)/clock_edits.txt: $(ECO_RESULTS)/tree_SS.txt $(ECO_RESULTS)/tree_FF.txt flow/eco_clock_plan.py
+	python3 flow/eco_clock_plan.py $(ECO_RESULTS)/tree_SS.txt $(ECO_RESULTS)/tree_FF.txt $@.tmp $(ECO_RESULTS)/clock_plan.txt
+	mv $@.tmp $@
+
+$(BACKEND_STAMPS)/eco_clock.sha1: $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/clock_edits.txt $(BACKEND_CONFIG) \
+  flow/eco_clock.tcl backend-always
+	$(content_stamp)
+
+$(ECO_RESULTS)/6_eco_clock.odb: $(BACKEND_STAMPS)/eco_clock.sha1
+	rm -f $@
+	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco_clock.tcl) RUN_LOG_NAME_STEM=6_eco_clock \
+	  ECO_CLOCK_EDITS=$(ECO_RESULTS)/clock_edits.txt ECO_CLOCK_OUT=$@
+	test -f $@
+
+$(BACKEND_STAMPS)/eco_extract_clock.sha1: $(ECO_RESULTS)/6_eco_clock.odb flow/eco_extract.tcl backend-always
+	$(content_stamp)
+
+$(ECO_RESULTS)/balanced.spef: $(BACKEND_STAMPS)/eco_extract_clock.sha1
+	ODB=$(ECO_RESULTS)/6_eco_clock.odb OUT=$@.tmp $(ECO_SESSION) flow/eco_extract.tcl > $(@D)/extract_balanced.log 2>&1 || \
+	  { tail -5 $(@D)/extract_balanced.log; exit 1; }
+	mv $@.tmp $@
+
+$(BACKEND_STAMPS)/eco.sha1: $(ECO_RESULTS)/6_eco_clock.odb $(ECO_RESULTS)/balanced.spef $(BACKEND_CONFIG) flow/eco.tcl \
+  flow/final_report.tcl flow/final_timing.tcl backend-always
+	$(content_stamp)
+
+eco-clock: $(ECO_RESULTS)/6_eco_clock.odb
 eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco.sha1
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
-	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	  ECO_INPUT=../eco/6_eco_clock.odb ECO_SPEF=$(ECO_RESULTS)/balanced.spef
 	test -f $(ECO_RESULTS)/6_1_fill.odb -a -f $(ECO_RESULTS)/6_1_fill.sdc
 	$(BACKEND) FLOW_VARIANT=eco do-6_report
 	$(BACKEND) FLOW_VARIANT=eco do-gds
@@ -93,8 +143,8 @@ $(ECO_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco.sha1
 # own, which finds the database once it exists), then runs the sign-off command, whose rebuilt
 # check holds the committed views to these, and the project's own checks. Each runs even when
 # one before it fails, and any failure fails the target.
-# SIGNOFF_VARIANT=eco judges the design after the ECO stage instead of the routed one.
-SIGNOFF_VARIANT ?= base
+# SIGNOFF_VARIANT=base judges the routed design before the ECO stages.
+SIGNOFF_VARIANT ?= eco
 SIGNOFF_OUT := $(BUILD)/signoff/full
 FINAL_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/$(SIGNOFF_VARIANT)
 SIGNOFF_STAGE := $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
