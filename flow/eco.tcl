@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 # Setup first, then hold with the same margins as the flow. The fillers leave room for the
 # new buffers, and the global routing follows each change.
 remove_fillers
-global_route -start_incremental
+eco_global_route_start
 set_dont_use $::env(DONT_USE_CELLS)
 # Setup is repaired by sizing, Vt and pin swaps only. Buffering and gate cloning rebuild a
 # net from its global route, and a routed design loaded from its database has none to give

@@ -37,7 +37,7 @@ proc output_iterm {inst} {
 }
 
 remove_fillers
-global_route -start_incremental
+eco_global_route_start
 
 # EDITS
 # Moves first, then removals, then additions: a moved cell may itself leave its chain.

@@ -1,6 +1,20 @@
 # ECO ROUTING
 # Detailed routing after an ECO, with the arguments of the flow's own routing step and its
 # antenna repair.
+set ::eco_flow_dir [file dirname [file normalize [info script]]]
+
+# A loaded database has guides but no global routes, so the incremental global route of the
+# changed nets would see no other net's demand and lead them through full tiles, where the
+# detailed router was left with 131 shorts and spacing markers in the first clock balance
+# trial. The design is therefore routed globally in full first, with the flow's layers and
+# arguments, and the changes are followed incrementally from there.
+proc eco_global_route_start {} {
+  source [file join $::eco_flow_dir route_layers.tcl]
+  set arguments [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) :
+    {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}}]
+  global_route {*}$arguments -allow_congestion
+  global_route -start_incremental
+}
 
 # New and resized cells keep a free site on each side, so that they take no pin access
 # from the cells that were there (DRT-1231 on an untouched flop's D pin stopped the first
