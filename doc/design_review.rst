@@ -208,8 +208,8 @@ way, each with its failing case, and fixed in the flow.
        after routing. The global-route estimate kept a double-width rule that detailed routing did not draw, and 77% of
        the branch wire was on M4 and M5.
      - high
-     - Branches on M6 and M7 at the normal width, a layer table fitted to the extraction, and the balance measured on
-       global-route parasitics (runs/clock_path.rst, runs/clock_tree.rst)
+     - Branches on M6 and M7 at the normal width, and the balance measured on global-route parasitics
+       (runs/clock_path.rst, runs/clock_tree.rst). The fitted layer table meant for it was never read (C9).
      - clock report at three corners; sign-off ``clocks``
    * - C2
      - The scan stitching compared the timer's cell names with the database's, which escape bus brackets, so 510 of
@@ -255,5 +255,20 @@ way, each with its failing case, and fixed in the flow.
      - The ECO stage's detailed routing stopped on a pin without an access point (DRT-1231), on a net it had not
        touched
      - low
-     - On that error every signal net is routed again along its global route
-     - ECO stage
+     - On that error the nets of the failing cell are routed again, up to three times, before every signal net is.
+       New cells are legalised with a free site on each side, and the design is routed globally in full before the
+       changes are followed (runs/clock_balance_eco.rst)
+     - ECO stages
+   * - C9
+     - flow/config.mk names the fitted layer table in ``SET_RC_TCL``, which this ORFS release does not read, so every
+       stage estimated with the platform's table, and the tree was balanced on it
+     - high
+     - ``LAYER_PARASITICS_FILE``, in the next full pass (it changes every stage from placement on); until then the
+       ECO stage balances the tree on the extraction itself
+     - placement and tree stage logs (which table is sourced); runs/rail_pins.rst
+   * - C10
+     - The tree was balanced at SS only, and its delay buffers scale by 1.76 between SS and FF against about 1.36 for
+       the wire-dominated branches, so the routed tree drifts apart at FF
+     - high
+     - The ECO stage plans the delay buffers at SS and FF together on the routed design's extraction
+     - clock report at three corners; runs/clock_balance_eco.rst

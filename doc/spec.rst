@@ -247,9 +247,15 @@ distance needs:
   the way. The branches between tree buffers route on M6 and M7, whose wires have about 12 ohm/um against 19 on M4
   and M5, at the normal width: a double-width rule could not be drawn under the kit's rect-only rule.
 - The tree is routed globally with the flow's layers, and the subtrees that end early get delay buffers at their
-  inputs until each is within 20 ps of the latest register, on global-route parasitics with a layer table fitted to
-  the extraction (runs/clock_path.rst). Balance on placement parasitics, in the first full pass, spread by 250 ps once
-  routed.
+  inputs until each is within 20 ps of the latest register, on global-route parasitics. The layer table fitted to the
+  extraction (runs/clock_path.rst) was meant for this step, but the flow names it in a variable that ORFS does not
+  read, so the platform's table served in both full passes. Balance on placement parasitics, in the first full pass,
+  spread by 250 ps once routed, and balance on global-route parasitics, in the second, by 198 ps.
+- On the routed design, an ECO stage measures the tree on its own extraction at SS and FF, takes the delay buffers
+  out in its plan and pads each branch again from the root down, so that the latest register below each branch meets
+  the target at both corners as nearly as one count allows (flow/eco_clock_plan.py, runs/clock_balance_eco.rst).
+  Delay buffers scale by about 1.76 between SS and FF and the wire-dominated branches by about 1.36, so some 70 ps of
+  spread remains at each corner even in the plan.
 
 The far-corner path then has the mux, the root and its quarter buffer, one or two repeaters, three levels and the
 clock gate. The tree builder's own trees, tried first, came to 380 to 520 ps at placement, mostly from a last level of

@@ -22,7 +22,9 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Setup first, then hold with the same margins as the flow. The fillers leave room for the
-# new buffers, and the global routing follows each change.
+# new buffers.
+# The global router's database callbacks follow every resize, and crash (SIGSEGV in
+# addDirtyNet) unless its incremental mode is open.
 remove_fillers
 eco_global_route_start
 set_dont_use $::env(DONT_USE_CELLS)
@@ -33,10 +35,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # setup from -84 to +0.03 ps (111 cells) in a trial.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning
-# Repair stops with RSZ-0060 once its buffers reach a fifth of the instances; what it placed
-# by then stays, and the stage goes on.
+# Hold buffers may take at most a tenth of the cell area. A hold buffer is smaller than the
+# average cell, so repair stops (RSZ-0060) once its buffers reach a tenth of the instances;
+# what it placed by then stays, and the stage goes on with the misses left. On the second
+# pass's unbalanced tree the repair managed some 7 endpoints a second, so it is also held to
+# 4,000 iterations (about ten minutes).
 proc repair_hold {} {
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0} message]} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
+      -max_buffer_percent 10 -max_iterations 4000} message]} {
     utl::warn FLW 942 "ECO: hold repair stopped: $message"
   }
 }
@@ -51,38 +57,10 @@ report_worst_slack -min
 
 # LEGALISATION
 eco_legalise $before
-
-# CHANGED NETS
-# Each net on a new, moved or resized cell loses its wires, so that the router draws it
-# again to the cell's pins as they now stand.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::report "ECO: [dict size $changed] nets to route again"
-
-# The incremental global route ends with local overflow where the new buffers stand, which
-# the detailed router resolves, so the overflow does not stop the stage.
 global_route -end_incremental -allow_congestion
 
 # ROUTING AND FILL
-eco_detailed_route eco_route_drc.rpt
+eco_route_all eco_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

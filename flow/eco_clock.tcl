@@ -2,7 +2,7 @@
 # Applies the plan of flow/eco_clock_plan.py to the routed design of the base variant: delay
 # buffers come out of their chains or go in front of clock inputs, and macro clock buffers move
 # to an earlier tree net. The nets whose pins changed lose their wires and are routed again,
-# globally and then in detail.
+# roughly, for the extraction that the repair stage reads.
 #   ECO_CLOCK_EDITS  the plan's edit list     ECO_CLOCK_OUT  the database to write
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_route.tcl]
@@ -131,7 +131,7 @@ utl::report "ECO clock: [dict size $touched] nets to route again, $cleared of th
 global_route -end_incremental -allow_congestion
 
 # ROUTING AND FILL
-eco_detailed_route eco_clock_drc.rpt
+eco_detailed_route_rough eco_clock_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

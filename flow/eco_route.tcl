@@ -3,22 +3,20 @@
 # antenna repair.
 set ::eco_flow_dir [file dirname [file normalize [info script]]]
 
-# A loaded database has guides but no global routes, so the incremental global route of the
-# changed nets would see no other net's demand and lead them through full tiles, where the
-# detailed router was left with 131 shorts and spacing markers in the first clock balance
-# trial. The design is therefore routed globally in full first, with the flow's layers and
-# arguments, and the changes are followed incrementally from there.
+# A loaded database holds guides but no global routes, and the global router leaves every net
+# that has wires out of its demand (on the second pass's database a full global route found
+# no net to route). An incremental global route of the changed nets therefore sees no other
+# net, and the detailed router was left with 131 shorts and spacing markers at the new delay
+# buffers, and with a pin without access point (DRT-1231), in the clock balance trials. So
+# the clock stage routes its changes only roughly, for their parasitics, and the repair stage
+# routes the whole design again from a full global route, as the flow's own stages do.
 proc eco_global_route_start {} {
   source [file join $::eco_flow_dir route_layers.tcl]
-  set arguments [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) :
-    {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}}]
-  global_route {*}$arguments -allow_congestion
   global_route -start_incremental
 }
 
-# New and resized cells keep a free site on each side, so that they take no pin access
-# from the cells that were there (DRT-1231 on an untouched flop's D pin stopped the first
-# clock balance trial in its second pass).
+# New and resized cells keep a free site on each side, which leaves the router room at their
+# pins, and every other cell is held where it was.
 proc eco_legalise {before} {
   set block [ord::get_db_block]
   set held {}
@@ -63,62 +61,39 @@ proc eco_route_arguments {report} {
   return [concat [list -output_drc $::env(REPORTS_DIR)/$report] $arguments]
 }
 
-proc failed_pin {} {
-  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  if {![file exists $log]} { return "" }
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  set found ""
-  foreach line [split $text \n] {
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> found
+# The first passes of the detailed router draw the changed nets closely enough for extraction. Any
+# markers left are cleared when the repair stage routes the design again.
+proc eco_detailed_route_rough {report} {
+  set arguments [eco_route_arguments $report]
+  set end [lsearch $arguments -droute_end_iter]
+  if {$end >= 0} {
+    set arguments [lreplace $arguments $end [expr {$end + 1}]]
   }
-  return $found
+  if {[catch {detailed_route {*}$arguments -droute_end_iter 1} message]} {
+    utl::warn FLW 947 "ECO: rough detailed routing stopped ($message); the nets it had not drawn stay open"
+  }
 }
 
-# A pin that loses its access point (DRT-1231) takes the wires of every net of its cell
-# with it, and routing starts again. After three such rounds every signal net is routed
-# again along its global route.
-proc eco_detailed_route {report} {
+# Every signal net loses its wires and the design is routed as the flow routes it: pin
+# access, a full global route with the flow's layers and arguments, then detailed routing.
+proc eco_route_all {report} {
   set block [ord::get_db_block]
-  set arguments [eco_route_arguments $report]
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} {
-      eco_antennas $arguments
-      return
-    }
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    # The error carries only its code, and the pin is named in the run's log.
-    set pin [failed_pin]
-    if {$pin eq ""} {
-      utl::warn FLW 944 "ECO: detailed routing stopped ($message) without a pin name"
-      break
-    }
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::warn FLW 945 "ECO: detailed routing stopped on $pin, whose cell is not found"
-      break
-    }
-    set cleared 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    utl::warn FLW 946 "ECO: no access point on $pin; $cleared nets of its cell routed again"
-  }
-  utl::warn FLW 941 "ECO: incremental detailed routing did not finish; routing every signal net again"
+  set cleared 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
   }
+  utl::report "ECO: wires of $cleared nets cleared"
+  source [file join $::eco_flow_dir route_layers.tcl]
+  pin_access
+  set arguments [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) :
+    {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}}]
+  global_route {*}$arguments
+  set arguments [eco_route_arguments $report]
   detailed_route {*}$arguments
   eco_antennas $arguments
 }

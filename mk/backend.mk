@@ -67,8 +67,9 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/final.sha1
 # platform's rules and cut resistances, flow/eco_extract.tcl):
 # - clock balance: the tree is measured at SS and FF, one corner a session
 #   (flow/eco_clock_measure.tcl), its delay buffers are planned again on those arrivals
-#   (flow/eco_clock_plan.py), and the plan is applied and routed (flow/eco_clock.tcl);
-# - repair: setup and hold on the balanced design's extraction (flow/eco.tcl).
+#   (flow/eco_clock_plan.py), and the plan is applied and routed roughly (flow/eco_clock.tcl);
+# - repair: setup and hold on the balanced design's extraction, then the whole design is
+#   routed again as the flow routes it (flow/eco.tcl, flow/eco_route.tcl).
 # The result becomes the fill stage of the variant eco, whose final report and GDS the flow
 # then makes. The ORFS run target passes the script's exit status through tee, so each
 # result is checked by name.
@@ -107,7 +108,7 @@ $(ECO_RESULTS)/clock_edits.txt: $(ECO_RESULTS)/tree_SS.txt $(ECO_RESULTS)/tree_F
 	mv $@.tmp $@
 
 $(BACKEND_STAMPS)/eco_clock.sha1: $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/clock_edits.txt $(BACKEND_CONFIG) \
-  flow/eco_clock.tcl backend-always
+  flow/eco_clock.tcl flow/eco_route.tcl flow/route_layers.tcl backend-always
 	$(content_stamp)
 
 $(ECO_RESULTS)/6_eco_clock.odb: $(BACKEND_STAMPS)/eco_clock.sha1
@@ -125,7 +126,7 @@ $(ECO_RESULTS)/balanced.spef: $(BACKEND_STAMPS)/eco_extract_clock.sha1
 	mv $@.tmp $@
 
 $(BACKEND_STAMPS)/eco.sha1: $(ECO_RESULTS)/6_eco_clock.odb $(ECO_RESULTS)/balanced.spef $(BACKEND_CONFIG) flow/eco.tcl \
-  flow/final_report.tcl flow/final_timing.tcl backend-always
+  flow/eco_route.tcl flow/route_layers.tcl flow/final_report.tcl flow/final_timing.tcl backend-always
 	$(content_stamp)
 
 eco-clock: $(ECO_RESULTS)/6_eco_clock.odb

@@ -108,3 +108,21 @@ are estimates.
      - 0 router markers; no short
      - 8,869 cells and 23,408 macros
      - second_full_pass.rst, clock_tree.rst, clock_path.rst
+   * - rail pin groups packed towards the clock pin (placement trial against the second pass's placement)
+     - placement
+     - -1.3 after repair (-0.6 before the change)
+     - -1
+     - not run
+     - not routed
+     - not routed
+     - not compared
+     - rail_pins.rst
+   * - clock balance ECO trials on the second pass's routed database (two trials, neither routed clean)
+     - detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 131 and 116 markers left
+     - not compared (929 delay buffers added, 463 removed)
+     - clock_balance_eco.rst

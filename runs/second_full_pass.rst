@@ -14,8 +14,9 @@ What changed against the first full pass
   (the other two are the ring reset synchronizer), all at the end of the first chain.
 - Clock tree (flow/cts.tcl, flow/post_cts.tcl): branches on M6 and M7 without a width rule, a buffer beside the root
   for each quarter, repeaters every 200 um, bottom groups of 40 within 120 um, tree buffers kept off the macros; the
-  balance, the ring tree and the macro clocks measured on global-route parasitics with the fitted layer table
-  (flow/set_rc.tcl, runs/clock_path.rst). The log: "Clock tree: 347 leaf buffers, 748 clock gates (509 of them
+  balance, the ring tree and the macro clocks measured on global-route parasitics. The fitted layer table
+  (flow/set_rc.tcl, runs/clock_path.rst) was meant for this, but the flow names it in a variable that ORFS does not
+  read, so the platform's table was used (found later, runs/clock_balance_eco.rst). The log: "Clock tree: 347 leaf buffers, 748 clock gates (509 of them
   clones) and 92 tree buffers", balance target 521.5 ps at SS, "Clock balance: 1393 delay buffers in the tree, 24
   macro clock buffers", "Ring tree: 16 delay buffers at its root" (ring arrival from 222 to 526 ps).
 - Grid: store vias only on full crossings; a grid of its own over each bitmap macro.
