@@ -144,8 +144,9 @@ $(ECO_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco.sha1
 # own, which finds the database once it exists), then runs the sign-off command, whose rebuilt
 # check holds the committed views to these, and the project's own checks. Each runs even when
 # one before it fails, and any failure fails the target.
-# SIGNOFF_VARIANT=base judges the routed design before the ECO stages.
-SIGNOFF_VARIANT ?= eco
+# SIGNOFF_VARIANT=eco judges the design after the ECO stages, which do not yet improve on the
+# routed design: their full reroute redraws the clock trunks that the balance was planned on.
+SIGNOFF_VARIANT ?= base
 SIGNOFF_OUT := $(BUILD)/signoff/full
 FINAL_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/$(SIGNOFF_VARIANT)
 SIGNOFF_STAGE := $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)

@@ -2,10 +2,10 @@ include = ["signoff/bohinj_lfs.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The design after the ECO stages (clock balance and repair on the routed design); -D
-# variant=base judges the routed design before them.
+# The routed design of the flow's base variant; -D variant=eco judges the design after the
+# ECO stages, which are not yet better (runs/clock_balance_eco.rst).
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/bohinj_lfs/base/1_2_yosys.v"

@@ -51,9 +51,9 @@ input), and `signoff run --early` on the placed database.
 |---|---|
 | `make test` | The CI checks above, about 25 minutes on 8 cores |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make signoff` | Every stage from a clean checkout to the GDS after the ECO stages, then `signoff run` and the project's own checks (about 4 hours on 8 cores) |
-| `make eco-clock`, `make eco` | The ECO stages on the routed design: clock balance on its extraction, then setup and hold repair |
-| `make signoff SIGNOFF_VARIANT=base` | Sign-off of the routed design before the ECO stages |
+| `make signoff` | Every stage from a clean checkout to the routed GDS, then `signoff run` and the project's own checks (about 3 hours on 8 cores) |
+| `make eco-clock`, `make eco` | The ECO stages on the routed design: clock balance on its extraction, then setup and hold repair and a full reroute (not yet an improvement, see runs/clock_balance_eco.rst) |
+| `make signoff SIGNOFF_VARIANT=eco` | Sign-off of the design after the ECO stages |
 | `make views` | The hand-off views from the routed database: GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, and the SDC of both modes (`views/` holds the committed small ones) |
 | `make clock-report` | The clock report per unit and per macro, three corners, both modes (runs/clock_report.rst) |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, clock report, hold, SLVT, utilization and outline |
