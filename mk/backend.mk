@@ -155,7 +155,7 @@ signoff: $(SIGNOFF_STAGE) power-sources
 	status=0; \
 	$(MAKE) --no-print-directory views SIGNOFF_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	signoff run signoff/bohinj_lfs.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	if $(MAKE) --no-print-directory -n own-checks >/dev/null 2>&1; then \
+	if grep -q '^own-checks:' mk/own_checks.mk; then \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	else \
 	  echo "signoff: the project's own checks have no make target own-checks, so they did not run"; status=1; \
