@@ -213,8 +213,8 @@ built (Liberty figures within 1%), so they must be copied again after every chan
 
 The chip places the block from the LEF and plans its timing with the Liberty views. Timing at the chip's sign-off
 should read the netlist and the SPEF of each instance flat, with the SDC views applied to each instance, because the
-abstract leaves out what is listed below. The committed views come from the routed database of the second full pass,
-which is not signed off. Its open items stand in the sign-off pending list.
+abstract leaves out what is listed below. The committed views come from the routed database of release 1.0 (the
+flow's base variant, runs/release_1_0.rst), which is not signed off. Its open items stand in the sign-off pending list.
 
 Pin groups
 ~~~~~~~~~~
@@ -383,8 +383,8 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the block's registers, so the neighbours' port registers must
-be balanced to that arrival. On the second full pass's database, with its sign-off extraction (sign-off's figures in
-runs/signoff.csv), it is:
+be balanced to that arrival. On release 1.0's database, with its sign-off extraction (sign-off's figures in
+runs/signoff.csv, the same as the second full pass's), it is:
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +410,7 @@ These are that database's figures. The tree does not meet its targets yet (680.3
 at SS against 350 and 80), so they will change. The ``ring_clk`` tree is now delayed to the core tree's arrival, so
 that both trees take ``scan_clk`` together in shift. The first full pass's views gave the spread of the rising ``clk``
 edge from the pin to the registers as 330.8 to 585.3 ps at SS; the Liberty views of the second pass have not been
-read for itat FF. The clock report gives insertion and skew per flop group and per macro.
+read for it. The clock report gives insertion and skew per flop group and per macro.
 
 Supply connection
 ~~~~~~~~~~~~~~~~~
@@ -439,7 +439,9 @@ On the first full pass's database (a copy of the base variant's ``6_final.odb``)
 -35.5 ps, equal to the sign-off run's ``func`` figures at SS; the abstract comparison above is from that database.
 On the second full pass's database: ``make views`` with OpenRCX's extraction (the default now, so that the views do
 not depend on an earlier sign-off run), ``make views-commit``, and the ``rebuilt`` check, which passed.
-``make views-compare`` has not been run on it, and the chip has not read the views.
+``make views-compare`` has not been run on it, and the chip has not read the views. On release 1.0's database, which
+repeats the second pass's design: ``make views-commit`` and the full sign-off run, whose ``rebuilt`` check passed; the
+committed views differ from the second pass's only in the database hash in their headers.
 
 The kit has only a typical Liberty view of the SRAM macros, applied with a 10% derate, and the project supplies its own
 model of ``fakeregfile_64x64``. Every timing figure in the hand-off that involves a macro, including the block's Liberty

@@ -255,7 +255,8 @@ distance needs:
   out in its plan and pads each branch again from the root down, so that the latest register below each branch meets
   the target at both corners as nearly as one count allows (flow/eco_clock_plan.py, runs/clock_balance_eco.rst).
   Delay buffers scale by about 1.76 between SS and FF and the wire-dominated branches by about 1.36, so some 70 ps of
-  spread remains at each corner even in the plan.
+  spread remains at each corner even in the plan. Release 1.0 does not use it yet: the ECO stages end with a full
+  reroute, which drew the trunk nets again and moved the clock that the repair had been planned on.
 
 The far-corner path then has the mux, the root and its quarter buffer, one or two repeaters, three levels and the
 clock gate. The tree builder's own trees, tried first, came to 380 to 520 ps at placement, mostly from a last level of

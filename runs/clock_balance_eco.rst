@@ -104,12 +104,92 @@ see. The stages now work as follows (flow/eco_route.tcl):
   the design as the flow's own stages do: pin access, a full global route with the flow's layers and arguments, and
   detailed routing to the end.
 
-This arrangement had not been run when the release run started. Its result is in the release record.
+The release run (runs/release_1_0.rst) ran this arrangement on the same database, with the same plan. Its clock stage
+left 1,562 markers after the first pass and 116 after the second, for the repair stage's full route to clear. Measured
+on the stage's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS / FF (ps)
+     - Before
+     - Planned
+     - After the clock stage
+   * - Insertion
+     - 680.3 / 499.7
+     - 623.2 / 426.6
+     - 593.8 / 411.3
+   * - Core registers, earliest to latest
+     - 486.9-680.3 / 308.1-499.7
+     - 523.8-596.6 / 353.5-426.6
+     - 393.3-584.0 / 264.4-411.3
+   * - Ring registers
+     - 498.3-512.4 / 285.3-296.0
+     - 609.1-623.2 / 348.7-359.4
+     - 579.7-593.8 / 330.0-340.6
+
+Insertion fell by 87 ps at SS and 88 ps at FF, and the FF spread of the core registers from 191 to 147 ps, but the SS
+spread stayed at 191 ps. The plan missed on the store quarter, whose registers came up to 110 ps earlier than
+planned. Its trunk nets were rerouted, because a macro clock moved onto them or a load of theirs changed, and came out
+far faster than the flow had drawn them (SS, from the input of one buffer to the next):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Second pass
+     - After the clock stage
+   * - clock_tree_2 to clock_tree_18 (net of 142 um)
+     - 103.1
+     - 52.9
+   * - clock_tree_18 to clock_tree_20 (50 um)
+     - 49.9
+     - 39.3
+   * - clock_tree_20 to the store read gate (167 um, 20 loads)
+     - 109.7 (to the delay buffer in front of the gate)
+     - 61.5
+
+The flow's own routing of the tree's trunks is thus some 40 to 50 ps a stage slower than the same nets routed alone.
+That is a larger lever on insertion and skew than any delay buffer, and the next pass should route the clock nets
+first, or give them priority in global routing, and compare. A second balance round on the balanced design plans the
+core registers within 76 ps at SS and 78 ps at FF (1,012 delay buffers out, 584 in), but it would again move 12 macro
+clocks onto trunk nets, and the plan takes those nets' delays as measured. The macro clocks should move only after the
+trunks are routed as they will stay. The round was not run, for lack of time before the release.
+
+The repair stage then repaired setup on that extraction (from -208.3 to +0.01 ps at SS, 445 cells resized, 301 of them
+by Vt) and hold until its iteration bound (4,842 endpoints, 858 buffers, worst -131.2 to -107.5 ps, total -134.9 to
+-37.0 ns), cleared every signal wire and routed the design again: 0 markers after the detailed router's last pass.
+The flow's final report of the eco variant, and our own measurement on its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed design (base variant)
+     - After the ECO stages (eco variant)
+   * - Setup WNS / TNS at SS (ps)
+     - -84.0 / -8,409
+     - -288.0 / -27,346
+   * - Hold WNS / TNS at FF (ps)
+     - -133.1 / -134,914
+     - -108.7 / -34,851
+   * - Insertion at SS / FF (ps)
+     - 680.3 / 499.7
+     - 604.9 / 414.4
+   * - Core registers, earliest to latest, SS / FF (ps)
+     - 486.9-680.3 / 308.1-499.7
+     - 453.0-604.1 / 307.6-414.4
+
+The full reroute drew the trunks once more, so the clock under the repaired paths moved again, and setup came out
+204 ps worse than before the ECO stages while hold improved. The eco variant is therefore not released, and
+``make signoff`` judges the base variant again. The ECO stages need an incremental detailed route that clears its
+markers (or the tree routed first and kept), so that what is measured is what stays.
 
 What was not run
 ----------------
 
-- Neither trial reached a clean route, so neither was judged by sign-off. Hold and setup were not timed on them.
-- The plan's model takes every trunk net's delay as measured, while any edit on a net reroutes it: moving a macro
-  clock to a trunk net, or adding a delay buffer in front of one of its loads, changes that net's wires and delay.
-  A second measurement and plan after the first route would correct that. It was not run.
+- Neither trial reached a clean route, so neither was judged by sign-off.
+- The eco variant of the release run was not judged by sign-off either: its sign-off run was stopped once the flow's
+  final report showed setup at -288 ps, and the base variant was signed off instead. Its figures above are the flow's
+  report (the same timer and corners as sign-off, which agreed to 0.1 ps on the base variant) and our own measurement.
+- Hold in the shift mode was not repaired or timed in the ECO stages.

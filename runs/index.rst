@@ -126,3 +126,21 @@ are estimates.
      - 131 and 116 markers left
      - not compared (929 delay buffers added, 463 removed)
      - clock_balance_eco.rst
+   * - release 1.0: the second full pass repeated from a clean checkout on a fresh build folder (base variant)
+     - sign-off
+     - -84.0
+     - -8,409
+     - -133.1 in func at FF and -130.0 in shift at SS, not repaired
+     - 0
+     - 0 router markers; no short
+     - 8,869 cells and 23,408 macros
+     - release_1_0.rst
+   * - release run's ECO stages: clock balance on the extraction, setup and hold repair, full reroute (eco variant)
+     - final report (sign-off stopped)
+     - -288.0
+     - -27,346
+     - -108.7 in func at FF
+     - 0
+     - 0 router markers
+     - not compared
+     - clock_balance_eco.rst
