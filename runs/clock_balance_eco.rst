@@ -86,8 +86,9 @@ Trials
        buffer nets).
      - Own extraction and measurement of the result: insertion 588.8 ps at SS and 402.9 ps at FF (680.3 and
        499.7 before); core registers 396.6 to 585.0 ps at SS and 267.2 to 402.9 ps at FF (188 and 136 ps wide). The
-       store quarter came out up to 141 ps earlier than planned: the full reroute redrew the trunk nets, and the
-       stage from clock_tree_2 to clock_tree_18 went from 103 to 55 ps at SS.
+       store quarter came out up to 141 ps earlier than planned: its trunk nets were drawn again, and the stage
+       from clock_tree_2 to clock_tree_18 went from 103 to 55 ps at SS (the release run below shows the same
+       without a full reroute).
    * - 2: as 1, with a free site beside each new cell and a retry on the failing cell's nets
      - 1,562 markers after the first pass, 116 after the second, then DRT-1231 on the same pin; the retry began and
        was stopped to free memory for the release run.

@@ -112,6 +112,7 @@ Open, each listed in `signoff/pending` with its figure:
 Noticed and not yet acted on: hold in the shift mode is not repaired by the flow, since reading the shift SDC on top of
 the func one after a repair crashed the timer (ORD-2018). One mutant survives with no better test: the configuration
 crossing's ring reset term during a transfer, an outcome the interface leaves free. `make views-compare` was not run
-on the release database.
+on the release database. The views' headers name the hash of the database file, which differed between two builds of
+the same design in different folders, so the `rebuilt` check can pass only on the build whose views were committed.
 
 The figures above come from release 1.0 (commit e2feb01) and the runs it records.
