@@ -62,9 +62,11 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/place_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_detail.tcl
 
 # PARASITIC ESTIMATES
-# The platform's layer table with the layers set to the fit of sign-off's extraction. The
-# platform assigns its own file after this one, so it is overridden here.
-override export SET_RC_TCL = $(FLOW_DIR)/set_rc.tcl
+# The platform's layer table with the layers set to the fit of sign-off's extraction. ORFS
+# reads it from LAYER_PARASITICS_FILE in every stage that loads the design (its detailed
+# placement step alone reads the platform's table). The first two full passes named it in
+# SET_RC_TCL, which ORFS does not read, so they ran on the platform's table.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

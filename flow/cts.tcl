@@ -64,9 +64,10 @@ utl::report "Macro clocks: [llength $::macro_clock_pins] clock pins taken off th
 # insertion at placement: its last level is a star of long wires, its balance buffers sit on
 # top of that, and each level costs a buffer of about 35 ps at SS however short its wires.
 # Here the registers without a clock gate are grouped in small clusters, each with a leaf
-# buffer, and the clock gates stand at the level of the leaf buffers. From a buffer beside
-# the mux in the south-west corner the drivers are split in quarters at the medians until a
-# group fits one buffer, each quarter getting a buffer at its centroid. Long branches get
+# buffer, and the clock gates stand at the level of the leaf buffers. A trunk runs from a
+# buffer beside the mux in the south-west corner to the centre of the drivers, and from there
+# the drivers are split in quarters at the medians until a group fits one buffer, each
+# quarter getting a buffer at its centroid. Long branches get
 # repeaters about 200 um apart: on M6 and M7 a BUFx24 stage costs 0.37 ps/um at 150 to 200
 # um with the extracted wire RC, and fewer stages took 40 ps off the far registers at global
 # routing (runs/clock_path.rst, runs/clock_tree.rst).
@@ -222,20 +223,22 @@ foreach item [concat $gates $registers] {
 }
 
 # CLOCK GATES
-# A gate is the SLVT gate of four times the drive, and drives its registers directly as a
-# leaf buffer does. Where a slice is spread, such as the store's write data beside its
-# sixteen macros, the gate is cloned for each local group of its registers, since one gate
-# with a tree below it came out 100 ps later than the free registers.
+# A gate is the strongest plain SLVT gate (ICGx5), and drives its registers directly as a leaf
+# buffer does. Where a slice is spread, such as the store's write data beside its sixteen
+# macros, the gate is cloned for each local group of its registers, since one gate with a
+# tree below it came out 100 ps later than the free registers. A group is at most 20
+# registers within 30 um: with 40 within 40 um behind an ICGx4, 786 clock pins of the second
+# full pass were over the 60 ps slew limit at TT (91.2 ps at worst).
 set gated_nets {}
 set clones 0
 foreach item $gates {
   set gate [[lindex $item 0] getInst]
-  $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
   set output [[$gate findITerm GCLK] getNet]
   lappend gated_nets $output
   set slice [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? [pin_item $iterm] : [continue]}}]
   if {[llength $slice] == 0} continue
-  set local [groups $slice 40 [expr {40 * $dbu}]]
+  set local [groups $slice 20 [expr {30 * $dbu}]]
   lassign [centroid [lindex $local 0]] x y
   $gate setLocation [expr {round($x)}] [expr {round($y)}]
   foreach group [lrange $local 1 end] {
@@ -299,24 +302,35 @@ proc build {items net x0 y0} {
 }
 
 # ROOT
-# The first buffer stands beside the mux, so that the mux drives no long wire, and each of
-# its quarters starts from a buffer of its own beside it. One buffer driving the four long
-# first legs got a repair buffer of the tree builder behind it and a slow first leg; a
-# buffer a quarter took 27 ps off the far registers at global routing (runs/clock_tree.rst).
+# The first buffer stands beside the mux, so that the mux drives no long wire. A trunk with
+# repeaters takes the clock from there to the centre of the drivers' bounding box, and each
+# quarter starts from a buffer of its own beside the trunk's last buffer, so that the
+# quarters' paths are of about equal length. From the corner, the registers near the mux came
+# 170 ps before the farthest, and the balance padded the early quarters with up to twelve
+# delay buffers, which scale apart from the branches between corners and from the estimate
+# once routed (runs/clock_balance_eco.rst). At placement the trunk to the centroid halved the
+# spread of the unbalanced tree (84 against 168 ps) for 14 ps more at the farthest register
+# (runs/clock_tree.rst).
 lassign [$core_mux getLocation] mux_x mux_y
 set trunk [tree_buffer clock_tree_$::node_count BUFx24_ASAP7_75t_SL $mux_x $mux_y $core_clock]
 incr ::node_count
+set xs [lmap item $drivers {lindex $item 1}]
+set ys [lmap item $drivers {lindex $item 2}]
+set hub_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+set hub_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+set hub [branch $mux_x $mux_y $hub_x $hub_y $trunk]
+lassign [[lindex $::tree_buffers end] getLocation] hub_x hub_y
 foreach quarter [quarters $drivers] {
   if {[llength $quarter] <= 3} {
     foreach item $quarter {
-      [lindex $item 0] connect $trunk
+      [lindex $item 0] connect $hub
     }
     continue
   }
-  set first [tree_buffer clock_tree_$::node_count BUFx24_ASAP7_75t_SL $mux_x $mux_y $trunk]
+  set first [tree_buffer clock_tree_$::node_count BUFx24_ASAP7_75t_SL $hub_x $hub_y $hub]
   incr ::node_count
   lassign [centroid $quarter] x y
-  build $quarter [branch $mux_x $mux_y $x $y $first] $x $y
+  build $quarter [branch $hub_x $hub_y $x $y $first] $x $y
 }
 detailed_placement
 foreach inst $::tree_buffers {
