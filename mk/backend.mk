@@ -31,7 +31,8 @@ $(BACKEND_STAMPS)/cts.sha1: $(PLACED_RESULTS)/3_place.odb $(PLACED_RESULTS)/3_pl
 	$(content_stamp)
 
 $(BACKEND_STAMPS)/grt.sha1: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_CONFIG) flow/global_route.tcl \
-  flow/global_route_post.tcl flow/route_layers.tcl mk/grt.mk backend-always
+  flow/global_route_post.tcl flow/clock_balance_grt.tcl flow/post_cts.tcl flow/route_layers.tcl mk/grt.mk \
+  backend-always
 	$(content_stamp)
 
 $(BACKEND_STAMPS)/route.sha1: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_CONFIG) flow/detail_route.tcl backend-always
@@ -51,7 +52,7 @@ $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_STAMPS)/cts.sha1
 
 grt: $(BACKEND_RESULTS)/5_1_grt.odb
 $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_STAMPS)/grt.sha1
-	$(BACKEND) HOLD_SLACK_MARGIN=$(GRT_HOLD_SLACK_MARGIN) do-5_1_grt
+	$(BACKEND) $(GRT_SETTINGS) do-5_1_grt
 
 route: $(BACKEND_RESULTS)/5_route.odb
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_STAMPS)/route.sha1

@@ -1,6 +1,5 @@
 # GLOBAL ROUTING
-# Hold is not repaired at global routing: the negative margin, which ORFS documents for
-# skipping hold repair, leaves it to the ECO stage on the extracted parasitics. On global-route
-# parasitics each buffer reroutes its nets, and the second full pass's func hold repair there
-# (4,975 endpoints, -138 ps) had reached a third of its way after 100 minutes.
-GRT_HOLD_SLACK_MARGIN := -1000
+# The flow's own repair at global routing is skipped: the stage's hook first balances the clock
+# tree again on the stage's routes, and then repairs design rules, setup and hold against the
+# balanced tree (flow/global_route_post.tcl).
+GRT_SETTINGS := SKIP_INCREMENTAL_REPAIR=1
