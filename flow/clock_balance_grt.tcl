@@ -208,14 +208,16 @@ proc cb_adjust {inst chain count} {
   }
 }
 
-# One round over a tree from its root down.
+# One round over a tree from its root down, on the arrivals measured before it: the list of
+# changes {INST CHAIN COUNT}. Timing is read only outside the incremental routes, and the
+# changes are made inside one (cb_apply).
 proc cb_balance_round {root targets gain} {
   lassign $targets target_slow target_fast
   lassign $::cb_step step_slow step_fast
   cb_tree $root
   set arrivals [cb_arrivals $root]
   set queue [list [list $root 0.0 0.0]]
-  set changed 0
+  set plan {}
   while {[llength $queue]} {
     set queue [lassign $queue entry]
     lassign $entry net shift_slow shift_fast
@@ -227,11 +229,27 @@ proc cb_balance_round {root targets gain} {
       set count [cb_count [expr {$target_slow - $latest_slow - $shift_slow}] \
         [expr {$target_fast - $latest_fast - $shift_fast}] [llength $chain] 1.0 $gain]
       if {$count != 0} {
-        cb_adjust $inst $chain $count
-        incr changed [expr {abs($count)}]
+        lappend plan [list $inst $chain $count]
       }
       lappend queue [list $output [expr {$shift_slow + $count * $step_slow}] \
         [expr {$shift_fast + $count * $step_fast}]]
+    }
+  }
+  return $plan
+}
+
+proc cb_apply {plan} {
+  set changed 0
+  foreach change $plan {
+    lassign $change inst chain count
+    if {$count eq "rehang"} {
+      lassign $chain target candidates pin
+      cb_adjust $inst [cb_chain_above $inst] [expr {-[llength [cb_chain_above $inst]]}]
+      cb_rehang $inst $pin $target $candidates
+      incr changed
+    } else {
+      cb_adjust $inst $chain $count
+      incr changed [expr {abs($count)}]
     }
   }
   return $changed
@@ -379,6 +397,9 @@ proc cb_rehang {inst pin target candidates} {
     return
   }
   set input [input_of $inst]
+  if {[$input getNet] eq [[output_of $best] getNet]} {
+    return
+  }
   $input disconnect
   $input connect [[output_of $best] getNet]
   lassign [$best getLocation] x y
@@ -399,9 +420,8 @@ foreach iterm [$ring_root getITerms] {
 }
 set macro_targets {}
 for {set round 0} {$round < 6} {incr round} {
-  global_route -start_incremental
   set gain [expr {$round == 0 ? 0.0 : 0.5 * [lindex $::cb_step 0]}]
-  set changed [cb_balance_round $core_root $targets $gain]
+  set plan [cb_balance_round $core_root $targets $gain]
   set candidates [cb_macro_candidates]
 
   # Ring tree: the same count at each of its root loads, from its latest register.
@@ -411,9 +431,8 @@ for {set round 0} {$round < 6} {incr round} {
   set count [cb_count [expr {[lindex $targets 0] - $ring_slow}] [expr {[lindex $targets 1] - $ring_fast}] $have 1.0 $gain]
   if {$count != 0} {
     foreach inst $ring_loads {
-      cb_adjust $inst [cb_chain_above $inst] $count
+      lappend plan [list $inst [cb_chain_above $inst] $count]
     }
-    incr changed [expr {abs($count) * [llength $ring_loads]}]
   }
 
   # Macro clock buffers, with targets taken once the core is balanced.
@@ -426,47 +445,28 @@ for {set round 0} {$round < 6} {incr round} {
     set chain [cb_chain_above $inst]
     set own_slow [expr {$slow - [llength $chain] * [lindex $::cb_step 0]}]
     if {$own_slow > $target_slow + 0.5 * [lindex $::cb_step 0]} {
-      cb_adjust $inst $chain [expr {-[llength $chain]}]
-      cb_rehang $inst $pin $target_slow $candidates
-      incr changed
+      lappend plan [list $inst [list $target_slow $candidates $pin] rehang]
       continue
     }
     set count [cb_count [expr {$target_slow - $slow}] [expr {$target_fast - $fast}] [llength $chain] 1.0 $gain]
     if {$count != 0} {
-      cb_adjust $inst $chain $count
-      incr changed [expr {abs($count)}]
+      lappend plan [list $inst $chain $count]
     }
   }
+
+  global_route -start_incremental
+  set changed [cb_apply $plan]
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   utl::report "Clock balance round $round: $changed delay buffers added or taken out; core [cb_spread $core_root]"
   if {$changed == 0 && $round > 1} break
 }
-
-# Each macro clock buffer is sized to come nearest its targets at both corners.
-set sizes {BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
-  BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-global_route -start_incremental
 foreach entry $macro_targets {
   lassign $entry inst pin target_slow target_fast
-  set best ""
-  set best_error inf
-  foreach size $sizes {
-    $inst swapMaster [$db findMaster $size]
-    lassign [cb_arrival $pin] slow fast
-    set error [expr {max(abs($slow - $target_slow), abs($fast - $target_fast))}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best $size
-    }
-  }
-  $inst swapMaster [$db findMaster $best]
   lassign [cb_arrival $pin] slow fast
-  utl::report [format "Macro clock: %s at %.1f / %.1f ps (SS / FF), target %.1f / %.1f ps, by %s" \
-    [[$pin getInst] getName] $slow $fast $target_slow $target_fast $best]
+  utl::report [format "Macro clock: %s at %.1f / %.1f ps (SS / FF), target %.1f / %.1f ps" \
+    [[$pin getInst] getName] $slow $fast $target_slow $target_fast]
 }
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
 utl::report "Clock balance at global routing, after: core [cb_spread $core_root]"
 utl::report "Clock balance at global routing, after: ring [cb_spread $ring_root]"
