@@ -39,7 +39,7 @@ proc cb_load_tree_procs {names} {
   close $channel
   foreach name $names {
     if {$name ni $defined} {
-      utl::error FLW 941 "Clock balance: flow/post_cts.tcl defines no procedure $name"
+      utl::error FLW 961 "Clock balance: flow/post_cts.tcl defines no procedure $name"
     }
   }
 }
@@ -76,7 +76,7 @@ proc cb_root_net {port} {
     if {$next eq "NULL"} break
     set net $next
   }
-  utl::error FLW 942 "Clock balance: no test clock mux found behind the $port port"
+  utl::error FLW 962 "Clock balance: no test clock mux found behind the $port port"
 }
 
 # The tree below a net. Delay buffers are part of the edge that they stand on: each child is
@@ -284,7 +284,7 @@ foreach inst [$block getInsts] {
   lappend fast_steps [expr {[get_property $y arrival_min_rise] - [get_property $a arrival_min_rise]}]
 }
 if {[llength $slow_steps] < 10} {
-  utl::error FLW 943 "Clock balance: [llength $slow_steps] delay buffers from the tree stage, too few to measure"
+  utl::error FLW 963 "Clock balance: [llength $slow_steps] delay buffers from the tree stage, too few to measure"
 }
 set ::cb_step [list [lindex [lsort -real $slow_steps] [expr {[llength $slow_steps] / 2}]] \
   [lindex [lsort -real $fast_steps] [expr {[llength $fast_steps] / 2}]]]
@@ -334,7 +334,7 @@ proc cb_macro_targets {} {
       incr count
     }
     if {$count == 0} {
-      utl::error FLW 944 "Clock balance: no register writes or reads [[[lindex $pins 0] getInst] getName]"
+      utl::error FLW 964 "Clock balance: no register writes or reads [[[lindex $pins 0] getInst] getName]"
     }
     lappend result [list $inst [lindex $pins 0] [expr {$slow / $count - 40.0}] [expr {$fast / $count - 40.0}]]
   }
@@ -393,7 +393,7 @@ proc cb_rehang {inst pin target candidates} {
     }
   }
   if {$best eq ""} {
-    utl::warn FLW 945 "Clock balance: no earlier tree net for [$inst getName]"
+    utl::warn FLW 965 "Clock balance: no earlier tree net for [$inst getName]"
     return
   }
   set input [input_of $inst]

@@ -19,7 +19,7 @@
 # that repair sees the scan paths. On the tree stage's reference register the rail and tunnel
 # input registers missed hold by up to 100 ps at the fast corner.
 if {![info exists ::env(BACKEND_SDC_FILE)]} {
-  utl::error FLW 952 "Repair: BACKEND_SDC_FILE is not set"
+  utl::error FLW 972 "Repair: BACKEND_SDC_FILE is not set"
 }
 read_sdc $::env(BACKEND_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
@@ -30,7 +30,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   set file [file rootname $repair_spef]_$corner.spef
   if {![file exists $file]} {
-    utl::error FLW 951 "Repair: no global-route parasitics for the $corner corner ($file)"
+    utl::error FLW 971 "Repair: no global-route parasitics for the $corner corner ($file)"
   }
   read_spef -corner $corner $file
   file delete $file
@@ -45,7 +45,7 @@ repair_timing_helper -setup
 # area. Reaching it stops the repair with RSZ-0060; the repair then ends there, with a warning,
 # and the misses stay for the figures and the ECO stage.
 if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
-  utl::warn FLW 953 "Repair: hold repair stopped: $message"
+  utl::warn FLW 973 "Repair: hold repair stopped: $message"
 }
 detailed_placement
 global_route -end_incremental -allow_congestion

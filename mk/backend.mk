@@ -12,7 +12,7 @@ BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath f
   WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(BACKEND_CORES)
 BACKEND_CONFIG := flow/config.mk flow/config_backend.mk flow/set_rc.tcl
 
-.PHONY: cts grt route final eco eco-clock signoff backend-always
+.PHONY: cts grt route final eco eco-clock eco-vt signoff backend-always
 
 # STAMPS
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash changes,
@@ -141,6 +141,24 @@ $(ECO_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco.sha1
 	$(BACKEND) FLOW_VARIANT=eco do-6_report
 	$(BACKEND) FLOW_VARIANT=eco do-gds
 
+# VT SWAP ECO
+# Setup repair on the routed design's extraction by Vt swaps alone, which need no new routes
+# (flow/eco_vt.tcl). The result is the fill stage of the variant vt, whose final report and GDS
+# the flow then makes.
+VT_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/vt
+
+$(BACKEND_STAMPS)/eco_vt.sha1: $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/routed.spef $(BACKEND_CONFIG) \
+  flow/eco_vt.tcl flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc backend-always
+	$(content_stamp)
+
+eco-vt: $(VT_RESULTS)/6_final.gds
+$(VT_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_vt.sha1
+	rm -f $(VT_RESULTS)/6_1_fill.odb $(VT_RESULTS)/6_1_fill.sdc
+	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco_vt.tcl) RUN_LOG_NAME_STEM=6_eco_vt ECO_SPEF=$(ECO_RESULTS)/routed.spef
+	test -f $(VT_RESULTS)/6_1_fill.odb -a -f $(VT_RESULTS)/6_1_fill.sdc
+	$(BACKEND) FLOW_VARIANT=vt do-6_report
+	$(BACKEND) FLOW_VARIANT=vt do-gds
+
 # SIGN-OFF
 # The full run rebuilds what changed down to the GDS, builds the hand-off views (a make of its
 # own, which finds the database once it exists), then runs the sign-off command, whose rebuilt
@@ -151,7 +169,7 @@ $(ECO_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco.sha1
 SIGNOFF_VARIANT ?= base
 SIGNOFF_OUT := $(BUILD)/signoff/full
 FINAL_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/$(SIGNOFF_VARIANT)
-SIGNOFF_STAGE := $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
+SIGNOFF_STAGE := $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,$(if $(filter vt,$(SIGNOFF_VARIANT)),eco-vt,final))
 
 signoff: $(SIGNOFF_STAGE) power-sources
 	status=0; \
