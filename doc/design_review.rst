@@ -263,12 +263,27 @@ way, each with its failing case, and fixed in the flow.
      - flow/config.mk names the fitted layer table in ``SET_RC_TCL``, which this ORFS release does not read, so every
        stage estimated with the platform's table, and the tree was balanced on it
      - high
-     - ``LAYER_PARASITICS_FILE``, in the next full pass (it changes every stage from placement on); until then the
-       ECO stage balances the tree on the extraction itself
+     - ``LAYER_PARASITICS_FILE``, from the third full pass on (runs/third_full_pass.rst)
      - placement and tree stage logs (which table is sourced); runs/rail_pins.rst
    * - C10
      - The tree was balanced at SS only, and its delay buffers scale by 1.76 between SS and FF against about 1.36 for
        the wire-dominated branches, so the routed tree drifts apart at FF
      - high
-     - The ECO stage plans the delay buffers at SS and FF together on the routed design's extraction
-     - clock report at three corners; runs/clock_balance_eco.rst
+     - The global routing stage plans the delay buffers at SS and FF together on its own routes (third full pass);
+       the ECO stage does the same on the routed design's extraction
+     - clock report at three corners; runs/clock_balance_eco.rst, runs/third_full_pass.rst
+   * - C11
+     - The tree was balanced on the tree stage's own global route, but the routing stage routes every net again and
+       the trunks take other routes: the second pass was balanced to 521.5 ps and its latest register read 708 ps on
+       the routing stage's routes and 680 ps extracted
+     - high
+     - The routing stage takes the tree stage's delay buffers out and plans them again on its own routes, which the
+       detailed router follows, then reads the SDC again and repairs setup and hold
+     - clock report; runs/third_full_pass.rst
+   * - C12
+     - The port budgets name a reference register chosen against the tree stage's tree (``at_mean_arrival``); after a
+       later balance that register is no longer at the mean, and repair works to stale budgets (in the third pass the
+       worst hold endpoint, a rail A input register, read -100.2 ps before the SDC was read again and -80.5 ps after)
+     - medium
+     - The SDC is read again after each balance, before repair
+     - sign-off ``clocks`` (port registers); runs/third_full_pass.rst

@@ -43,7 +43,7 @@ proc cb_load_tree_procs {names} {
     }
   }
 }
-cb_load_tree_procs {delay_before input_of output_of is_register related_registers}
+cb_load_tree_procs {delay_before input_of output_of is_register related_registers earlier_tree_driver}
 
 # Names of new delay buffers continue after the tree stage's.
 set ::delay_count 0
@@ -359,8 +359,7 @@ proc cb_chain_above {inst} {
 }
 
 # A macro clock buffer that comes late even without delay buffers in front of it moves to
-# an earlier net of the free-running tree, by the rule of the tree stage: at least 40 ps and
-# 0.3 ps per um of distance ahead of the target, the nearest in time and place.
+# an earlier net of the free-running tree, by the rule of the tree stage (earlier_tree_driver).
 proc cb_macro_candidates {} {
   set result {}
   foreach net [array names ::cb_children] {
@@ -375,23 +374,7 @@ proc cb_macro_candidates {} {
 }
 
 proc cb_rehang {inst pin target candidates} {
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_score inf
-  foreach candidate $candidates {
-    lassign $candidate driver arrival
-    lassign [$driver getLocation] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-    set slack [expr {$target - $arrival}]
-    if {$slack < 40.0 + 0.3 * $distance} continue
-    set score [expr {$slack + 0.5 * $distance}]
-    if {$score < $best_score} {
-      set best_score $score
-      set best $driver
-    }
-  }
+  set best [earlier_tree_driver $pin $target $candidates]
   if {$best eq ""} {
     utl::warn FLW 965 "Clock balance: no earlier tree net for [$inst getName]"
     return

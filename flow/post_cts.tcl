@@ -263,6 +263,30 @@ proc related_registers {macro} {
   return [dict keys $found]
 }
 
+# The tree cell whose output net feeds a macro clock pin: among CANDIDATES, {INST ARRIVAL}
+# pairs, the one at least 40 ps and 0.3 ps per um of distance ahead of the target, nearest in
+# time and place.
+proc earlier_tree_driver {iterm target candidates} {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_score inf
+  foreach candidate $candidates {
+    lassign $candidate inst arrival
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    set slack [expr {$target - $arrival}]
+    if {$slack < 40.0 + 0.3 * $distance} continue
+    set score [expr {$slack + 0.5 * $distance}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best $inst
+    }
+  }
+  return $best
+}
+
 set macro_buffers {}
 begin_change
 foreach record $::macro_clock_pins {
@@ -283,22 +307,9 @@ foreach record $::macro_clock_pins {
   set target [expr {$total / $count - $offset}]
 
   set iterm [$macro findITerm $pin_name]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_score inf
-  foreach candidate $candidates {
-    lassign $candidate inst arrival
-    lassign [$inst getLocation] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-    set slack [expr {$target - $arrival}]
-    if {$slack < 40.0 + 0.3 * $distance} continue
-    set score [expr {$slack + 0.5 * $distance}]
-    if {$score < $best_score} {
-      set best_score $score
-      set best $inst
-    }
+  set best [earlier_tree_driver $iterm $target $candidates]
+  if {$best eq ""} {
+    utl::error FLW 933 "Macro clocks: no tree net early enough for [$macro getName]"
   }
   set name macro_clock_[llength $macro_buffers]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] $name]

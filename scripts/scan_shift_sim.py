@@ -106,15 +106,17 @@ def next_scan_inputs(net):
     return found
 
 
-# The path from a net to a chain's scan output port through at most three gates, with its inversions. A gate
-# other than a buffer, inverter, AND, OR, NAND or NOR has no known parity and is marked untraced on the path.
+# The path from a net to a chain's scan output port through at most three gates other than buffers and
+# inverters, and at most LIMIT cells in all, with its inversions. Hold repair puts buffers on the way to the
+# port. A gate other than a buffer, inverter, AND, OR, NAND or NOR has no known parity and is marked untraced
+# on the path.
 def reach_scan_out(net, chain):
     pending = [(net, 0, 0, [])]
     while pending:
-        net, parity, depth, path = pending.pop()
+        net, parity, gates, path = pending.pop()
         if net == f"scan_out[{chain}]":
             return parity, path
-        if depth >= 3:
+        if gates >= 3 or len(path) >= LIMIT:
             continue
         for index, pin in loads[net]:
             master = cells[index][0]
@@ -122,7 +124,8 @@ def reach_scan_out(net, chain):
                 continue
             inversion = THROUGH.get(kind(master), GATES.get(kind(master)))
             step = master if inversion is not None else f"untraced:{master}"
-            pending.append((cells[index][2]["Y"], parity ^ (inversion or 0), depth + 1, path + [step]))
+            counted = 0 if kind(master) in THROUGH else 1
+            pending.append((cells[index][2]["Y"], parity ^ (inversion or 0), gates + counted, path + [step]))
     return None
 
 
