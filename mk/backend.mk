@@ -142,20 +142,30 @@ $(ECO_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco.sha1
 	$(BACKEND) FLOW_VARIANT=eco do-gds
 
 # VT SWAP ECO
-# Setup repair on the routed design's extraction by Vt swaps alone, which need no new routes
-# (flow/eco_vt.tcl). The result is the fill stage of the variant vt, whose final report and GDS
-# the flow then makes.
+# Setup repair on the routed design's extraction by Vt swaps alone, which need no new routes:
+# the swaps are planned by the resizer (flow/eco_vt_plan.tcl) and made on the routed database
+# in a session of the database alone (flow/eco_vt_apply.tcl). The result, with the routed
+# design's constraints, is the fill stage of the variant vt, whose final report and GDS the
+# flow then makes.
 VT_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/vt
 
 $(BACKEND_STAMPS)/eco_vt.sha1: $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/routed.spef $(BACKEND_CONFIG) \
-  flow/eco_vt.tcl flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc backend-always
+  flow/eco_vt_plan.tcl flow/eco_vt_apply.tcl flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc \
+  backend-always
 	$(content_stamp)
 
 eco-vt: $(VT_RESULTS)/6_final.gds
 $(VT_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_vt.sha1
-	rm -f $(VT_RESULTS)/6_1_fill.odb $(VT_RESULTS)/6_1_fill.sdc
-	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco_vt.tcl) RUN_LOG_NAME_STEM=6_eco_vt ECO_SPEF=$(ECO_RESULTS)/routed.spef
-	test -f $(VT_RESULTS)/6_1_fill.odb -a -f $(VT_RESULTS)/6_1_fill.sdc
+	mkdir -p $(VT_RESULTS)
+	rm -f $(VT_RESULTS)/6_1_fill.odb $(VT_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/swaps.txt
+	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco_vt_plan.tcl) RUN_LOG_NAME_STEM=6_eco_vt_plan \
+	  ECO_SPEF=$(ECO_RESULTS)/routed.spef ECO_VT_SWAPS=$(VT_RESULTS)/swaps.txt.tmp
+	mv $(VT_RESULTS)/swaps.txt.tmp $(VT_RESULTS)/swaps.txt
+	ODB_IN=$(BACKEND_RESULTS)/6_final.odb SWAPS=$(VT_RESULTS)/swaps.txt ODB_OUT=$(VT_RESULTS)/6_1_fill.odb \
+	  openroad -no_init -no_splash -exit flow/eco_vt_apply.tcl > $(VT_RESULTS)/apply.log 2>&1 || \
+	  { tail -3 $(VT_RESULTS)/apply.log; exit 1; }
+	tail -1 $(VT_RESULTS)/apply.log
+	cp $(BACKEND_RESULTS)/6_final.sdc $(VT_RESULTS)/6_1_fill.sdc
 	$(BACKEND) FLOW_VARIANT=vt do-6_report
 	$(BACKEND) FLOW_VARIANT=vt do-gds
 
@@ -164,9 +174,11 @@ $(VT_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_vt.sha1
 # own, which finds the database once it exists), then runs the sign-off command, whose rebuilt
 # check holds the committed views to these, and the project's own checks. Each runs even when
 # one before it fails, and any failure fails the target.
-# SIGNOFF_VARIANT=eco judges the design after the ECO stages, which do not yet improve on the
-# routed design: their full reroute redraws the clock trunks that the balance was planned on.
-SIGNOFF_VARIANT ?= base
+# The design judged by default is the vt variant: the routed design after the Vt swap stage,
+# which keeps every wire (third full pass: setup -183.3 to -56.2 ps). SIGNOFF_VARIANT=base
+# judges the routed design before it, and SIGNOFF_VARIANT=eco the design after the ECO stages,
+# which do not yet improve on it: their full reroute redraws the clock trunks.
+SIGNOFF_VARIANT ?= vt
 SIGNOFF_OUT := $(BUILD)/signoff/full
 FINAL_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/$(SIGNOFF_VARIANT)
 SIGNOFF_STAGE := $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,$(if $(filter vt,$(SIGNOFF_VARIANT)),eco-vt,final))

@@ -144,3 +144,31 @@ are estimates.
      - 0 router markers
      - not compared
      - clock_balance_eco.rst
+   * - balance at global routing and its repair, trials on the second pass's global-routed design (scratch sessions)
+     - global routing
+     - -273.5 after the balance, before repair
+     - -61,957
+     - -128.6 before repair
+     - not compared
+     - not routed
+     - not compared
+     - third_full_pass.rst
+   * - third full pass: fitted layer table read, tree root at the centre, gates of 20 within 30 um, tree balanced again
+       at global routing at SS and FF, setup and hold repaired there (base variant)
+     - sign-off
+     - -183.3
+     - -32,777
+     - -83.4 in func at FF (268 endpoints), -61.5 in shift at SS
+     - 0
+     - 0 router markers; no short
+     - 9,926 cells and 23,408 macros
+     - third_full_pass.rst
+   * - the same with the tree root in the corner (second work area, stopped after the balance)
+     - global routing
+     - not timed
+     - not timed
+     - not timed
+     - not compared
+     - not routed
+     - not compared
+     - third_full_pass.rst

@@ -2,10 +2,11 @@ include = ["signoff/bohinj_lfs.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The routed design of the flow's base variant; -D variant=eco judges the design after the
-# ECO stages, which are not yet better (runs/clock_balance_eco.rst).
+# The routed design after the Vt swap stage (the flow's vt variant, which keeps every wire);
+# -D variant=base judges the routed design before it, -D variant=eco the design after the ECO
+# stages, which are not yet better (runs/clock_balance_eco.rst).
 [vars]
-variant = "base"
+variant = "vt"
 
 [files]
 synth = "build/flow/results/asap7/bohinj_lfs/base/1_2_yosys.v"

@@ -1,5 +1,5 @@
 # func mode of bohinj_lfs for chip integration, written by make views from the func constraints
-# and the routed database with sha1 402fbc13c96a. Each port budget refers to the register nearest the
+# and the routed database with sha1 2bb45b35fc5e. Each port budget refers to the register nearest the
 # clock tree's mean arrival at SS, TT and FF, which changes with every layout.
 # The macro timing rests on the typical-only abstract views of fakeram_256x128 and
 # fakeregfile_64x64, so every figure through a macro is an estimate.
@@ -38,8 +38,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 
 # CLK: TUNNEL
-# clk: the reference register is 2.1 ps (SS), -0.0 ps (TT), -1.6 ps (FF) from the mean arrival of 506.9 ps (SS), 395.7 ps (TT), 333.4 ps (FF)
-set core [list -clock clk -reference_pin [get_pins {u_receive.u_ack.elapsed[3]$_SDFFE_PP0P_/CLK}]]
+# clk: the reference register is -0.4 ps (SS), -0.3 ps (TT), -0.4 ps (FF) from the mean arrival of 466.1 ps (SS), 376.4 ps (TT), 327.2 ps (FF)
+set core [list -clock clk -reference_pin [get_pins {u_transmit.u_framer.u_rail_b.g_frame_slice[4].g_data.slice_data[23]$_DFF_P_/CLK}]]
 set tunnel_inputs [get_ports {tun_tx_valid tun_tx_data[*]}]
 set tunnel_outputs [get_ports {tun_tx_ready tun_rx_*}]
 set_input_delay {*}$core -max 400 $tunnel_inputs
@@ -56,8 +56,8 @@ set_output_delay {*}$core -max 500 $rail_outputs
 set_output_delay {*}$core -min 0 $rail_outputs
 
 # RING_CLK: REGISTER RING
-# ring_clk: the reference register is 0.1 ps (SS), 0.0 ps (TT), -0.1 ps (FF) from the mean arrival of 472.6 ps (SS), 346.3 ps (TT), 272.9 ps (FF)
-set ring [list -clock ring_clk -reference_pin [get_pins {u_config_crossing.held_config[92]$_DFFE_PP_/CLK}]]
+# ring_clk: the reference register is -0.0 ps (SS), 0.0 ps (TT), 0.0 ps (FF) from the mean arrival of 476.9 ps (SS), 349.4 ps (TT), 275.4 ps (FF)
+set ring [list -clock ring_clk -reference_pin [get_pins {u_config_crossing.ring_request$_SDFFE_PP0P_/CLK}]]
 set ring_inputs [get_ports {ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]
 set_input_delay {*}$ring -max 1600 $ring_inputs

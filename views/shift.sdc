@@ -1,5 +1,5 @@
 # shift mode of bohinj_lfs for chip integration, written by make views from the shift constraints
-# and the routed database with sha1 402fbc13c96a. Each port budget refers to the register nearest the
+# and the routed database with sha1 2bb45b35fc5e. Each port budget refers to the register nearest the
 # clock tree's mean arrival at SS, TT and FF, which changes with every layout.
 # The macro timing rests on the typical-only abstract views of fakeram_256x128 and
 # fakeregfile_64x64, so every figure through a macro is an estimate.
@@ -39,8 +39,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # (1,600 of 4,000 ps there, 4,000 of 10,000 ps here). That leaves 6,000 ps less
 # uncertainty for the route from a pin to the far end of a chain, and -min 0 keeps the
 # hold check of a short outside path.
-# scan_clk: the reference register is -0.1 ps (SS), -0.8 ps (TT), -1.6 ps (FF) from the mean arrival of 556.1 ps (SS), 428.7 ps (TT), 356.9 ps (FF)
-set scan [list -clock scan_clk -reference_pin [get_pins {u_receive.u_rail_b.u_frame_errors.count[0]$_SDFFE_PP0P_/CLK}]]
+# scan_clk: the reference register is -1.0 ps (SS), 0.8 ps (TT), 2.0 ps (FF) from the mean arrival of 514.1 ps (SS), 408.3 ps (TT), 349.5 ps (FF)
+set scan [list -clock scan_clk -reference_pin [get_pins {u_transmit.u_framer.u_rail_b.g_frame_slice[4].g_data.slice_data[19]$_DFF_P_/CLK}]]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$scan -max 4000 $scan_inputs

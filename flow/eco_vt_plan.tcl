@@ -1,12 +1,17 @@
-# VT SWAP ECO ON THE ROUTED DESIGN
+# VT SWAP ECO ON THE ROUTED DESIGN: PLAN
 # Setup is repaired on the routed design's extraction by Vt swaps alone. The platform's LVT and
 # SLVT layouts of a cell differ only in their implant layers (LVTN and LVTP against SLVTN and
 # SLVTP in the cells' LEF), so a swap moves no pin and needs no new placement or routing, only
 # a new GDS, and what was measured is what stays. Sizing, buffering and pin swaps would need
 # new routes, whose redrawing of the clock trunks undid the ECO stages of the second pass.
 # Hold is reported before and after; a swap speeds its cell up at every corner.
-#   ECO_SPEF  extraction of the routed design (OpenRCX with the platform's rules and cut
-#             resistances, flow/eco_extract.tcl), read for each corner
+# This session only plans: the resizer's swaps, made with the global router's callbacks open,
+# take the detailed wires off every net of a swapped cell (2,117 nets in the first trial, found
+# by the views' extraction), so the swaps are written to a list and made again on the routed
+# database by flow/eco_vt_apply.tcl, which keeps every wire.
+#   ECO_SPEF       extraction of the routed design (OpenRCX with the platform's rules and cut
+#                  resistances, flow/eco_extract.tcl), read for each corner
+#   ECO_VT_SWAPS   the list to write: one line "INSTANCE MASTER" for each swapped cell
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 foreach corner {slow fast} {
@@ -72,9 +77,10 @@ report_worst_slack -min
 report_tns
 
 # RESULT
-# The result stands as the fill stage of the vt variant, whose final report and GDS the flow
-# then makes.
-set vt_results [file join [file dirname $::env(RESULTS_DIR)] vt]
-file mkdir $vt_results
-write_db $vt_results/6_1_fill.odb
-write_sdc -no_timestamp $vt_results/6_1_fill.sdc
+set channel [open $::env(ECO_VT_SWAPS) w]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $before $inst] 1]} {
+    puts $channel [list [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+close $channel

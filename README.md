@@ -7,41 +7,44 @@ watch each rail, and when one fails the block replays everything unacknowledged 
 both rails, removes duplicates with a seen-bitmap in 4 SRAMs and hands each word to the decapsulator once. The block
 is flat, in ASAP7 at 1.0 GHz, about 46,000 cells after synthesis and 20 macros.
 
-![Routed block, release 1.0](runs/pictures/release_1_0.png)
+![Routed block, third full pass](runs/pictures/third_full_pass.png)
 
-The block is **not signed off**. Release 1.0 is the routed design of the flow's base variant, built by `make signoff`
-from a clean checkout on a fresh build folder (runs/release_1_0.rst, flow at commit e2feb01, RTL c99593b). It repeats
-the second full pass: the frozen RTL through scan, our own clock tree, routing and the GDS, judged by the full sign-off
-run. The run ends SIGNOFF OPEN: 25 checks pass, among them equivalence, gate-level simulation,
-crossings, DRC, routing, LVS, the grid, static IR drop and `rebuilt`, which holds the committed views to this database. Slack, clocks and slew are open, hold is not repaired, and the clock tree misses its insertion
-and skew limits. Every miss is listed below and in `signoff/pending`.
+The block is **not signed off**. The last release, 1.0, is the routed design of the second full pass
+(runs/release_1_0.rst). The third full pass (runs/third_full_pass.rst, flow at commit 0b8762d and the Vt swap stage of
+commit 8c3c43a, RTL c99593b) reads the fitted layer table, roots the clock tree at the centre, balances it again at
+global routing and repairs setup and hold there, and then repairs setup by Vt swaps on the routed design, which move
+no wire (the `vt` variant). Its sign-off run ends SIGNOFF OPEN: 26 checks pass, among them equivalence, gate-level
+simulation, crossings, DRC, routing, LVS, the grid, static IR drop and `rebuilt`; slack, clocks and slew are open,
+and the clock tree misses its insertion and skew limits. Every miss is listed below and in `signoff/pending`. The
+third pass was built in a kept build folder, not from a clean checkout, so it is not a release.
 
 ## Targets
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% derates unless a row says otherwise. Figures that involve the
-macros rest on their typical-only views and are estimates. "Release 1.0" is the run recorded in runs/release_1_0.rst;
-its sign-off figures are in runs/signoff.csv and its clock report in runs/clock_report.rst.
+macros rest on their typical-only views and are estimates. "Third pass" is the `vt` variant of the run recorded in
+runs/third_full_pass.rst; its sign-off figures are in runs/signoff.csv and its clock report in runs/clock_report.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 256 Gb/s | 256 Gb/s | release 1.0, sign-off `bench` (`workload`) |
-| Core clock, setup at SS | 1.0 GHz | -84.0 ps WNS on the routed design (422 endpoints, bank read to the rail frame CRC) | release 1.0, sign-off |
-| Hold at FF, func and shift | 0 | -133.1 ps in func, -130.0 ps in shift: not repaired | release 1.0, sign-off |
+| Throughput | 256 Gb/s | 256 Gb/s | third pass, sign-off `bench` (`workload`) |
+| Core clock, setup at SS | 1.0 GHz | -56.2 ps WNS on the routed design (129 endpoints, 2.3 ns in all: reset synchronizer to a store read gate enable, bank read to the rail frame CRC) | third pass, sign-off |
+| Hold, func and shift | 0 | -83.4 ps in func at FF (287 endpoints, 4.8 ns in all), -52.0 ps at SS; -59.1 ps in shift at SS, not repaired in shift | third pass, sign-off |
 | Failover latency, rail-down register to survivor pins | 8 cycles | 6 cycles worst case (edge n+8 after the report at the pins) | bench `failover` |
 | Bitmap read-modify-write with forwarding | 2 cycles | 2 cycles, RTL assertions held in every bench run | bench, all runs |
-| Cells | about 50,000 | 45,763 after synthesis with `EB_DEPTH` 6; 54,822 placed cells in the routed design | release 1.0, sign-off |
-| Outline | 1.2:1, 53% start | 269.46 x 224.64 um (1.1995), 53.0% at the start, 55.8% routed | release 1.0, sign-off |
-| Clock insertion from the `clk` pin | 350 ps | 680.3 ps at SS, 564.1 ps at TT, 499.7 ps at FF over registers and macro clock pins, extracted; 734.8 ps from `scan_clk` in shift at SS (not met) | release 1.0, `make clock-report` |
-| Clock skew | 80 ps | 197.5 ps at SS, 197.2 ps at FF (not met); the `ring_clk` tree 14 ps | release 1.0, `make clock-report` |
-| Port registers from the mean clock arrival | 50 ps | 78 ps at SS, 80 ps at FF (not met) | release 1.0, sign-off `clocks` |
-| Hold buffers | under 10% of cell area | 0%, since hold is not repaired (the ECO stages' repair came to 1.5% of area before their reroute) | release 1.0, `make design-figures` |
-| SLVT share | at most 35% of cells | 12.25% | release 1.0, `make design-figures` |
-| Routing layers | M1 to M7, supply M8 and M9 | signals on M2 to M7, no router markers, no short | release 1.0, sign-off `routing` |
-| Static IR drop | 3% per rail | 2.29% VDD, 2.76% VSS with the bump model | release 1.0, sign-off `ir` |
-| Power | none set | 178.7 mW in the workload run (macros 135.3 mW as Liberty states it, estimate) | release 1.0, sign-off `power` |
-| Scan chains | 8 | 8 chains of 1,302 or 1,303 flops, flushed in the final netlist; the 521 ring scan flops end the first chain | release 1.0, `make scan-sim` |
-| Line and branch coverage | 90% | 99.2% lines, 98.6% branches | release 1.0, sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | release 1.0, sign-off `mutants` |
+| Cells | about 50,000 | 45,763 after synthesis with `EB_DEPTH` 6; 67,889 placed cells in the routed design | third pass, sign-off |
+| Outline | 1.2:1, 53% start | 269.46 x 224.64 um (1.1995), 53.0% at the start, 57.6% routed | third pass, sign-off |
+| Clock insertion from the `clk` pin | 350 ps | 591.0 ps at SS, 492.8 ps at TT, 440.5 ps at FF over registers and macro clock pins, extracted; 641.9 ps from `scan_clk` in shift at SS (not met) | third pass, `make clock-report` |
+| Clock skew | 80 ps | 169.1 ps at SS, 132.0 ps at FF (not met); the `ring_clk` tree 18 ps | third pass, `make clock-report` |
+| Port registers from the mean clock arrival | 50 ps | 1 of 2,227 over, 85 ps at SS (not met) | third pass, sign-off `clocks` |
+| Clock pin slew at TT | 60 ps | 49.9 ps | third pass, sign-off `clocks` |
+| Hold buffers | under 10% of cell area | 8.53% (11,608 cells, 846 um2) | third pass, `make design-figures` |
+| SLVT share | at most 35% of cells | 11.53% | third pass, `make design-figures` |
+| Routing layers | M1 to M7, supply M8 and M9 | signals on M2 to M7, no router markers, no short | third pass, sign-off `routing` |
+| Static IR drop | 3% per rail | 2.92% at worst with the bump model | third pass, sign-off `ir` |
+| Power | none set | 185.3 mW in the workload run (macros 135.3 mW as Liberty states it, estimate) | third pass, sign-off `power` |
+| Scan chains | 8 | 8 chains of 1,302 or 1,303 flops, flushed in the final netlist; the 521 ring scan flops end the first chain | third pass, `make scan-sim` |
+| Line and branch coverage | 90% | 99.2% lines, 98.6% branches | third pass, sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | third pass, sign-off `mutants` |
 
 ## Using it
 
@@ -53,9 +56,10 @@ input), and `signoff run --early` on the placed database.
 |---|---|
 | `make test` | The CI checks above, about 25 minutes on 8 cores |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make signoff` | Every stage from a clean checkout to the routed GDS, then `signoff run` and the project's own checks (about 3 hours on 8 cores) |
+| `make signoff` | Every stage from a clean checkout to the routed GDS and the Vt swap stage, then `signoff run` and the project's own checks on the `vt` variant (about 3 hours on 8 cores) |
 | `make eco-clock`, `make eco` | The ECO stages on the routed design: clock balance on its extraction, then setup and hold repair and a full reroute (not yet an improvement, see runs/clock_balance_eco.rst) |
 | `make signoff SIGNOFF_VARIANT=eco` | Sign-off of the design after the ECO stages |
+| `make eco-vt`, `make signoff SIGNOFF_VARIANT=vt` | Setup repair by Vt swaps on the routed design, which keeps every wire, and its sign-off |
 | `make views` | The hand-off views from the routed database: GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, and the SDC of both modes (`views/` holds the committed small ones) |
 | `make clock-report` | The clock report per unit and per macro, three corners, both modes (runs/clock_report.rst) |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, clock report, hold, SLVT, utilization and outline |
@@ -93,26 +97,23 @@ need a reason from a report, a review or a failing test.
 Closed: the specification and interface, the full RTL at size, the testbench with eleven runs and a random-start reset
 run, coverage and mutants in CI, the constraints of both modes, the flow from synthesis to GDS with the designed
 floorplan, pins, grid, scan chains and clock tree, the hand-off views (`make views`, held to the committed ones by the
-sign-off's `rebuilt` check), the clock report in both modes, and release 1.0. The rail pin groups were tried nearer
-the clock pin at placement and not kept (runs/rail_pins.rst).
+sign-off's `rebuilt` check), the clock report in both modes, release 1.0, and the third full pass with hold repaired
+in func and the clock pin slew met. The rail pin groups were tried nearer the clock pin at placement and not kept
+(runs/rail_pins.rst).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Hold is not repaired in the released design. The ECO stages (`make eco`) balance the tree on the routed design's
-  extraction and repair hold there, which took hold at FF from -133.1 to -108.7 ps and its total from -134.9 to
-  -34.9 ns, but their full reroute drew the clock trunks again and left setup at -288 ps, so they are not released
-  (runs/clock_balance_eco.rst).
-- The clock tree misses insertion and skew, and the port registers sit up to 80 ps from the mean. Two causes were
-  found: the fitted layer table is named in a variable that ORFS does not read, so the tree was balanced on the
-  platform's table, and the flow's routing of the trunk nets is 40 to 50 ps a stage slower at SS than the same nets
-  routed alone. Both are for the next full pass.
-- Setup -84 ps on the frame CRC after the bank read, the same path as in the first pass.
-- Slew on 59 pins (worst 375 ps against 320) and on 786 clock pins at TT (91 ps against 60).
+- The clock tree misses insertion and skew. It is balanced to 67 ps at SS and 78 ps at FF on the global route, but
+  the hold repair and the incremental route after it move the tree before detailed routing, and the routed tree is
+  169 ps wide at SS. One port register sits 85 ps from the mean.
+- Setup -56.2 ps after the Vt swaps, hold -83.4 ps at FF in func (287 endpoints); hold in shift is not repaired.
+- Slew on 495 pins (worst 858 ps against 320): design rules were not repaired after the hold repair at global routing.
+  flow/global_route_repair.tcl now repairs them; that change has not yet run in a full pass.
 
 Noticed and not yet acted on: hold in the shift mode is not repaired by the flow, since reading the shift SDC on top of
 the func one after a repair crashed the timer (ORD-2018). One mutant survives with no better test: the configuration
 crossing's ring reset term during a transfer, an outcome the interface leaves free. `make views-compare` was not run
-on the release database. The views' headers name the hash of the database file, which differed between two builds of
-the same design in different folders, so the `rebuilt` check can pass only on the build whose views were committed.
+on the third pass's database. The views' headers name the hash of the database file, which differed between two builds
+of the same design in different folders, so the `rebuilt` check can pass only on the build whose views were committed.
 
-The figures above come from release 1.0 (commit e2feb01) and the runs it records.
+The figures above come from the third full pass (vt variant) and the runs it records.
