@@ -1,8 +1,9 @@
 Third full pass
 ===============
 
-The third pass through the back end, from the frozen RTL (c99593b). It took every stage again from synthesis, because
-the layer table that the flow reads changed. Threads: 8 for the flow's stages, 4 for the trials beside it.
+The third pass through the back end, from the frozen RTL (c99593b), with the flow of commit 0b8762d to the routed
+design and the Vt swap stage as in commit 6b6ad6f. It took every stage again from synthesis, because the layer table
+that the flow reads changed. Threads: 8 for the flow's stages, 4 for the trials beside it.
 
 What changed against the second full pass
 -----------------------------------------

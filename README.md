@@ -10,13 +10,13 @@ is flat, in ASAP7 at 1.0 GHz, about 46,000 cells after synthesis and 20 macros.
 ![Routed block, third full pass](runs/pictures/third_full_pass.png)
 
 The block is **not signed off**. The last release, 1.0, is the routed design of the second full pass
-(runs/release_1_0.rst). The third full pass (runs/third_full_pass.rst, flow at commit 0b8762d and the Vt swap stage of
-commit 8c3c43a, RTL c99593b) reads the fitted layer table, roots the clock tree at the centre, balances it again at
-global routing and repairs setup and hold there, and then repairs setup by Vt swaps on the routed design, which move
-no wire (the `vt` variant). Its sign-off run ends SIGNOFF OPEN: 26 checks pass, among them equivalence, gate-level
-simulation, crossings, DRC, routing, LVS, the grid, static IR drop and `rebuilt`; slack, clocks and slew are open,
-and the clock tree misses its insertion and skew limits. Every miss is listed below and in `signoff/pending`. The
-third pass was built in a kept build folder, not from a clean checkout, so it is not a release.
+(runs/release_1_0.rst). The third full pass (runs/third_full_pass.rst, flow at commit 0b8762d to the routed design and
+the Vt swap stage as in commit 6b6ad6f, RTL c99593b) reads the fitted layer table, roots the clock tree at the centre,
+balances it again at global routing and repairs setup and hold there, and then repairs setup by Vt swaps on the routed
+design, which move no wire (the `vt` variant). Its sign-off run ends SIGNOFF OPEN: 26 checks pass, among them
+equivalence, gate-level simulation, crossings, DRC, routing, LVS, the grid, static IR drop and `rebuilt`; slack,
+clocks and slew are open, and the clock tree misses its insertion and skew limits. Every miss is listed below and in
+`signoff/pending`. The third pass was built in a kept build folder, not from a clean checkout, so it is not a release.
 
 ## Targets
 
