@@ -172,3 +172,13 @@ are estimates.
      - not routed
      - not compared
      - third_full_pass.rst
+   * - third full pass, Vt swaps on the routed design (vt variant; its first run lost the wires of 2,117 nets and was
+       not signed off)
+     - sign-off
+     - -56.2
+     - -2,261
+     - -83.4 in func at FF (287 endpoints), -59.1 in shift at SS
+     - 0
+     - 0 router markers; no short
+     - 9,926 cells and 23,408 macros
+     - third_full_pass.rst

@@ -308,3 +308,6 @@ What was not run, and notes
   that state.
 - The pass was built in a kept build folder, so it is not a release; ``make signoff`` from a clean checkout now builds
   and judges the vt variant.
+
+Picture: runs/pictures/third_full_pass.png, the routed DEF of the base variant (the vt variant differs only in cell
+flavours).
