@@ -369,24 +369,26 @@ proc next_scan_flop {net} {
 }
 
 # Whether a chain's last net reaches a scan_out port within three gates, which leaves room
-# for the gate that holds scan_out low in functional operation.
+# for the gate that holds scan_out low in functional operation. Buffers and inverters do not
+# count as gates, since repair buffers the long nets to the ports; a path is followed for at
+# most 64 cells in all.
 proc reaches_scan_out {net} {
-  set nets [list $net]
-  for {set depth 0} {$depth <= 3} {incr depth} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL"} continue
-      foreach bterm [$net getBTerms] {
-        if {[string match {scan_out*} [$bterm getName]]} { return 1 }
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isSequential]} continue
-        foreach pin [[$iterm getInst] getITerms] {
-          if {[$pin isOutputSignal]} { lappend next [$pin getNet] }
-        }
+  set pending [list [list $net 0 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net gates cells
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out*} [$bterm getName]]} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isSequential]} continue
+      set counted [expr {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]] ? 0 : 1}]
+      if {$gates + $counted > 3 || $cells >= 64} continue
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isOutputSignal]} { lappend pending [list [$pin getNet] [expr {$gates + $counted}] [expr {$cells + 1}]] }
       }
     }
-    set nets $next
   }
   return 0
 }
