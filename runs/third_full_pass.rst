@@ -306,6 +306,11 @@ What was not run, and notes
   running the stages again.
 - The balance's tree at global routing was not measured after the hold repair; the routed tree is the only figure of
   that state.
+- The CI trial (``.ci/run`` on a clean clone with an empty HOME) failed after the pass in the floorplan and scan
+  target check: "6 complete chains, not 8; the chains hold 7817 of 10422 scan flops". With the fitted layer table,
+  repair at placement buffers the nets from two chains' last flops to scan_out, and the check allowed three cells
+  there. It now counts gates only, as the scan shift simulation does; the placed design passes ("8 chains hold all
+  10422 scan flops") and the bad input still fails all eight rules.
 - The pass was built in a kept build folder, so it is not a release; ``make signoff`` from a clean checkout now builds
   and judges the vt variant.
 
