@@ -392,64 +392,81 @@ proc cb_rehang {inst pin target candidates} {
 }
 
 # ROUNDS
-set ring_loads {}
+# The state that later rounds need stays in globals: the stage runs more rounds after its
+# repair (flow/global_route_post.tcl), against the same targets.
+set ::cb_core_root $core_root
+set ::cb_ring_root $ring_root
+set ::cb_targets $targets
+set ::cb_ring_loads {}
 foreach iterm [$ring_root getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
   while {[cb_is_delay $inst]} {
     set inst [[lindex [lmap other [[[output_of $inst] getNet] getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}] 0] getInst]
   }
-  lappend ring_loads $inst
+  lappend ::cb_ring_loads $inst
 }
-set macro_targets {}
-for {set round 0} {$round < 6} {incr round} {
-  set gain [expr {$round == 0 ? 0.0 : 0.5 * [lindex $::cb_step 0]}]
-  set plan [cb_balance_round $core_root $targets $gain]
-  set candidates [cb_macro_candidates]
+set ::cb_macro_targets {}
 
-  # Ring tree: the same count at each of its root loads, from its latest register.
-  cb_tree $ring_root
-  lassign [cb_latest $ring_root [cb_arrivals $ring_root]] ring_slow ring_fast
-  set have [tcl::mathfunc::min {*}[lmap inst $ring_loads {llength [cb_chain_above $inst]}]]
-  set count [cb_count [expr {[lindex $targets 0] - $ring_slow}] [expr {[lindex $targets 1] - $ring_fast}] $have 1.0 $gain]
-  if {$count != 0} {
-    foreach inst $ring_loads {
-      lappend plan [list $inst [cb_chain_above $inst] $count]
+# Rounds FIRST to LAST-1 of the balance. Round 0 plans every branch; later rounds change a
+# branch only where that takes at least half a delay buffer off its error, and round 1 takes
+# the macro targets from the balanced core (unless they are set already). Ends after a round
+# past the first that changes nothing. TAG names the rounds in the log.
+proc cb_rounds {first last tag} {
+  set core_root $::cb_core_root
+  set ring_root $::cb_ring_root
+  set targets $::cb_targets
+  for {set round $first} {$round < $last} {incr round} {
+    set gain [expr {$round == 0 ? 0.0 : 0.5 * [lindex $::cb_step 0]}]
+    set plan [cb_balance_round $core_root $targets $gain]
+    set candidates [cb_macro_candidates]
+
+    # Ring tree: the same count at each of its root loads, from its latest register.
+    cb_tree $ring_root
+    lassign [cb_latest $ring_root [cb_arrivals $ring_root]] ring_slow ring_fast
+    set have [tcl::mathfunc::min {*}[lmap inst $::cb_ring_loads {llength [cb_chain_above $inst]}]]
+    set count [cb_count [expr {[lindex $targets 0] - $ring_slow}] [expr {[lindex $targets 1] - $ring_fast}] $have 1.0 $gain]
+    if {$count != 0} {
+      foreach inst $::cb_ring_loads {
+        lappend plan [list $inst [cb_chain_above $inst] $count]
+      }
     }
-  }
 
-  # Macro clock buffers, with targets taken once the core is balanced.
-  if {$round == 1} {
-    set macro_targets [cb_macro_targets]
+    # Macro clock buffers, with targets taken once the core is balanced.
+    if {$round == 1 && ![llength $::cb_macro_targets]} {
+      set ::cb_macro_targets [cb_macro_targets]
+    }
+    foreach entry $::cb_macro_targets {
+      lassign $entry inst pin target_slow target_fast
+      lassign [cb_arrival $pin] slow fast
+      set chain [cb_chain_above $inst]
+      set own_slow [expr {$slow - [llength $chain] * [lindex $::cb_step 0]}]
+      if {$own_slow > $target_slow + 0.5 * [lindex $::cb_step 0]} {
+        lappend plan [list $inst [list $target_slow $candidates $pin] rehang]
+        continue
+      }
+      set count [cb_count [expr {$target_slow - $slow}] [expr {$target_fast - $fast}] [llength $chain] 1.0 $gain]
+      if {$count != 0} {
+        lappend plan [list $inst $chain $count]
+      }
+    }
+
+    global_route -start_incremental
+    set changed [cb_apply $plan]
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    utl::report "Clock balance $tag round $round: $changed delay buffers added or taken out; core [cb_spread $core_root]"
+    if {$changed == 0 && $round > $first} break
   }
-  foreach entry $macro_targets {
+  foreach entry $::cb_macro_targets {
     lassign $entry inst pin target_slow target_fast
     lassign [cb_arrival $pin] slow fast
-    set chain [cb_chain_above $inst]
-    set own_slow [expr {$slow - [llength $chain] * [lindex $::cb_step 0]}]
-    if {$own_slow > $target_slow + 0.5 * [lindex $::cb_step 0]} {
-      lappend plan [list $inst [list $target_slow $candidates $pin] rehang]
-      continue
-    }
-    set count [cb_count [expr {$target_slow - $slow}] [expr {$target_fast - $fast}] [llength $chain] 1.0 $gain]
-    if {$count != 0} {
-      lappend plan [list $inst $chain $count]
-    }
+    utl::report [format "Macro clock: %s at %.1f / %.1f ps (SS / FF), target %.1f / %.1f ps" \
+      [[$pin getInst] getName] $slow $fast $target_slow $target_fast]
   }
+  utl::report "Clock balance $tag, after: core [cb_spread $core_root]"
+  utl::report "Clock balance $tag, after: ring [cb_spread $ring_root]"
+}
 
-  global_route -start_incremental
-  set changed [cb_apply $plan]
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  utl::report "Clock balance round $round: $changed delay buffers added or taken out; core [cb_spread $core_root]"
-  if {$changed == 0 && $round > 1} break
-}
-foreach entry $macro_targets {
-  lassign $entry inst pin target_slow target_fast
-  lassign [cb_arrival $pin] slow fast
-  utl::report [format "Macro clock: %s at %.1f / %.1f ps (SS / FF), target %.1f / %.1f ps" \
-    [[$pin getInst] getName] $slow $fast $target_slow $target_fast]
-}
-utl::report "Clock balance at global routing, after: core [cb_spread $core_root]"
-utl::report "Clock balance at global routing, after: ring [cb_spread $ring_root]"
+cb_rounds 0 6 "at global routing"

@@ -14,11 +14,31 @@ report_tns
 source $::env(FLOW_DIR)/clock_balance_grt.tcl
 
 # REPAIR AFTER THE BALANCE
-# Setup and hold in the func mode (flow/global_route_repair.tcl).
+# Setup and hold in the func mode, hold in the shift mode and design rules
+# (flow/global_route_repair.tcl).
+source $::env(FLOW_DIR)/shift_hold_repair.tcl
 source $::env(FLOW_DIR)/global_route_repair.tcl
 utl::report "Func mode at global routing, after the balance and repair:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# BALANCE AGAIN AFTER THE REPAIR
+# The third full pass balanced the core registers to 67 ps at SS and 78 ps at FF here, and
+# came out at 169 and 132 ps once routed: the hold buffers (7,903) and the incremental route
+# that placed them moved cells of the tree and drew its nets again, and that state was not
+# measured. The tree is measured again on the repaired design's routes, and up to three more
+# rounds, against the same targets, change only the branches that moved by more than half a
+# delay buffer. The repair then runs once more for what those rounds moved.
+utl::report "Clock balance after the repair, before: core [cb_spread $::cb_core_root]"
+utl::report "Clock balance after the repair, before: ring [cb_spread $::cb_ring_root]"
+cb_rounds 1 4 "after the repair"
+source $::env(FLOW_DIR)/global_route_repair.tcl
+utl::report "Func mode at global routing, after the second repair:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+utl::report "Clock balance after the second repair: core [cb_spread $::cb_core_root]"
+utl::report "Clock balance after the second repair: ring [cb_spread $::cb_ring_root]"
 check_placement -verbose
 

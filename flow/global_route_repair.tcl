@@ -2,8 +2,9 @@
 # Setup, then hold in the func mode at the fast corner by the config's HOLD_SLACK_MARGIN past
 # zero, with hold buffers kept under the requirements' bound of 10% of cell area, then design
 # rules.
-# Hold in the shift mode is not repaired here: reading the shift SDC on top of the func one
-# stopped this stage in the second full pass (ORD-2018).
+# Hold in the shift mode is repaired after the func hold, with the shift clock set up inside
+# the func constraints (flow/shift_hold_repair.tcl): reading the shift SDC on top of the func
+# one stopped this stage in the second full pass (ORD-2018).
 #
 # The repair reads the global-route parasitics of every net from SPEF, estimates the nets that
 # it changes from placement, and routes all its changes once, at the end, inside one
@@ -48,6 +49,10 @@ repair_timing_helper -setup
 if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
   utl::warn FLW 973 "Repair: hold repair stopped: $message"
 }
+# Hold in the shift mode, on the same parasitics (flow/shift_hold_repair.tcl). The third full
+# pass left it unrepaired: -59.1 ps at SS over 189 endpoints at sign-off, mostly store write
+# slices behind the same skew as in func.
+shift_hold_repair 3
 # Design rules last, on the hold buffers' nets too: without this step the third full pass
 # came out with 534 pins over the slew limit at SS (worst 858 ps), 114 of their 210 drivers
 # small buffers, against 59 pins in the second pass, whose flow repaired design rules at this
