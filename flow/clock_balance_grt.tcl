@@ -408,7 +408,10 @@ foreach iterm [$ring_root getITerms] {
 }
 set ::cb_macro_targets {}
 
-# Rounds FIRST to LAST-1 of the balance. Round 0 plans every branch; later rounds change a
+# Rounds FIRST to LAST-1 of the balance. Only the delay buffers that a round adds and the
+# macro clock buffers that it moves are legalised; every other cell stays where it is
+# (eco_legalise, flow/eco_route.tcl), so that no register or tree cell moves under the
+# measured tree. Round 0 plans every branch; later rounds change a
 # branch only where that takes at least half a delay buffer off its error, and round 1 takes
 # the macro targets from the balanced core (unless they are set already). Ends after a round
 # past the first that changes nothing. TAG names the rounds in the log.
@@ -452,8 +455,9 @@ proc cb_rounds {first last tag} {
     }
 
     global_route -start_incremental
+    set before [eco_snapshot]
     set changed [cb_apply $plan]
-    detailed_placement
+    eco_legalise $before
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     utl::report "Clock balance $tag round $round: $changed delay buffers added or taken out; core [cb_spread $core_root]"

@@ -14,11 +14,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # CELLS BEFORE
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [eco_snapshot]
 
 # REPAIR
 # Setup first, then hold with the same margins as the flow. The fillers leave room for the

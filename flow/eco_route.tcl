@@ -15,6 +15,15 @@ proc eco_global_route_start {} {
   global_route -start_incremental
 }
 
+# Each cell's location and master, for eco_legalise.
+proc eco_snapshot {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $before
+}
+
 # New and resized cells keep a free site on each side, which leaves the router room at their
 # pins, and every other cell is held where it was.
 proc eco_legalise {before} {

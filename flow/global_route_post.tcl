@@ -11,6 +11,7 @@ report_tns
 # CLOCK BALANCE
 # The delay buffers of the tree are planned again on this stage's routes, which the detailed
 # router follows (flow/clock_balance_grt.tcl).
+source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(FLOW_DIR)/clock_balance_grt.tcl
 
 # REPAIR AFTER THE BALANCE

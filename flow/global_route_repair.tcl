@@ -42,6 +42,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 global_route -start_incremental
+set before [eco_snapshot]
 repair_timing_helper -setup
 # The resizer's buffer bound counts instances: 15% of them as BUFx2 is about 9% of the cell
 # area. Reaching it stops the repair with RSZ-0060; the repair then ends there, with a warning,
@@ -58,6 +59,11 @@ shift_hold_repair 3
 # small buffers, against 59 pins in the second pass, whose flow repaired design rules at this
 # stage.
 repair_design_helper
-detailed_placement
+# Only new and resized cells are legalised, with a free site on each side; every other cell is
+# held (eco_legalise, flow/eco_route.tcl). A plain legalisation here moved cells by 9.8 mm in
+# all (up to 19.4 um) in the fourth pass, registers and tree cells among them, and the
+# incremental route then drew their clock nets again: the latest register moved from 554 to
+# 568 ps at SS over the second repair.
+eco_legalise $before
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing

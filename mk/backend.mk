@@ -32,7 +32,7 @@ $(BACKEND_STAMPS)/cts.sha1: $(PLACED_RESULTS)/3_place.odb $(PLACED_RESULTS)/3_pl
 
 $(BACKEND_STAMPS)/grt.sha1: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_CONFIG) flow/global_route.tcl \
   flow/global_route_post.tcl flow/clock_balance_grt.tcl flow/global_route_repair.tcl flow/shift_hold_repair.tcl \
-  flow/post_cts.tcl \
+  flow/post_cts.tcl flow/eco_route.tcl \
   flow/route_layers.tcl mk/grt.mk constraints/func.sdc \
   backend-always
 	$(content_stamp)
