@@ -287,3 +287,27 @@ way, each with its failing case, and fixed in the flow.
      - medium
      - The SDC is read again after each balance, before repair
      - sign-off ``clocks`` (port registers); runs/third_full_pass.rst
+   * - C13
+     - Hold in the shift mode was repaired nowhere: the shift SDC cannot be read on top of the func one, since the
+       func SDC gives every port a delay with a reference pin that OpenSTA can neither replace nor unset (the read
+       stops at the first port delay; ORD-2018 in the second pass)
+     - medium
+     - The routing stage sets up the shift clock inside the func constraints (``scan_clk`` on both clock muxes,
+       ``test_mode`` held, ``scan_en`` free), repairs hold on the paths between registers, and restores the func
+       constraints, which it writes out as it read them (flow/shift_hold_repair.tcl)
+     - sign-off ``slack`` in shift; runs/fourth_full_pass.rst
+   * - C14
+     - The repair at global routing legalised the whole design after placing its buffers: cells moved by 9.8 mm in
+       all, up to 19.4 um, registers and tree cells among them, and the incremental route drew their clock nets
+       again, so the tree balanced before the repair was not the tree that was routed
+     - high
+     - The balance rounds and the repair legalise only new and resized cells and hold every other cell; the tree is
+       measured again after the repair and balanced in up to three more rounds
+     - clock report; runs/fourth_full_pass.rst
+   * - C15
+     - The setup repair at global routing times unchanged nets on global-route parasitics read from SPEF and changed
+       nets on placement estimates; it removed buffers and swapped pins, which leave nets whose parasitic networks
+       no longer fit their pins, and its result read 420 ps worse on the routes after it
+     - medium
+     - The stage's repair skips buffer removal and pin swaps (mk/grt.mk)
+     - runs/fourth_full_pass.rst

@@ -243,3 +243,33 @@ Skew fell from 251 to 198 ps, and the ``ring_clk`` registers now arrive within t
 estimate at its latest pins, against the 23 ps that the fitted layer table left on the first pass's worst path. That
 gap has not been traced yet; the delay buffers that legalization moved away from their loads (up to 4.3 um, and
 branches whose first leg runs 110 um from a bottom buffer) are the first suspects.
+
+Fourth full pass: the tree held through the repair
+--------------------------------------------------
+
+The third pass balanced the core registers to 67 ps (SS) and 78 ps (FF) on the global route and came out 169 and
+132 ps wide once routed. The fourth pass (runs/fourth_full_pass.rst) measured the tree after the repair at global
+routing and found the cause there: the repair legalised the whole design after placing some 9,000 buffers, which moved
+registers and tree cells (9.8 mm of movement in all, up to 19.4 um), and the incremental route drew their clock nets
+again. Core registers, SS / FF (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Balanced, global route
+     - After the repairs, global route
+     - Routed and extracted
+   * - A: whole-design legalisation, balance rounds after the repair
+     - 483.0-549.2 / 292.0-370.1
+     - 461.6-567.9 / 291.8-376.1
+     - 447.9-557.5 / 318.1-414.9
+   * - C: only new and resized cells legalised
+     - 483.0-549.2 / 292.1-365.9
+     - 483.0-549.2 / 292.1-365.9
+     - 451.4-533.5 / 316.9-409.6
+
+With held placement the register spread went from 110 to 82 ps at SS and from 97 to 93 ps at FF after routing, and
+insertion from 557.5 to 533.5 ps at SS. The detailed routes still differ from the global ones: at FF the registers come
+out up to 44 ps later than the global-route estimate, at SS the earliest ones 32 ps earlier. The macro clock pins lead
+their registers by 8 to 60 ps at SS (plan 40), which takes the skew over registers and macros to 108 ps at SS and FF.

@@ -182,3 +182,33 @@ are estimates.
      - 0 router markers; no short
      - 9,926 cells and 23,408 macros
      - third_full_pass.rst
+   * - fourth pass, run A: shift hold repair, tree balanced again after the repair, second repair (base and vt
+       variants, not signed off; figures from the flow's final report)
+     - GDS
+     - -182.8 (vt: -107.9)
+     - -40,456 (vt: -6,603)
+     - -17.0 in func at FF, -16.2 at SS
+     - 0
+     - 0 router markers
+     - 10,461 cells and 23,408 macros
+     - fourth_full_pass.rst
+   * - fourth pass, run B: as A, only new and resized cells legalised (global routing at 4 threads; base variant,
+       not signed off)
+     - GDS
+     - -380.9
+     - -36,503
+     - -18.7 in func at FF, -3.1 at SS
+     - 0
+     - 0 router markers
+     - 10,367 cells and 23,408 macros
+     - fourth_full_pass.rst
+   * - fourth pass, run C: as B, no buffer removal or pin swap in the repair (global routing at 4 threads; base
+       variant, figures from the flow's final report)
+     - GDS
+     - -178.9
+     - -17,022
+     - -11.2 in func at FF, -0.1 at SS
+     - 0
+     - 0 router markers
+     - 10,370 cells and 23,408 macros
+     - fourth_full_pass.rst
