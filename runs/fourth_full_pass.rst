@@ -225,6 +225,13 @@ The worst hold path at FF is a scan step between store read slices (``read_slice
 (``_61206_/C``, 722 ps), a store read register on a 74 um net, a BUFx24 wire buffer on the SE pins of 18 clock gates
 over 83 x 58 um.
 
+The worst slew net, ``net16416`` (4 pins in a box of 94 x 2 um), has 365 um of routing on M2 to M7 with 118 vias in
+the routed DEF, and its guides in 5_1_grt.odb already hold 377 um: the global route detoured it four times over its
+span, and the detailed router followed. The store read register's net ``_09267_`` (74 um span) has 253 um of routes,
+``net32912`` (74 um span) 308 um. Whether the repair at global routing saw these nets with their detours, or timed
+them on placement estimates before the last incremental route drew the detours, was not traced; no design-rule check
+runs after that last route.
+
 Not run
 -------
 
