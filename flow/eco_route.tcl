@@ -12,6 +12,7 @@ set ::eco_flow_dir [file dirname [file normalize [info script]]]
 # routes the whole design again from a full global route, as the flow's own stages do.
 proc eco_global_route_start {} {
   source [file join $::eco_flow_dir route_layers.tcl]
+  source [file join $::eco_flow_dir route_capacity.tcl]
   global_route -start_incremental
 }
 
@@ -98,6 +99,7 @@ proc eco_route_all {report} {
   }
   utl::report "ECO: wires of $cleared nets cleared"
   source [file join $::eco_flow_dir route_layers.tcl]
+  source [file join $::eco_flow_dir route_capacity.tcl]
   pin_access
   set arguments [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) :
     {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}}]

@@ -39,6 +39,38 @@ utl::report "Func mode at global routing, after the second repair:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# CLOSING ROUNDS
+# A repair times the nets that it changes on placement estimates and routes them once, at its
+# end, and those routes read worse: in the fourth pass the second repair ended at +0.5 ps on
+# its own figures, and its routes read -181.9 ps, with the worst slew misses on nets that the
+# incremental route had drawn at up to four times their span. No check ran after that route.
+# Here setup and slew are read on the routes just drawn, and while either misses, the repair
+# runs again on them, up to two more times, and stops after a round that gains less than 5 ps
+# of setup and takes out no slew miss.
+proc grt_closing_figures {} {
+  return [list [sta::worst_slack -max] [sta::max_slew_violation_count] [sta::worst_slack -min]]
+}
+proc grt_closing_report {tag figures} {
+  lassign $figures setup slews hold
+  utl::report [format "Closing at global routing, %s: setup %.2f ps, hold %.2f ps, %d slew misses" \
+    $tag $setup $hold $slews]
+}
+set closing [grt_closing_figures]
+grt_closing_report "before" $closing
+for {set round 1} {$round <= 2} {incr round} {
+  lassign $closing setup slews
+  if {$setup >= 0 && $slews == 0} break
+  source $::env(FLOW_DIR)/global_route_repair.tcl
+  set now [grt_closing_figures]
+  grt_closing_report "round $round" $now
+  set gained [expr {[lindex $now 0] - $setup >= 5.0 || [lindex $now 1] < $slews}]
+  set closing $now
+  if {!$gained} break
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 utl::report "Clock balance after the second repair: core [cb_spread $::cb_core_root]"
 utl::report "Clock balance after the second repair: ring [cb_spread $::cb_ring_root]"
 check_placement -verbose

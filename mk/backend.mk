@@ -33,7 +33,7 @@ $(BACKEND_STAMPS)/cts.sha1: $(PLACED_RESULTS)/3_place.odb $(PLACED_RESULTS)/3_pl
 $(BACKEND_STAMPS)/grt.sha1: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_CONFIG) flow/global_route.tcl \
   flow/global_route_post.tcl flow/clock_balance_grt.tcl flow/global_route_repair.tcl flow/shift_hold_repair.tcl \
   flow/post_cts.tcl flow/eco_route.tcl \
-  flow/route_layers.tcl mk/grt.mk constraints/func.sdc \
+  flow/route_layers.tcl flow/route_capacity.tcl mk/grt.mk constraints/func.sdc \
   backend-always
 	$(content_stamp)
 
@@ -111,7 +111,7 @@ $(ECO_RESULTS)/clock_edits.txt: $(ECO_RESULTS)/tree_SS.txt $(ECO_RESULTS)/tree_F
 	mv $@.tmp $@
 
 $(BACKEND_STAMPS)/eco_clock.sha1: $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/clock_edits.txt $(BACKEND_CONFIG) \
-  flow/eco_clock.tcl flow/eco_route.tcl flow/route_layers.tcl backend-always
+  flow/eco_clock.tcl flow/eco_route.tcl flow/route_layers.tcl flow/route_capacity.tcl backend-always
 	$(content_stamp)
 
 $(ECO_RESULTS)/6_eco_clock.odb: $(BACKEND_STAMPS)/eco_clock.sha1
@@ -129,7 +129,7 @@ $(ECO_RESULTS)/balanced.spef: $(BACKEND_STAMPS)/eco_extract_clock.sha1
 	mv $@.tmp $@
 
 $(BACKEND_STAMPS)/eco.sha1: $(ECO_RESULTS)/6_eco_clock.odb $(ECO_RESULTS)/balanced.spef $(BACKEND_CONFIG) flow/eco.tcl \
-  flow/eco_route.tcl flow/route_layers.tcl flow/final_report.tcl flow/final_timing.tcl backend-always
+  flow/eco_route.tcl flow/route_layers.tcl flow/route_capacity.tcl flow/final_report.tcl flow/final_timing.tcl backend-always
 	$(content_stamp)
 
 eco-clock: $(ECO_RESULTS)/6_eco_clock.odb
