@@ -12,7 +12,7 @@ BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath f
   WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(BACKEND_CORES)
 BACKEND_CONFIG := flow/config.mk flow/config_backend.mk flow/set_rc.tcl
 
-.PHONY: cts grt route final eco eco-clock eco-vt signoff backend-always
+.PHONY: cts grt route final eco eco-clock eco-vt eco-hold signoff backend-always
 
 # STAMPS
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash changes,
@@ -170,19 +170,47 @@ $(VT_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_vt.sha1
 	$(BACKEND) FLOW_VARIANT=vt do-6_report
 	$(BACKEND) FLOW_VARIANT=vt do-gds
 
+# HOLD ECO
+# The last hold misses of the Vt swap stage's design are repaired on the routed design's
+# extraction (the swaps change no wire), and only the nets whose pins changed are routed again
+# (flow/eco_hold.tcl). The result is the fill stage of the variant hold, whose final report and
+# GDS the flow then makes.
+HOLD_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/hold
+
+$(VT_RESULTS)/6_final.odb: $(VT_RESULTS)/6_final.gds
+
+$(BACKEND_STAMPS)/eco_hold.sha1: $(VT_RESULTS)/6_final.odb $(ECO_RESULTS)/routed.spef $(BACKEND_CONFIG) \
+  flow/eco_hold.tcl flow/eco_route.tcl flow/shift_hold_repair.tcl flow/route_layers.tcl flow/route_capacity.tcl \
+  flow/final_report.tcl \
+  flow/final_timing.tcl constraints/func.sdc backend-always
+	$(content_stamp)
+
+eco-hold: $(HOLD_RESULTS)/6_final.gds
+$(HOLD_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_hold.sha1
+	mkdir -p $(HOLD_RESULTS)
+	rm -f $(HOLD_RESULTS)/6_1_fill.odb $(HOLD_RESULTS)/6_1_fill.sdc
+	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=6_eco_hold \
+	  ECO_INPUT=../vt/6_final.odb ECO_INPUT_SDC=../vt/6_1_fill.sdc ECO_SPEF=$(ECO_RESULTS)/routed.spef \
+	  ECO_HOLD_OUT=$(HOLD_RESULTS)
+	test -f $(HOLD_RESULTS)/6_1_fill.odb -a -f $(HOLD_RESULTS)/6_1_fill.sdc
+	$(BACKEND) FLOW_VARIANT=hold do-6_report
+	$(BACKEND) FLOW_VARIANT=hold do-gds
+
 # SIGN-OFF
 # The full run rebuilds what changed down to the GDS, builds the hand-off views (a make of its
 # own, which finds the database once it exists), then runs the sign-off command, whose rebuilt
 # check holds the committed views to these, and the project's own checks. Each runs even when
 # one before it fails, and any failure fails the target.
-# The design judged by default is the vt variant: the routed design after the Vt swap stage,
-# which keeps every wire (third full pass: setup -183.3 to -56.2 ps). SIGNOFF_VARIANT=base
-# judges the routed design before it, and SIGNOFF_VARIANT=eco the design after the ECO stages,
-# which do not yet improve on it: their full reroute redraws the clock trunks.
-SIGNOFF_VARIANT ?= vt
+# The design judged by default is the hold variant: the routed design after the Vt swap stage,
+# which keeps every wire (third full pass: setup -183.3 to -56.2 ps), and the hold ECO, which
+# routes again only the nets whose pins it changed. SIGNOFF_VARIANT=vt judges the design before
+# the hold ECO, SIGNOFF_VARIANT=base the routed design before both, and SIGNOFF_VARIANT=eco the
+# design after the clock and repair ECO stages, which do not yet improve on it: their full
+# reroute redraws the clock trunks.
+SIGNOFF_VARIANT ?= hold
 SIGNOFF_OUT := $(BUILD)/signoff/full
 FINAL_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/$(SIGNOFF_VARIANT)
-SIGNOFF_STAGE := $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,$(if $(filter vt,$(SIGNOFF_VARIANT)),eco-vt,final))
+SIGNOFF_STAGE := $(or $(word 2,$(subst :, ,$(filter $(SIGNOFF_VARIANT):%,eco:eco vt:eco-vt hold:eco-hold))),final)
 
 signoff: $(SIGNOFF_STAGE) power-sources
 	status=0; \

@@ -2,11 +2,12 @@ include = ["signoff/bohinj_lfs.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The routed design after the Vt swap stage (the flow's vt variant, which keeps every wire);
-# -D variant=base judges the routed design before it, -D variant=eco the design after the ECO
-# stages, which are not yet better (runs/clock_balance_eco.rst).
+# The routed design after the Vt swap stage and the hold ECO (the flow's hold variant);
+# -D variant=vt judges the design before the hold ECO, -D variant=base the routed design before
+# both, -D variant=eco the design after the clock and repair ECO stages, which are not yet better
+# (runs/clock_balance_eco.rst).
 [vars]
-variant = "vt"
+variant = "hold"
 
 [files]
 synth = "build/flow/results/asap7/bohinj_lfs/base/1_2_yosys.v"

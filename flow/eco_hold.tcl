@@ -1,0 +1,125 @@
+# HOLD ECO ON THE ROUTED DESIGN
+# The last hold misses of the routed design are repaired on its extraction, in the func mode and
+# in the shift mode, and only the nets whose pins changed are routed again; every other wire
+# stays as the detailed router drew it, the clock tree's among them. The fourth full pass left
+# 66 endpoints at up to -11.2 ps in func and 93 at up to -14.5 ps in shift at FF once routed,
+# against +10 ps (the hold margin) on the global route.
+#   ECO_INPUT    routed database, relative to the base variant's results (the Vt swap stage's)
+#   ECO_INPUT_SDC  its constraints, relative to the same folder
+#   ECO_SPEF     its extraction (OpenRCX with the platform's rules and cut resistances,
+#                flow/eco_extract.tcl), read for each corner. The Vt swap stage changes no wire,
+#                so the extraction of the routed design before it serves
+#   ECO_HOLD_OUT folder of the variant to write, as its fill stage
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] shift_hold_repair.tcl]
+load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+# The SDC is read again on the extraction, so that the port budgets follow the routed tree's
+# mean arrival as sign-off's do; scan_en stays free, as in the flow's repairs.
+read_sdc $::env(BACKEND_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+utl::report "Hold ECO, before:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Each cell's nets, to find the nets whose pins change.
+set block [ord::get_db_block]
+proc eco_hold_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  return [lsort $nets]
+}
+set before [eco_snapshot]
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+  dict set nets_before [$inst getName] [eco_hold_nets $inst]
+}
+
+# REPAIR
+# Hold buffers only, with no setup path made worse than zero, to a margin of 3 ps: this
+# session's timing on the ECO extraction read the same worst hold as sign-off's on the fourth
+# pass (-11.2 ps at FF), and the flow's margin of 10 ps took 1,062 buffers in a trial on that
+# pass's design, which would have brought hold buffers from 9.17% to about 9.9% of the cell
+# area, against the requirements' 10%. The resizer's buffer bound counts instances; 1% of them
+# is its stop.
+# The global router's database callbacks follow every edit and crash (SIGSEGV in addDirtyNet)
+# unless its incremental mode is open.
+remove_fillers
+eco_global_route_start
+if {[catch {repair_timing -hold -hold_margin 3 -setup_margin 0 \
+    -max_buffer_percent 1 -verbose} message]} {
+  utl::warn FLW 1001 "Hold ECO: func hold repair stopped: $message"
+}
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) 3
+shift_hold_repair 1
+set ::env(HOLD_SLACK_MARGIN) $hold_margin
+utl::report "Hold ECO, after the repair, func mode:"
+report_worst_slack -max
+report_worst_slack -min
+
+# LEGALISATION AND ROUTING
+# New cells are legalised with every other cell held (eco_legalise). A net loses its wires
+# where a pin was added, moved, resized or taken off, and is routed again: a global route of
+# those nets, then the detailed router over the design, which keeps every other wire that it
+# finds clean.
+eco_legalise $before
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [dict get $nets_before $name] eq [eco_hold_nets $inst]} {
+    continue
+  }
+  lappend changed {*}[eco_hold_nets $inst]
+  if {[dict exists $nets_before $name]} {
+    lappend changed {*}[dict get $nets_before $name]
+  }
+}
+set cleared 0
+foreach name [lsort -unique $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+utl::report "Hold ECO: [llength [lsort -unique $changed]] nets changed, wires of $cleared of them cleared"
+global_route -end_incremental -allow_congestion
+set arguments [eco_route_arguments eco_hold_drc.rpt]
+detailed_route {*}$arguments
+eco_antennas $arguments
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  utl::error FLW 1002 "Hold ECO: $unrouted nets have no wire after routing"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# RESULT
+# The result stands as the fill stage of its variant, whose final report and GDS the flow
+# then makes.
+file mkdir $::env(ECO_HOLD_OUT)
+write_db $::env(ECO_HOLD_OUT)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_HOLD_OUT)/6_1_fill.sdc
