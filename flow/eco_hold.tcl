@@ -65,7 +65,40 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) 3
 shift_hold_repair 1
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
-utl::report "Hold ECO, after the repair, func mode:"
+
+# SCAN INPUT PORTS IN THE SHIFT MODE
+# shift_hold_repair times the paths between registers only, and the fifth pass's sign-off found
+# its last hold misses on scan input ports in the shift mode (scan_in[7] at -3.6 ps at FF,
+# scan_in[5] at -0.3 ps at SS, each to the first flop of its chain). Their budget is the shift
+# constraints': -min 0 at the mean scan_clk arrival. It is set here beside the func budget that
+# each port keeps (-add_delay), with the shift clock set up as shift_hold_repair sets it, and hold
+# is repaired to the same margin. The session's constraints are not written out afterwards: the
+# variant's SDC is a copy of its input's.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+set_clock_groups -name scan_ports -asynchronous -group [get_clocks scan_clk] \
+  -group [get_clocks {clk ring_clk}]
+set_case_analysis 1 [get_ports test_mode]
+# The shift constraints hold scan_en at 1, where the registers behind the clock gates get no
+# rising edge (flow/shift_hold_repair.tcl), and the mean arrival that chooses the reference
+# register is taken over the others. It is taken so here as well: with scan_en free, the first
+# trial of this step chose another register, read scan_in[7] at +3.0 ps where sign-off read
+# -3.6 ps, and repaired neither port.
+set_case_analysis 1 [get_ports scan_en]
+set scan_reference [at_mean_arrival scan_clk]
+unset_case_analysis [get_ports scan_en]
+utl::report "Hold ECO, scan input budget: $scan_reference"
+set_input_delay {*}$scan_reference -min 0 -add_delay [get_ports {scan_in[*]}]
+utl::report "Hold ECO, scan input ports in the shift mode:"
+report_worst_slack -min
+if {[catch {repair_timing -hold -hold_margin 3 -setup_margin 0 -max_buffer_percent 1 -verbose} message]} {
+  utl::warn FLW 1003 "Hold ECO: scan port hold repair stopped: $message"
+}
+report_worst_slack -min
+
+utl::report "Hold ECO, after the repair:"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -122,4 +155,4 @@ check_placement
 # then makes.
 file mkdir $::env(ECO_HOLD_OUT)
 write_db $::env(ECO_HOLD_OUT)/6_1_fill.odb
-write_sdc -no_timestamp $::env(ECO_HOLD_OUT)/6_1_fill.sdc
+file copy -force [file join $::env(RESULTS_DIR) $::env(ECO_INPUT_SDC)] $::env(ECO_HOLD_OUT)/6_1_fill.sdc
