@@ -311,3 +311,30 @@ way, each with its failing case, and fixed in the flow.
      - medium
      - The stage's repair skips buffer removal and pin swaps (mk/grt.mk)
      - runs/fourth_full_pass.rst
+   * - C16
+     - Over the sixteen store macros, whose obstructions cover M1 to M4, M6 is the only horizontal routing layer, and
+       the platform's global-route setting took a quarter of its tracks as on every layer. East-west nets across the
+       store found it full and were routed around the macro rows: on the fourth pass's routing stage database a full
+       global route drew 450 nets of over 20 um at more than 2.5 times their pin span, and the detailed router
+       followed (the worst slew nets, the read gate enable nets, the clock branches over the store)
+     - high
+     - M6 keeps its full capacity at global routing, less the supply straps (flow/route_capacity.tcl): 9 such nets,
+       1,043 mm of wire against 1,241 mm
+     - runs/fifth_full_pass.rst
+   * - C17
+     - The repair at global routing times the nets it changes on placement estimates and routes them once, at its
+       end; nothing checked setup or slew on the routes that it drew
+     - medium
+     - Closing rounds read setup and slew on the last routes and repair again while either misses, up to two more
+       times (flow/global_route_post.tcl)
+     - runs/fifth_full_pass.rst
+   * - C18
+     - Hold was last repaired at global routing, to a margin of 10 ps, and the routed design missed it by about 11 ps
+       at FF in both modes (fourth pass: 66 endpoints in func, 93 in shift); the ECO stages that existed routed the
+       whole design again, which redraws the clock trunks
+     - medium
+     - A hold ECO on the routed design's extraction after the Vt swaps, in both modes, to a margin of 3 ps, routes
+       again only the nets whose pins changed (flow/eco_hold.tcl). In the shift mode it also sets the scan inputs'
+       budget, with the reference register chosen as the shift constraints choose it (scan_en held), since the
+       register paths alone left two scan input ports at -3.6 and -0.3 ps in the fifth pass's run A
+     - sign-off ``slack``; runs/fifth_full_pass.rst

@@ -273,3 +273,35 @@ With held placement the register spread went from 110 to 82 ps at SS and from 97
 insertion from 557.5 to 533.5 ps at SS. The detailed routes still differ from the global ones: at FF the registers come
 out up to 44 ps later than the global-route estimate, at SS the earliest ones 32 ps earlier. The macro clock pins lead
 their registers by 8 to 60 ps at SS (plan 40), which takes the skew over registers and macros to 108 ps at SS and FF.
+
+Fifth full pass: M6 over the store
+----------------------------------
+
+The fifth pass (runs/fifth_full_pass.rst) found that the routing stage's global route drew east-west nets around the
+store's macro rows, since M6, the only horizontal layer over the macros, lost a quarter of its tracks to the
+platform's setting. The clock branches route on M6 and M7, so the tree's nets across the store took the same detours.
+With M6 at full capacity, from the same tree stage database (core registers, SS / FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before the balance, global route
+     - Balanced, global route
+     - After the repairs, global route
+     - Routed and extracted (clock report)
+   * - fourth pass, run C
+     - 468.6-733.3 / 298.2-484.4
+     - 483.0-549.2 / 292.1-365.9
+     - 483.0-549.2 / 292.1-365.9
+     - 451.4-533.5 / 316.9-409.6 (ECO extraction)
+   * - fifth pass, run A
+     - 384.9-630.7 / 237.4-352.5
+     - 411.2-460.4 / 243.6-278.6
+     - 411.2-460.4 / 243.6-278.6
+     - 381.1-443.2 at SS (runs/clock_report.rst)
+
+The balance target came down from 516.4 to 444.3 ps at SS and from 352.0 to 278.9 ps at FF. Once routed, insertion
+over registers and macro clock pins is 443.2 ps at SS, 357.9 ps at TT and 314.2 ps at FF (was 533.5, 444.2 and
+409.6), and skew 96.9, 82.2 and 76.6 ps (was 108.0, 92.5 and 108.3): both limits are met at FF. At SS the registers
+span 62 ps and the macro clock pins lead them by 16 to 61 ps, so the earliest macro pin sets the skew.

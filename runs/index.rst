@@ -212,3 +212,40 @@ are estimates.
      - 0 router markers
      - 10,370 cells and 23,408 macros
      - fourth_full_pass.rst
+   * - scratch global routes of the fourth pass's routing stage database: platform setting, and M6 at full
+       capacity (not kept as a run; a third, the capacity over the store only, stopped unread)
+     - global routing
+     - not timed
+     - not timed
+     - not timed
+     - 50 rounds against 5 to remove overflow; 1,241 against 1,043 mm
+     - not routed
+     - not compared
+     - fifth_full_pass.rst
+   * - hold ECO trials on the fourth pass's vt variant, margins 10 and 3 ps (stopped in detailed routing)
+     - hold ECO
+     - -92.6
+     - -1,358
+     - -11.2 before; 1,062 and 44 buffers planned
+     - not routed
+     - not routed
+     - not compared
+     - fifth_full_pass.rst
+   * - fifth pass, run A: M6 at full capacity at global routing, closing rounds, Vt swaps, hold ECO (hold variant)
+     - sign-off
+     - +3.0
+     - 0
+     - func met (+2.1 at FF); shift -3.6 at FF, -0.3 at SS (one scan input port each)
+     - 0
+     - 0 router markers
+     - 9,692 cells and 23,408 macros
+     - fifth_full_pass.rst
+   * - fifth pass, run B: as A, the hold ECO also repairs the scan input ports in the shift mode (hold variant)
+     - sign-off: SIGNOFF PASS
+     - +3.0
+     - 0
+     - met: +2.1 in func at FF, +0.4 in shift at FF
+     - 0
+     - 0 router markers
+     - 9,693 cells and 23,408 macros
+     - fifth_full_pass.rst

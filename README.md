@@ -7,46 +7,45 @@ watch each rail, and when one fails the block replays everything unacknowledged 
 both rails, removes duplicates with a seen-bitmap in 4 SRAMs and hands each word to the decapsulator once. The block
 is flat, in ASAP7 at 1.0 GHz, about 46,000 cells after synthesis and 20 macros.
 
-![Routed block, fourth full pass](runs/pictures/fourth_full_pass.png)
+![Routed block, fifth full pass](runs/pictures/fifth_full_pass.png)
 
-The block is **not signed off**. The last release, 1.0, is the routed design of the second full pass
-(runs/release_1_0.rst). The fourth full pass (runs/fourth_full_pass.rst, run C: the routing stage of commit db16d8d
-at 4 threads, the tree stage of commit 0b8762d, the Vt swap stage as in commit 6b6ad6f, RTL c99593b) repairs hold in
-both modes at global routing, legalises only the cells that the balance and the repair add or resize, so that the
-balanced tree is the tree that is routed, and repairs setup by Vt swaps on the routed design (the `vt` variant). Its
-sign-off run ends SIGNOFF FAIL with 26 checks passed, among them equivalence, gate-level simulation, crossings, DRC,
-routing, LVS, the grid, static IR drop and `rebuilt`. Every item of `clocks` passed; the check failed only on its
-pending row, which is now removed. Slack and slew are open, and the clock tree misses its insertion and skew limits.
-Every miss is listed below and in `signoff/pending`. The pass was built in a kept build folder, with its routing
-stage run in a trial area, so it is not a release.
+The fifth full pass (runs/fifth_full_pass.rst, run B: the routing stage of commit 4cdc104 at the flow's 8 threads,
+the hold ECO as committed with its record, the tree stage of commit 0b8762d, RTL c99593b) ends **SIGNOFF PASS**, 29 checks passed,
+on the `hold` variant: the routed design after the Vt swaps and the hold ECO. It gives M6 its full capacity at global
+routing, since it is the only horizontal layer over the store macros, and repairs the last hold misses on the routed
+design in both modes. One of the project's own checks fails: the clock report, on insertion at SS and TT and on skew
+at SS and TT (both are met at FF); the scan shift simulation, the reset simulation and the design figures
+pass. The pass was built in a kept build folder, with its routing stage run in a trial area at the flow's thread count,
+so it is not a release: a release is one `make signoff` from a clean checkout. The last release, 1.0, is the routed
+design of the second full pass (runs/release_1_0.rst).
 
 ## Targets
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% derates unless a row says otherwise. Figures that involve the
-macros rest on their typical-only views and are estimates. "Fourth pass" is the `vt` variant of run C of
-runs/fourth_full_pass.rst; its sign-off figures are in runs/signoff.csv and its clock report in runs/clock_report.rst.
+macros rest on their typical-only views and are estimates. "Fifth pass" is the `hold` variant of run B of
+runs/fifth_full_pass.rst; its sign-off figures are in runs/signoff.csv and its clock report in runs/clock_report.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 256 Gb/s | 256 Gb/s | fourth pass, sign-off `bench` (`workload`) |
-| Core clock, setup at SS | 1.0 GHz | -92.6 ps WNS on the routed design (31 endpoints, 1.4 ns in all: the core reset synchronizer to store read gate enables) | fourth pass, sign-off |
-| Hold, func and shift | 0 | -11.2 ps in func at FF (66 endpoints, 0.2 ns in all), -0.3 ps at SS; -14.5 ps in shift at FF (93 endpoints), -5.3 ps output hold on `ring_out_addr` in shift | fourth pass, sign-off |
+| Throughput | 256 Gb/s | 256 Gb/s | fifth pass, sign-off `bench` (`workload`) |
+| Core clock, setup at SS | 1.0 GHz | +3.0 ps WNS on the routed design | fifth pass, sign-off |
+| Hold, func and shift | 0 | met at every corner: +2.1 ps in func at FF, +0.4 ps in shift at FF (a functional input port) | fifth pass, sign-off |
 | Failover latency, rail-down register to survivor pins | 8 cycles | 6 cycles worst case (edge n+8 after the report at the pins) | bench `failover` |
 | Bitmap read-modify-write with forwarding | 2 cycles | 2 cycles, RTL assertions held in every bench run | bench, all runs |
-| Cells | about 50,000 | 45,763 after synthesis with `EB_DEPTH` 6; 69,279 placed cells in the routed design | fourth pass, `make design-figures` |
-| Outline | 1.2:1, 53% start | 269.46 x 224.64 um (1.1995), 53.0% at the start, 57.3% routed | fourth pass, `make design-figures` |
-| Clock insertion from the `clk` pin | 350 ps | 533.5 ps at SS, 444.2 ps at TT, 409.6 ps at FF over registers and macro clock pins, extracted; 584.5 ps from `scan_clk` in shift at SS (not met) | fourth pass, `make clock-report` |
-| Clock skew | 80 ps | 108.0 ps at SS, 92.5 ps at TT, 108.3 ps at FF with the macro clock pins (not met); the registers alone 82 ps at SS, 93 ps at FF; the `ring_clk` tree 18 ps | fourth pass, `make clock-report` |
-| Port registers from the mean clock arrival | 50 ps | 0 of 2,227 over, 40.6 ps at worst (SS) | fourth pass, sign-off `clocks` |
-| Clock pin slew at TT | 60 ps | 50.9 ps | fourth pass, sign-off `clocks` |
-| Hold buffers | under 10% of cell area | 9.17% (12,674 cells, 924 um2) | fourth pass, `make design-figures` |
-| SLVT share | at most 35% of cells | 10.74% | fourth pass, `make design-figures` |
-| Routing layers | M1 to M7, supply M8 and M9 | signals on M2 to M7, no router markers, no short | fourth pass, sign-off `routing` |
-| Static IR drop | 3% per rail | 2.42% VDD, 2.73% VSS with the bump model | fourth pass, sign-off `ir` |
-| Power | none set | 185.7 mW in the workload run (macros 135.3 mW as Liberty states it, estimate) | fourth pass, sign-off `power` |
-| Scan chains | 8 | 8 chains of 1,302 or 1,303 flops, flushed in the final netlist; the 521 ring scan flops end the first chain | fourth pass, `make scan-sim` |
-| Line and branch coverage | 90% | 99.2% lines, 98.6% branches | fourth pass, sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | fourth pass, sign-off `mutants` |
+| Cells | about 50,000 | 45,763 after synthesis with `EB_DEPTH` 6; 64,729 placed cells in the routed design | fifth pass, sign-off `size` and `placement` |
+| Outline | 1.2:1, 53% start | 269.46 x 224.64 um (1.1995), 53.0% at the start, 57.2% routed | fifth pass, `make design-figures` |
+| Clock insertion from the `clk` pin | 350 ps | 443.2 ps at SS, 357.9 ps at TT, 314.2 ps at FF over registers and macro clock pins, extracted; 495.1 ps from `scan_clk` in shift at SS (met at FF only) | fifth pass, `make clock-report` |
+| Clock skew | 80 ps | 96.9 ps at SS, 82.2 ps at TT, 76.6 ps at FF with the macro clock pins (met at FF only); the registers alone 62 ps at SS; the `ring_clk` tree 17 ps | fifth pass, `make clock-report` |
+| Port registers from the mean clock arrival | 50 ps | 32.5 ps at worst | fifth pass, sign-off `clocks` |
+| Clock pin slew at TT | 60 ps | 27.7 ps | fifth pass, sign-off `clocks` |
+| Hold buffers | under 10% of cell area | 7.23% | fifth pass, `make design-figures` |
+| SLVT share | at most 35% of cells | 10.30% | fifth pass, `make design-figures` |
+| Routing layers | M1 to M7, supply M8 and M9 | signals on M2 to M7, no router markers, no short | fifth pass, sign-off `routing` |
+| Static IR drop | 3% per rail | 2.71% at worst with the bump model | fifth pass, sign-off `ir` |
+| Power | none set | 181.2 mW in the workload run (macros 135.3 mW as Liberty states it, estimate) | fifth pass, sign-off `power` |
+| Scan chains | 8 | 8 chains of 1,302 or 1,303 flops, flushed in the final netlist | fifth pass, `make scan-sim` |
+| Line and branch coverage | 90% | 99.2% lines, 98.6% branches | fifth pass, sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | fifth pass, sign-off `mutants` |
 
 ## Using it
 
@@ -58,10 +57,11 @@ input), and `signoff run --early` on the placed database.
 |---|---|
 | `make test` | The CI checks above, about 25 minutes on 8 cores |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make signoff` | Every stage from a clean checkout to the routed GDS and the Vt swap stage, then `signoff run` and the project's own checks on the `vt` variant (about 3 hours on 8 cores) |
+| `make signoff` | Every stage from a clean checkout to the routed GDS, the Vt swap stage and the hold ECO, then `signoff run` and the project's own checks on the `hold` variant (about 3.5 hours on 8 cores) |
 | `make eco-clock`, `make eco` | The ECO stages on the routed design: clock balance on its extraction, then setup and hold repair and a full reroute (not yet an improvement, see runs/clock_balance_eco.rst) |
 | `make signoff SIGNOFF_VARIANT=eco` | Sign-off of the design after the ECO stages |
 | `make eco-vt`, `make signoff SIGNOFF_VARIANT=vt` | Setup repair by Vt swaps on the routed design, which keeps every wire, and its sign-off |
+| `make eco-hold` | Hold repair on the Vt swap stage's design in both modes, routing again only the changed nets (the `hold` variant, which `make signoff` judges) |
 | `make views` | The hand-off views from the routed database: GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, and the SDC of both modes (`views/` holds the committed small ones) |
 | `make clock-report` | The clock report per unit and per macro, three corners, both modes (runs/clock_report.rst) |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, clock report, hold, SLVT, utilization and outline |
@@ -100,24 +100,25 @@ Closed: the specification and interface, the full RTL at size, the testbench wit
 run, coverage and mutants in CI, the constraints of both modes, the flow from synthesis to GDS with the designed
 floorplan, pins, grid, scan chains and clock tree, the hand-off views (`make views`, held to the committed ones by the
 sign-off's `rebuilt` check), the clock report in both modes, release 1.0, the third full pass with the clock pin slew
-met, and the fourth with hold repaired in both modes and the port registers within their bound. The rail pin groups were tried nearer the clock pin at placement and not kept
-(runs/rail_pins.rst).
+met, the fourth with hold repaired in both modes and the port registers within their bound, and the fifth with SIGNOFF
+PASS. The rail pin groups were tried nearer the clock pin at placement and not
+kept (runs/rail_pins.rst).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The clock tree misses insertion and skew. It is balanced to 66 ps at SS and 74 ps at FF on the global route and now
-  stays there through the repair; once routed, the registers span 82 and 93 ps, and the macro clock pins, which lead
-  their registers by plan, widen that to 108 ps.
-- Setup -92.6 ps after the Vt swaps, on the core reset's fan-out to the store read gate enables; hold -11.2 ps at FF
-  in func and -14.5 ps in shift.
-- Slew on 187 pins (worst 722 ps against 320), on long nets from small drivers that the design-rule repair at global
-  routing did not buffer.
+- The clock tree misses insertion at SS (443.2 ps) and TT (357.9 ps) and skew at SS (96.9 ps) and TT (82.2 ps); it
+  meets both at FF. The registers alone span 62 ps at SS; the macro clock pins lead their registers by 16 to 61 ps
+  against the plan's 40.
+- A release run: one `make signoff` from a clean checkout, which rebuilds the tree and routing stages in the build
+  folder.
 
-Noticed and not yet acted on: the setup repair at global routing still reads 182 ps better than the routes after it.
-The routing stage of the recorded pass ran at 4 threads, against the flow's 8. One mutant survives with no better
-test: the configuration crossing's ring reset term during a transfer, an outcome the interface leaves free. `make
-views-compare` was not run on the fourth pass's database. The views' headers name the hash of the database file,
-which differed between two builds of the same design in different folders, so the `rebuilt` check can pass only on the
-build whose views were committed.
+Noticed and not yet acted on: the repair at global routing reads the stage's routes from SPEF, and at the end of the
+fifth pass's routing stage that read setup 12 ps better than the session's own estimate of the same routes. The hold
+ECO sets the shift budget on the scan inputs only; the functional input ports, which the shift constraints give the
+same budget, hold with 0.4 ps to spare at FF. One mutant
+survives with no better test: the configuration crossing's ring reset term during a transfer, an outcome the interface
+leaves free. `make views-compare` was not run on the fifth pass's database. The views' headers name the hash of the
+database file, which differed between two builds of the same design in different folders, so the `rebuilt` check can
+pass only on the build whose views were committed.
 
-The figures above come from the fourth full pass (run C, vt variant) and the runs it records.
+The figures above come from the fifth full pass (run B, hold variant) and the runs it records.
