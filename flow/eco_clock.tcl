@@ -117,16 +117,7 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { touch $net }
   }
 }
-set cleared 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
+set cleared [eco_clear_wires [dict keys $touched]]
 utl::report "ECO clock: [dict size $touched] nets to route again, $cleared of them had wires"
 global_route -end_incremental -allow_congestion
 

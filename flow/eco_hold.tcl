@@ -13,20 +13,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] shift_hold_repair.tcl]
+source [file join [file dirname [info script]] eco_timing.tcl]
 load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-# The SDC is read again on the extraction, so that the port budgets follow the routed tree's
-# mean arrival as sign-off's do; scan_en stays free, as in the flow's repairs.
-read_sdc $::env(BACKEND_SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-utl::report "Hold ECO, before:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_timing_on_extraction "Hold ECO"
 
 # Each cell's nets, to find the nets whose pins change.
 set block [ord::get_db_block]
@@ -74,13 +63,7 @@ set ::env(HOLD_SLACK_MARGIN) $hold_margin
 # each port keeps (-add_delay), with the shift clock set up as shift_hold_repair sets it, and hold
 # is repaired to the same margin. The session's constraints are not written out afterwards: the
 # variant's SDC is a copy of its input's.
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 30 [get_clocks scan_clk]
-set_clock_uncertainty -hold 10 [get_clocks scan_clk]
-set_propagated_clock [get_clocks scan_clk]
-set_clock_groups -name scan_ports -asynchronous -group [get_clocks scan_clk] \
-  -group [get_clocks {clk ring_clk}]
-set_case_analysis 1 [get_ports test_mode]
+shift_clock_setup scan_ports
 # The shift constraints hold scan_en at 1, where the registers behind the clock gates get no
 # rising edge (flow/shift_hold_repair.tcl), and the mean arrival that chooses the reference
 # register is taken over the others. It is taken so here as well: with scan_en free, the first
@@ -121,16 +104,7 @@ foreach inst [$block getInsts] {
     lappend changed {*}[dict get $nets_before $name]
   }
 }
-set cleared 0
-foreach name [lsort -unique $changed] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
+set cleared [eco_clear_wires [lsort -unique $changed]]
 utl::report "Hold ECO: [llength [lsort -unique $changed]] nets changed, wires of $cleared of them cleared"
 global_route -end_incremental -allow_congestion
 set arguments [eco_route_arguments eco_hold_drc.rpt]

@@ -54,6 +54,23 @@ proc eco_legalise {before} {
   utl::report "ECO: [llength $padded] new or resized cells legalised, [llength $held] held"
 }
 
+# Takes the wires off the named nets, those that exist, so that the routers draw them again, and
+# returns how many of them had wires.
+proc eco_clear_wires {names} {
+  set block [ord::get_db_block]
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 proc eco_route_arguments {report} {
   set arguments ""
   append_env_var arguments dbProcessNode -db_process_node 1

@@ -13,20 +13,9 @@
 #                  resistances, flow/eco_extract.tcl), read for each corner
 #   ECO_VT_SWAPS   the list to write: one line "INSTANCE MASTER" for each swapped cell
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_timing.tcl]
 load_design 6_final.odb 6_final.sdc
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-# The SDC is read again on the extraction, so that the port budgets follow the routed tree's
-# mean arrival as sign-off's do; scan_en stays free, as in the flow's repairs.
-read_sdc $::env(BACKEND_SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-utl::report "Vt swap ECO, before:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_timing_on_extraction "Vt swap ECO"
 
 set block [ord::get_db_block]
 proc eco_vt_pins {inst} {

@@ -15,15 +15,21 @@
 #   at 0 again. The stage checks that the constraints it writes afterwards are those it read.
 # The port paths of the shift mode (scan_in to the first flop of a chain, the last flop to
 # scan_out) are not repaired here, since their budgets come from constraints/shift.sdc.
-proc shift_hold_repair {max_buffer_percent} {
-  utl::report "Shift hold repair: scan_clk on both clock muxes, scan_en free"
+# shift_clock_setup sets up the shift clock network in the func session, under a clock group of
+# the given name; the hold ECO (flow/eco_hold.tcl) uses it too.
+proc shift_clock_setup {group} {
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
   set_clock_uncertainty -setup 30 [get_clocks scan_clk]
   set_clock_uncertainty -hold 10 [get_clocks scan_clk]
   set_propagated_clock [get_clocks scan_clk]
-  set_clock_groups -name shift_repair -asynchronous -group [get_clocks scan_clk] \
+  set_clock_groups -name $group -asynchronous -group [get_clocks scan_clk] \
     -group [get_clocks {clk ring_clk}]
   set_case_analysis 1 [get_ports test_mode]
+}
+
+proc shift_hold_repair {max_buffer_percent} {
+  utl::report "Shift hold repair: scan_clk on both clock muxes, scan_en free"
+  shift_clock_setup shift_repair
   unset_case_analysis [get_ports scan_en]
   set registers [llength [get_pins -of_objects [all_registers -clock scan_clk -edge_triggered] -filter "direction==input"]]
   utl::report "Shift hold repair: $registers register input pins clocked by scan_clk"

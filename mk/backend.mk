@@ -151,8 +151,8 @@ $(ECO_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco.sha1
 VT_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/vt
 
 $(BACKEND_STAMPS)/eco_vt.sha1: $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/routed.spef $(BACKEND_CONFIG) \
-  flow/eco_vt_plan.tcl flow/eco_vt_apply.tcl flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc \
-  backend-always
+  flow/eco_vt_plan.tcl flow/eco_timing.tcl flow/eco_vt_apply.tcl flow/final_report.tcl flow/final_timing.tcl \
+  constraints/func.sdc backend-always
 	$(content_stamp)
 
 eco-vt: $(VT_RESULTS)/6_final.gds
@@ -180,9 +180,8 @@ HOLD_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/hold
 $(VT_RESULTS)/6_final.odb: $(VT_RESULTS)/6_final.gds
 
 $(BACKEND_STAMPS)/eco_hold.sha1: $(VT_RESULTS)/6_final.odb $(ECO_RESULTS)/routed.spef $(BACKEND_CONFIG) \
-  flow/eco_hold.tcl flow/eco_route.tcl flow/shift_hold_repair.tcl flow/route_layers.tcl flow/route_capacity.tcl \
-  flow/final_report.tcl \
-  flow/final_timing.tcl constraints/func.sdc backend-always
+  flow/eco_hold.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/shift_hold_repair.tcl flow/route_layers.tcl \
+  flow/route_capacity.tcl flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc backend-always
 	$(content_stamp)
 
 eco-hold: $(HOLD_RESULTS)/6_final.gds

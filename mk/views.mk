@@ -10,7 +10,7 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_SESSION = openroad -no_init -no_splash -threads 1 -exit
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-VIEWS_SOURCE = the routed database with sha1 $$(cat $(VIEWS_WORK)/database.sha1)
+VIEWS_SOURCE = the routed database whose DEF has sha1 $$(cat $(VIEWS_WORK)/layout.sha1)
 
 # The database and the GDS are named by their real paths, so that make views takes them as they
 # are and never starts the flow. make signoff rebuilds them.
@@ -33,10 +33,18 @@ views: $(VIEWS_WORK)/bohinj_lfs.gds $(VIEWS_WORK)/bohinj_lfs.v \
 	@echo "views: built in $(VIEWS_WORK) from $(VIEWS_DB)"
 
 # DATABASE
-# The views name the database by the hash of its content, which a copy keeps.
-$(VIEWS_WORK)/database.sha1: $(VIEWS_DB)
+# The views name the database by the hash of its layout as DEF. The database file itself differs
+# between two builds of the same layout in different folders (the tree stage of the second full
+# pass and of release 1.0: other file hashes, one DEF hash), so its own hash would fail the
+# rebuilt check on every build but the one whose views were committed.
+$(VIEWS_WORK)/layout.sha1: $(VIEWS_DB)
 	mkdir -p $(@D)
-	sha1sum $< | cut -c1-12 > $@
+	printf 'read_db %s\nwrite_def %s\n' $< $(VIEWS_WORK)/layout.def > $(VIEWS_WORK)/layout.tcl
+	$(VIEWS_SESSION) $(VIEWS_WORK)/layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 || \
+	  { tail -3 $(VIEWS_WORK)/layout.log; exit 1; }
+	sha1sum $(VIEWS_WORK)/layout.def | cut -c1-12 > $@.tmp
+	rm -f $(VIEWS_WORK)/layout.def
+	mv $@.tmp $@
 
 # GDS AND NETLIST
 # The GDS is the flow's own, with fill, streamed from the same database.
@@ -74,7 +82,7 @@ endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_spef_rule,$(corner))))
 
 # LEF
-$(VIEWS_WORK)/bohinj_lfs.lef: $(VIEWS_DB) $(VIEWS_WORK)/database.sha1 scripts/views_lef.tcl
+$(VIEWS_WORK)/bohinj_lfs.lef: $(VIEWS_DB) $(VIEWS_WORK)/layout.sha1 scripts/views_lef.tcl
 	mkdir -p $(@D)
 	printf '%s\n' "Abstract of bohinj_lfs, written by make views from $(VIEWS_SOURCE)." > $@.header
 	ODB=$< OUT=$@.tmp HEADER=$@.header \
@@ -107,7 +115,7 @@ VIEWS_MACRO_NOTE := "The macro timing rests on the typical-only abstract views o
 VIEWS_ALL_LIBS = $(sort $(foreach corner,$(VIEWS_CORNERS),$(call VIEWS_LIBS,$(corner))))
 
 $(VIEWS_WORK)/bohinj_lfs_func_%.lib: $(VIEWS_DB) $(VIEWS_WORK)/spef/bohinj_lfs_%.spef \
-  $(VIEWS_WORK)/sdc/func_model.sdc $(VIEWS_WORK)/database.sha1 $(VIEWS_ALL_LIBS) scripts/views_liberty.tcl
+  $(VIEWS_WORK)/sdc/func_model.sdc $(VIEWS_WORK)/layout.sha1 $(VIEWS_ALL_LIBS) scripts/views_liberty.tcl
 	printf '%s\n' \
 	  "Timing abstract of bohinj_lfs, func mode, corner $*, written by make views from" \
 	  "$(VIEWS_SOURCE) and the $$(cat $(VIEWS_WORK)/spef/bohinj_lfs_$*.source) of its parasitics." \
@@ -122,7 +130,7 @@ $(VIEWS_WORK)/bohinj_lfs_func_%.lib: $(VIEWS_DB) $(VIEWS_WORK)/spef/bohinj_lfs_%
 # SDC
 # The chip gets each mode's constraints resolved: the Tcl library that places the port budgets at the
 # tree's mean arrival is part of the sign-off installation, not of the repository.
-$(VIEWS_WORK)/%.sdc: constraints/%.sdc $(VIEWS_DB) $(VIEWS_WORK)/database.sha1 scripts/views_sdc.tcl \
+$(VIEWS_WORK)/%.sdc: constraints/%.sdc $(VIEWS_DB) $(VIEWS_WORK)/layout.sha1 scripts/views_sdc.tcl \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/spef/bohinj_lfs_$(corner).spef) $(VIEWS_ALL_LIBS)
 	printf '%s\n' \
 	  "$* mode of bohinj_lfs for chip integration, written by make views from the $* constraints" \
