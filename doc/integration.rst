@@ -213,8 +213,10 @@ built (Liberty figures within 1%), so they must be copied again after every chan
 
 The chip places the block from the LEF and plans its timing with the Liberty views. Timing at the chip's sign-off
 should read the netlist and the SPEF of each instance flat, with the SDC views applied to each instance, because the
-abstract leaves out what is listed below. The committed views come from the routed database of release 1.0 (the
-flow's base variant, runs/release_1_0.rst), which is not signed off. Its open items stand in the sign-off pending list.
+abstract leaves out what is listed below. The committed views come from the routed database of the fifth full pass,
+run B (the flow's hold variant, runs/fifth_full_pass.rst), whose sign-off run ends SIGNOFF PASS. The clock tree's
+insertion and skew targets, which the sign-off command does not judge, are still missed at SS and TT, and stand in
+the sign-off pending list.
 
 Pin groups
 ~~~~~~~~~~
@@ -269,7 +271,7 @@ part of the sign-off installation (``source /opt/signoff/sdc.tcl`` and ``at_mean
 have. The chip therefore gets the constraints resolved. The line that sources it is removed, and each ``at_mean_arrival``
 call is replaced by the register clock pin that it chose, as ``-clock clk -reference_pin [get_pins {...}]``. The pin
 is chosen with SS, TT and FF loaded together, and a comment above it gives its distance from the mean at each corner
-(at most 2.8 ps on the present database). Sign-off resolves each corner alone and can choose another register near
+(at most 0.2 ps on the present database). Sign-off resolves each corner alone and can choose another register near
 the mean. The pin names are those of the netlist view, so at the chip they take the instance's path. The tree is
 built, so the clocks must be propagated after the SDC is read. The reference registers change with every layout.
 
@@ -282,16 +284,16 @@ chip adds its own drivers. Its limits:
 
 - It covers the ``func`` mode alone. Scan shift is timed flat.
 - Each arc has one delay table. A clock-to-output arc carries the longest path to the port, so hold at the outputs read
-  from the abstract is optimistic, by up to 366 ps in the check below. Hold at the block's edge must be timed flat.
-- The setup and hold arcs at the inputs came out 9 to 45 ps optimistic against flat timing with the sign-off
-  derates, and a derate on the block's cell does not change them.
+  from the abstract is optimistic, by up to 223 ps in the check below. Hold at the block's edge must be timed flat.
+- The setup and hold arcs at the inputs came out 15 to 56 ps optimistic against flat timing with the sign-off
+  derates, and a derate on the block's cell does not change them (the latter read on the first full pass).
 - There are no combinational paths from an input to an output, flat or in the abstract.
 - Every arc that passes a macro rests on the typical-only views of ``fakeram_256x128`` and ``fakeregfile_64x64`` and
   is an estimate.
 
-We timed a few port paths on the first full pass's database flat (its sign-off SPEF and derates) and through the
-abstract alone, with the ``func`` budgets counted from the clock at the ``clk`` and ``ring_clk`` pins (the abstract has
-no register inside to refer to) and no derate on the abstract. ``make views-compare`` repeats it. The difference is
+We timed a few port paths on the fifth full pass's database (run B) flat, with the views' OpenRCX extraction and the
+sign-off derates, and through the committed abstract alone, with the ``func`` budgets counted from the clock at the
+``clk`` and ``ring_clk`` pins (the abstract has no register inside to refer to) and no derate on the abstract. ``make views-compare`` repeats it. The difference is
 the abstract's slack less the flat slack, in ps, so a positive figure means the abstract is optimistic.
 
 .. list-table::
@@ -305,77 +307,77 @@ the abstract's slack less the flat slack, in ps, so a positive figure means the 
      - Hold TT
      - Hold FF
    * - ``tun_tx_data[0]`` to register
-     - +25.7
-     - +19.7
-     - +16.3
-     - +27.1
-     - +20.4
-     - +16.8
-   * - ``tun_tx_valid`` to register
-     - +33.3
-     - +26.4
-     - +22.4
-     - +32.1
-     - +25.9
-     - +22.3
-   * - ``rail_a_rx_data[128]`` to register
-     - +25.4
-     - +19.3
-     - +15.9
-     - +25.4
-     - +19.9
-     - +16.4
-   * - ``rail_b_rx_seq[0]`` to register
-     - +31.2
-     - +24.7
-     - +21.0
-     - +30.8
-     - +25.1
-     - +21.5
-   * - ``ring_in_addr[0]`` to register
-     - +45.3
-     - +33.6
-     - +27.6
+     - +22.9
+     - +17.6
      - +14.8
-     - +11.1
-     - +9.2
+     - +23.7
+     - +18.2
+     - +15.3
+   * - ``tun_tx_valid`` to register
+     - +35.3
+     - +23.6
+     - +20.5
+     - +25.6
+     - +20.4
+     - +17.5
+   * - ``rail_a_rx_data[128]`` to register
+     - +24.0
+     - +18.3
+     - +15.4
+     - +24.7
+     - +19.0
+     - +15.9
+   * - ``rail_b_rx_seq[0]`` to register
+     - +24.1
+     - +18.3
+     - +15.4
+     - +24.2
+     - +18.9
+     - +15.8
+   * - ``ring_in_addr[0]`` to register
+     - +56.3
+     - +40.6
+     - +31.8
+     - +26.3
+     - +19.1
+     - +14.9
    * - register to ``tun_rx_data[255]``
-     - +34.4
-     - +27.3
-     - +23.6
-     - +365.6
-     - +290.8
-     - +250.6
+     - +26.7
+     - +21.1
+     - +18.2
+     - +223.0
+     - +162.4
+     - +129.9
    * - register to ``tun_tx_ready``
-     - +27.6
-     - +21.8
-     - +19.3
-     - +75.1
-     - +55.1
-     - +44.0
-   * - register to ``rail_a_tx_data[0]``
-     - +14.6
-     - +12.3
-     - +11.1
-     - +61.1
-     - +43.6
-     - +34.4
-   * - register to ``rail_b_tx_crc[31]``
-     - +18.1
-     - +16.1
-     - +15.1
-     - +64.0
-     - +48.1
+     - +32.4
+     - +25.1
+     - +21.1
+     - +68.0
+     - +49.9
      - +39.5
+   * - register to ``rail_a_tx_data[0]``
+     - +13.9
+     - +12.0
+     - +11.1
+     - +53.4
+     - +39.0
+     - +31.6
+   * - register to ``rail_b_tx_crc[31]``
+     - +14.8
+     - +12.6
+     - +11.5
+     - +53.5
+     - +39.1
+     - +31.4
    * - register to ``ring_out_data[0]``
-     - +5.1
-     - +4.5
-     - +4.5
-     - +33.4
-     - +23.6
-     - +18.7
+     - +14.5
+     - +11.3
+     - +9.4
+     - +51.3
+     - +35.8
+     - +26.9
 
-At TT we also read the abstract with the sign-off derates applied to its arcs. The output setup figures then came
+On the first full pass's database, at TT, we also read the abstract with the sign-off derates applied to its arcs. The output setup figures then came
 within 8 ps of flat timing, on the pessimistic side, and the input figures did not change. The chip's own derate on
 the block's cell therefore covers the outputs' setup but not the inputs.
 
@@ -383,8 +385,8 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the block's registers, so the neighbours' port registers must
-be balanced to that arrival. On release 1.0's database, with its sign-off extraction (sign-off's figures in
-runs/signoff.csv, the same as the second full pass's), it is:
+be balanced to that arrival. On the fifth full pass's database (run B), with sign-off's extraction and the late
+derate, the mean arrival at the registers is (runs/clock_report.rst):
 
 .. list-table::
    :header-rows: 1
@@ -394,23 +396,23 @@ runs/signoff.csv, the same as the second full pass's), it is:
      - TT
      - FF
    * - ``clk``
-     - 506.9 ps
-     - 395.7 ps
-     - 333.4 ps
+     - 412.0 ps
+     - 327.3 ps
+     - 281.8 ps
    * - ``ring_clk``
-     - 472.6 ps
-     - 346.3 ps
-     - 272.9 ps
+     - 425.4 ps
+     - 312.1 ps
+     - 246.7 ps
    * - ``scan_clk`` (``shift``)
-     - 556.1 ps
-     - 428.7 ps
-     - 356.9 ps
+     - 464.5 ps
+     - 362.8 ps
+     - 307.1 ps
 
-These are that database's figures. The tree does not meet its targets yet (680.3 ps of insertion and 197.5 ps of skew
-at SS against 350 and 80), so they will change. The ``ring_clk`` tree is now delayed to the core tree's arrival, so
-that both trees take ``scan_clk`` together in shift. The first full pass's views gave the spread of the rising ``clk``
-edge from the pin to the registers as 330.8 to 585.3 ps at SS; the Liberty views of the second pass have not been
-read for it. The clock report gives insertion and skew per flop group and per macro.
+These are that database's figures. The resolved SDC views name the mean arrival that their budgets refer to in a
+comment, on the views' own extraction (383.4 ps for ``clk`` at SS). The tree does not meet its targets at SS and TT
+yet (443.2 ps of insertion and 96.9 ps of skew at SS against 350 and 80; both met at FF), so they can change. The
+``ring_clk`` tree is delayed to the core tree's arrival, so that both trees take ``scan_clk`` together in shift.
+The clock report gives insertion and skew per flop group and per macro.
 
 Supply connection
 ~~~~~~~~~~~~~~~~~
@@ -419,7 +421,7 @@ The chip connects ``VDD`` and ``VSS`` from above, on the M9 straps, which run no
 added straps over the store. M8 carries the straps that join M9 to M7 and is given as pins too, but no connection is
 expected there. The IR-drop figure of the sign-off run rests on the bump model of the sign-off configuration, which
 feeds each supply at points on the M9 straps under 16 um bump pads at a 50 um pitch (section Supply above). On the
-second full pass it read 2.29% on ``VDD`` and 2.76% on ``VSS`` against the 3% limit (3.95% and 4.34% in the first,
+fifth full pass (run B) it read 2.46% on ``VDD`` and 2.71% on ``VSS`` against the 3% limit (3.95% and 4.34% in the first,
 before the bitmap macros got a grid of their own), with the macro power estimated. A chip with sparser bumps over the block will see more drop.
 
 Resets, rail skew and guard time
@@ -441,7 +443,11 @@ On the second full pass's database: ``make views`` with OpenRCX's extraction (th
 not depend on an earlier sign-off run), ``make views-commit``, and the ``rebuilt`` check, which passed.
 ``make views-compare`` has not been run on it, and the chip has not read the views. On release 1.0's database, which
 repeats the second pass's design: ``make views-commit`` and the full sign-off run, whose ``rebuilt`` check passed; the
-committed views differ from the second pass's only in the database hash in their headers.
+committed views differ from the second pass's only in the database hash in their headers. The views now name the
+layout by the hash of its DEF, which two builds of one layout share, where the database file's own hash differed.
+On the fifth full pass's database (run B, hold variant): ``make views-commit`` and the full sign-off run, whose
+``rebuilt`` check passed on the views with the database hash; then ``make views`` again with the DEF hash,
+``make views-commit`` and ``make views-compare``, whose figures are in the table above.
 
 The kit has only a typical Liberty view of the SRAM macros, applied with a 10% derate, and the project supplies its own
 model of ``fakeregfile_64x64``. Every timing figure in the hand-off that involves a macro, including the block's Liberty
