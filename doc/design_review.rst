@@ -338,3 +338,13 @@ way, each with its failing case, and fixed in the flow.
        budget, with the reference register chosen as the shift constraints choose it (scan_en held), since the
        register paths alone left two scan input ports at -3.6 and -0.3 ps in the fifth pass's run A
      - sign-off ``slack``; runs/fifth_full_pass.rst
+   * - C19
+     - The balance at global routing pads the branches of the core tree in steps of one delay buffer (about 32 ps at
+       SS), and the padded branches came out up to 17 ps after the latest register without a delay buffer (443.2
+       against 426.0 ps in the fifth pass); against the earliest macro clock pin (346.3 ps) they set the skew of
+       96.9 ps at SS and 82.2 ps at TT
+     - medium
+     - A skew ECO on the routed design gives the delay buffers on the latest branches their SLVT flavour, which has
+       the same pins, while the earliest arrival holds and setup and hold stay above 1 ps (flow/eco_skew.tcl); no
+       wire changes
+     - own clock report; runs/clock_tree.rst

@@ -12,7 +12,7 @@ BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath f
   WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(BACKEND_CORES)
 BACKEND_CONFIG := flow/config.mk flow/config_backend.mk flow/set_rc.tcl
 
-.PHONY: cts grt route final eco eco-clock eco-vt eco-hold signoff backend-always
+.PHONY: cts grt route final eco eco-clock eco-vt eco-hold eco-skew signoff backend-always
 
 # STAMPS
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash changes,
@@ -150,6 +150,27 @@ $(ECO_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco.sha1
 # flow then makes.
 VT_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/vt
 
+# The first and last steps of a stage that swaps cells between flavours: the variant's results are
+# cleared; after the plan, its list is made on the routed database, which keeps every wire
+# (flow/eco_vt_apply.tcl), the constraints are the input's, and the flow makes the variant's final
+# report and GDS. Arguments: the variant's results folder, then for the last steps the input
+# database, the input constraints and the variant.
+define swap_stage_start
+	mkdir -p $(1)
+	rm -f $(1)/6_1_fill.odb $(1)/6_1_fill.sdc $(1)/swaps.txt
+endef
+
+define swap_stage_finish
+	mv $(1)/swaps.txt.tmp $(1)/swaps.txt
+	ODB_IN=$(2) SWAPS=$(1)/swaps.txt ODB_OUT=$(1)/6_1_fill.odb \
+	  openroad -no_init -no_splash -exit flow/eco_vt_apply.tcl > $(1)/apply.log 2>&1 || \
+	  { tail -3 $(1)/apply.log; exit 1; }
+	tail -1 $(1)/apply.log
+	cp $(3) $(1)/6_1_fill.sdc
+	$(BACKEND) FLOW_VARIANT=$(4) do-6_report
+	$(BACKEND) FLOW_VARIANT=$(4) do-gds
+endef
+
 $(BACKEND_STAMPS)/eco_vt.sha1: $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/routed.spef $(BACKEND_CONFIG) \
   flow/eco_vt_plan.tcl flow/eco_timing.tcl flow/eco_vt_apply.tcl flow/final_report.tcl flow/final_timing.tcl \
   constraints/func.sdc backend-always
@@ -157,18 +178,10 @@ $(BACKEND_STAMPS)/eco_vt.sha1: $(BACKEND_RESULTS)/6_final.odb $(ECO_RESULTS)/rou
 
 eco-vt: $(VT_RESULTS)/6_final.gds
 $(VT_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_vt.sha1
-	mkdir -p $(VT_RESULTS)
-	rm -f $(VT_RESULTS)/6_1_fill.odb $(VT_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/swaps.txt
+	$(call swap_stage_start,$(VT_RESULTS))
 	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco_vt_plan.tcl) RUN_LOG_NAME_STEM=6_eco_vt_plan \
 	  ECO_SPEF=$(ECO_RESULTS)/routed.spef ECO_VT_SWAPS=$(VT_RESULTS)/swaps.txt.tmp
-	mv $(VT_RESULTS)/swaps.txt.tmp $(VT_RESULTS)/swaps.txt
-	ODB_IN=$(BACKEND_RESULTS)/6_final.odb SWAPS=$(VT_RESULTS)/swaps.txt ODB_OUT=$(VT_RESULTS)/6_1_fill.odb \
-	  openroad -no_init -no_splash -exit flow/eco_vt_apply.tcl > $(VT_RESULTS)/apply.log 2>&1 || \
-	  { tail -3 $(VT_RESULTS)/apply.log; exit 1; }
-	tail -1 $(VT_RESULTS)/apply.log
-	cp $(BACKEND_RESULTS)/6_final.sdc $(VT_RESULTS)/6_1_fill.sdc
-	$(BACKEND) FLOW_VARIANT=vt do-6_report
-	$(BACKEND) FLOW_VARIANT=vt do-gds
+	$(call swap_stage_finish,$(VT_RESULTS),$(BACKEND_RESULTS)/6_final.odb,$(BACKEND_RESULTS)/6_final.sdc,vt)
 
 # HOLD ECO
 # The last hold misses of the Vt swap stage's design are repaired on the routed design's
@@ -195,6 +208,36 @@ $(HOLD_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_hold.sha1
 	$(BACKEND) FLOW_VARIANT=hold do-6_report
 	$(BACKEND) FLOW_VARIANT=hold do-gds
 
+# SKEW ECO
+# The delay buffers on the latest branches of the core tree get their SLVT flavour, planned on
+# the hold ECO's own extraction (flow/eco_skew.tcl) and made on the routed database, which keeps
+# every wire (flow/eco_vt_apply.tcl). The result is the fill stage of the variant skew, whose
+# final report and GDS the flow then makes.
+SKEW_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/skew
+
+$(HOLD_RESULTS)/6_final.odb: $(HOLD_RESULTS)/6_final.gds
+
+$(BACKEND_STAMPS)/eco_extract_hold.sha1: $(HOLD_RESULTS)/6_final.odb flow/eco_extract.tcl backend-always
+	$(content_stamp)
+
+$(HOLD_RESULTS)/routed.spef: $(BACKEND_STAMPS)/eco_extract_hold.sha1
+	ODB=$(HOLD_RESULTS)/6_final.odb OUT=$@.tmp $(ECO_SESSION) flow/eco_extract.tcl > $(@D)/extract_routed.log 2>&1 || \
+	  { tail -5 $(@D)/extract_routed.log; exit 1; }
+	mv $@.tmp $@
+
+$(BACKEND_STAMPS)/eco_skew.sha1: $(HOLD_RESULTS)/6_final.odb $(HOLD_RESULTS)/routed.spef $(BACKEND_CONFIG) \
+  flow/eco_skew.tcl flow/eco_timing.tcl flow/eco_vt_apply.tcl flow/final_report.tcl flow/final_timing.tcl \
+  constraints/func.sdc backend-always
+	$(content_stamp)
+
+eco-skew: $(SKEW_RESULTS)/6_final.gds
+$(SKEW_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_skew.sha1
+	$(call swap_stage_start,$(SKEW_RESULTS))
+	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco_skew.tcl) RUN_LOG_NAME_STEM=6_eco_skew \
+	  ECO_INPUT=../hold/6_final.odb ECO_INPUT_SDC=../hold/6_1_fill.sdc ECO_SPEF=$(HOLD_RESULTS)/routed.spef \
+	  ECO_SKEW_SWAPS=$(SKEW_RESULTS)/swaps.txt.tmp
+	$(call swap_stage_finish,$(SKEW_RESULTS),$(HOLD_RESULTS)/6_final.odb,$(HOLD_RESULTS)/6_1_fill.sdc,skew)
+
 # SIGN-OFF
 # The full run rebuilds what changed down to the GDS, builds the hand-off views (a make of its
 # own, which finds the database once it exists), then runs the sign-off command, whose rebuilt
@@ -209,7 +252,7 @@ $(HOLD_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_hold.sha1
 SIGNOFF_VARIANT ?= hold
 SIGNOFF_OUT := $(BUILD)/signoff/full
 FINAL_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/$(SIGNOFF_VARIANT)
-SIGNOFF_STAGE := $(or $(word 2,$(subst :, ,$(filter $(SIGNOFF_VARIANT):%,eco:eco vt:eco-vt hold:eco-hold))),final)
+SIGNOFF_STAGE := $(or $(word 2,$(subst :, ,$(filter $(SIGNOFF_VARIANT):%,eco:eco vt:eco-vt hold:eco-hold skew:eco-skew))),final)
 
 signoff: $(SIGNOFF_STAGE) power-sources
 	status=0; \

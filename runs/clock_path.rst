@@ -452,3 +452,120 @@ What was not checked
   centre of its last). On ``clock_tree_0_clk`` they come to 148.8 um against the router's own 154.5 um.
 - The proposed settings were checked on this database only. They have not been run through clock tree synthesis,
   global routing and repair, so their effect on the next tree is not known.
+
+Fifth full pass
+---------------
+
+The same table for the fifth full pass's routed design (run B, ``hold`` variant, runs/fifth_full_pass.rst), whose
+tree stage and routing stage are those of the flow as committed (trunk and quarters of flow/cts.tcl, balance at
+global routing on M6 at its full capacity). What was run::
+
+    ODB=build/flow/results/asap7/bohinj_lfs/hold/6_final.odb SPEF=build/signoff/full/parasitics/SS.spef \
+    GRT_ODB=build/flow/results/asap7/bohinj_lfs/base/5_1_grt.odb OUT=build/clock_path/out \
+    openroad -no_splash -threads 3 -exit scripts/clock_path_table.tcl
+
+The latest register is ``u_receive.u_filter.g_lookup[1].g_word[1].word_slice[9]$_DFF_P_`` at 443.2 ps with the
+sign-off extraction. The estimates now agree with it: 446.5 ps on the global-route parasitics of the routing stage
+with the fitted layer table, and 444.5 ps on placement parasitics of the routed database (first full pass: 617.2
+extracted against 486 and 419). Of the 443.2 ps, 354.8 ps are cell delay and 88.4 ps wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Layers (um)
+     - Length (um)
+     - Stage (ps), extracted / GRT / placement
+     - Arrival (ps), extracted
+   * - ``clk``
+     - port ``clk``
+     - M6 1, M7 2
+     - 3.0
+     - 1.6 / 2.3 / 1.9
+     - 1.6
+   * - ``core_clk``
+     - ``_70112_`` (AO21x2_ASAP7_75t_SL)
+     - none
+     - 0.6
+     - 22.9 / 23.5 / 23.1
+     - 24.4
+   * - ``clock_tree_0_clk``
+     - ``clock_tree_0`` (BUFx24_ASAP7_75t_SL)
+     - M6 65, M7 55
+     - 120.2
+     - 40.4 / 43.0 / 46.5
+     - 64.9
+   * - ``clock_tree_1_clk``
+     - ``clock_tree_1`` (BUFx24_ASAP7_75t_SL)
+     - M6 44, M7 55
+     - 98.6
+     - 44.7 / 45.5 / 49.4
+     - 109.5
+   * - ``clock_tree_2_clk``
+     - ``clock_tree_2`` (BUFx24_ASAP7_75t_SL)
+     - M2 1, M3 2
+     - 2.6
+     - 29.6 / 30.4 / 30.6
+     - 139.1
+   * - ``clock_tree_69_clk``
+     - ``clock_tree_69`` (BUFx24_ASAP7_75t_SL)
+     - M5 1, M6 43, M7 32
+     - 76.9
+     - 34.0 / 32.6 / 33.0
+     - 173.1
+   * - ``net19909``
+     - ``wire19964`` (BUFx6f_ASAP7_75t_SL)
+     - M3 1, M4 1, M5 27, M6 38
+     - 66.8
+     - 37.1 / 34.2 / 34.2
+     - 210.2
+   * - ``clock_tree_70_clk``
+     - ``clock_tree_70`` (BUFx24_ASAP7_75t_SL)
+     - M4 1, M5 1, M6 121, M7 105
+     - 227.8
+     - 43.0 / 42.2 / 41.8
+     - 253.2
+   * - ``clock_delay_1922_clk``
+     - ``clock_delay_1922`` (BUFx2_ASAP7_75t_L)
+     - none
+     - 0.2
+     - 32.6 / 33.1 / 32.8
+     - 285.8
+   * - ``clock_tree_86_clk``
+     - ``clock_tree_86`` (BUFx24_ASAP7_75t_SL)
+     - M3 2, M4 1, M5 3, M6 51, M7 79
+     - 137.3
+     - 35.6 / 36.5 / 35.1
+     - 321.4
+   * - ``clock_delay_2333_clk``
+     - ``clock_delay_2333`` (BUFx2_ASAP7_75t_L)
+     - none
+     - 0.2
+     - 31.4 / 32.8 / 31.2
+     - 352.8
+   * - ``clock_tree_88_clk``
+     - ``clock_tree_88`` (BUFx24_ASAP7_75t_SL)
+     - M2 1, M3 3, M4 3, M5 4, M6 46, M7 50
+     - 107.2
+     - 54.0 / 54.5 / 50.7
+     - 406.8
+   * - ``u_receive.u_filter.g_lookup[1].g_word[1].gated_clk_clone_769``
+     - ``u_receive.u_filter.g_lookup[1].g_word[1].u_gate.u_icg_clone_769`` (ICGx5_ASAP7_75t_SL)
+     - M2 8, M3 8, M4 5
+     - 21.1
+     - 36.4 / 36.0 / 34.0
+     - 443.2
+
+The path has the mux, the root, the trunk buffer halfway to the centre, the centre buffer, the buffer beside it
+that starts the north-east quarter, a repeater that the tree builder's clock net repair put on that quarter's first
+leg (``wire19964``, a BUFx6f), three levels of quarters, two delay buffers of the balance and the clock gate: twelve
+stages of 23 to 54 ps. The centre buffer drives only the four quarter buffers beside it (2.6 um), a stage of 30 ps.
+
+The two delay buffers (64 ps) show that this register is not on the tree's slowest branch: the balance padded its
+branch to the target. The skew stage's plan (flow/eco_skew.tcl, ``make eco-skew``) counts the delay buffers on the
+path of every clock pin of ``clk``: 8 pins have none, 399 one, 2,121 two, 6,183 three, 1,207 four and 9 five. The
+latest pin without one, ``u_transmit.u_store.g_channel[2].g_slice[1].read_slice[1]$_DFF_P_``, is at 426.0 ps. The
+tree's own depth therefore sets the insertion at about 426 ps at SS, and the balance's steps of one delay buffer
+(about 32 ps at SS) put the padded branches up to 17 ps later. The 350 ps cap needs a tree with fewer stages to the
+far registers; the two stages at the centre (60 ps for 80 um) and the repair's repeater are the first to take out.

@@ -305,3 +305,57 @@ The balance target came down from 516.4 to 444.3 ps at SS and from 352.0 to 278.
 over registers and macro clock pins is 443.2 ps at SS, 357.9 ps at TT and 314.2 ps at FF (was 533.5, 444.2 and
 409.6), and skew 96.9, 82.2 and 76.6 ps (was 108.0, 92.5 and 108.3): both limits are met at FF. At SS the registers
 span 62 ps and the macro clock pins lead them by 16 to 61 ps, so the earliest macro pin sets the skew.
+
+Skew ECO: the padded branches in SLVT
+-------------------------------------
+
+On the fifth pass's routed design nearly every register sits behind delay buffers of the balance: of the 9,927
+clock pins of ``clk``, 8 have none, 399 one, 2,121 two, 6,183 three, 1,207 four and 9 five (the skew stage's census,
+flow/eco_skew.tcl). The latest pin without one is at 426.0 ps at SS, and the padded branches reach 443.2 ps, since the
+balance moves a branch in steps of one BUFx2 (about 32 ps at SS) and aims at both corners at once
+(runs/clock_path.rst, fifth full pass). The skew stage (``make eco-skew``, variant ``skew``) gives the delay buffers
+on the latest branches their SLVT flavour, which has the same pins, so no wire changes. A swap stays when the earliest
+arrival holds and setup and hold keep their slack or at least 1 ps.
+
+On the fifth pass's ``hold`` design, in a trial area with the sign-off extraction of that design: 125 swaps in two
+rounds (15 refused: 6 for the earliest arrival, 6 for setup, 3 for hold); setup 2.98 to 1.49 ps, hold 2.09 ps
+unchanged. The clock report on the result (``make clock-report`` on the trial database and that extraction),
+over registers and macro clock pins, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, clock, corner
+     - Insertion, hold variant
+     - Insertion, skew variant
+     - Skew, hold variant
+     - Skew, skew variant
+   * - func, ``clk``, SS
+     - 443.2
+     - 432.8
+     - 96.9
+     - 86.5
+   * - func, ``clk``, TT
+     - 357.9
+     - 352.4
+     - 82.2
+     - 76.6, met
+   * - func, ``clk``, FF
+     - 314.2, met
+     - 310.8, met
+     - 76.6, met
+     - 73.2, met
+   * - shift, ``scan_clk``, SS
+     - 495.1
+     - 485.7
+     - 96.9
+     - 87.4
+   * - shift, ``scan_clk``, TT
+     - 394.1
+     - 388.6
+     - 82.2
+     - 76.6, met
+
+Skew is met at TT and FF; at SS the latest registers now sit behind SLVT delay buffers only, and the stage has
+nothing left to swap. What is left at SS is the tree's depth (426 ps without any delay buffer) and the balance's step.
+The ``ring_clk`` tree, delayed to the core tree's arrival, is unchanged (433.2 ps at SS).

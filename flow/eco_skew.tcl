@@ -1,0 +1,175 @@
+# SKEW ECO ON THE ROUTED DESIGN: PLAN
+# The balance at global routing pads each branch of the core tree with delay buffers
+# (BUFx2_ASAP7_75t_L, about 32 ps each at SS) to bring its latest register near one target,
+# and a branch lands up to half a delay buffer late. On the fifth full pass's routed design
+# the latest registers (443.2 ps at SS) sat on such branches, 17 ps after the latest register
+# whose path has no delay buffer (426.0 ps), and they set both the insertion and, against the
+# earliest macro clock pin (346.3 ps), the skew of 96.9 ps (runs/clock_tree.rst).
+# Here the delay buffers on the latest branches get their SLVT flavour, which has the same
+# pins and footprint, so that no wire changes, as in the Vt swap stage. From the branch with
+# the latest register down, a swap is kept when
+# - the earliest arrival over registers and macro clock pins at SS does not move earlier, so
+#   that the skew falls with the latest arrival, and
+# - the worst setup slack (slow corner) and the worst hold slack (fast corner) stay at or
+#   above their values before the stage or 1 ps, whichever is lower.
+# Rounds repeat while a round keeps a swap. The session only plans: flow/eco_vt_apply.tcl
+# makes the swaps on the routed database, which keeps every wire.
+#   ECO_INPUT      routed database, relative to the base variant's results (the hold ECO's)
+#   ECO_INPUT_SDC  its constraints, relative to the same folder
+#   ECO_SPEF       its extraction (flow/eco_extract.tcl), read for each corner
+#   ECO_SKEW_SWAPS the list to write: one line "INSTANCE MASTER" for each swapped cell
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_timing.tcl]
+load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
+eco_timing_on_extraction "Skew ECO"
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# THE TREE
+proc skew_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# The clock pins below a net, through tree buffers and clock gates, by their timer names.
+proc skew_pins_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && $pin in {A CLK}} {
+        set output [skew_output_net $inst]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        lappend pins [string map {\\ {}} "[$inst getName]/$pin"]
+      }
+    }
+  }
+  return $pins
+}
+
+# Every register and macro clock pin of clk, with its arrival at SS (the late arrival over
+# the loaded corners).
+set ::skew_arrival [dict create]
+set sinks [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"]
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  lappend sinks {*}[get_pins -of_objects $cell -filter "direction == input && is_clock"]
+}
+foreach pin $sinks {
+  dict set ::skew_arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
+}
+proc skew_range {} {
+  set values [dict values $::skew_arrival]
+  return [list [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
+}
+
+# Each delay buffer of the core tree, with the clock pins of clk below it.
+set delays [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clock_delay_* [$inst getName]]} continue
+  set pins [lmap pin [skew_pins_below [skew_output_net $inst]] {
+    expr {[dict exists $::skew_arrival $pin] ? $pin : [continue]}
+  }]
+  if {[llength $pins]} {
+    dict set delays $inst $pins
+  }
+}
+# The count of delay buffers on each clock pin's path, and the latest pin that has none.
+set on_path [dict create]
+dict for {inst pins} $delays {
+  foreach pin $pins {
+    dict incr on_path $pin
+  }
+}
+set census [dict create]
+set free_latest 0.0
+set free_pin none
+dict for {pin value} $::skew_arrival {
+  set count [expr {[dict exists $on_path $pin] ? [dict get $on_path $pin] : 0}]
+  dict incr census $count
+  if {$count == 0 && $value > $free_latest} {
+    set free_latest $value
+    set free_pin $pin
+  }
+}
+utl::report "Skew ECO: clock pins by the delay buffers on their path: [lsort -integer -stride 2 -index 0 $census]"
+utl::report [format "Skew ECO: the latest clock pin without a delay buffer: %s at %.1f ps" $free_pin $free_latest]
+
+lassign [skew_range] latest earliest
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+set setup_floor [expr {min($setup_before, 1.0)}]
+set hold_floor [expr {min($hold_before, 1.0)}]
+utl::report [format "Skew ECO: %d clock pins, %d delay buffers above them" [dict size $::skew_arrival] [dict size $delays]]
+utl::report [format "Skew ECO, before: latest %.1f ps, earliest %.1f ps, skew %.1f ps at SS; setup %.2f ps, hold %.2f ps" \
+  $latest $earliest [expr {$latest - $earliest}] $setup_before $hold_before]
+
+# SWAPS
+set kept 0
+set swapped {}
+set refused [dict create earliest 0 setup 0 hold 0]
+for {set round 1} {$round <= 6} {incr round} {
+  set kept_before $kept
+  set candidates {}
+  dict for {inst pins} $delays {
+    if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} continue
+    lappend candidates [list $inst [tcl::mathfunc::max {*}[lmap pin $pins {dict get $::skew_arrival $pin}]]]
+  }
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    lassign $candidate inst branch_latest
+    lassign [skew_range] latest earliest
+    # Branches more than 8 ps below the latest are left as they are.
+    if {$branch_latest < $latest - 8.0} break
+    set master [$inst getMaster]
+    $inst swapMaster [$db findMaster [regsub {_L$} [$master getName] _SL]]
+    set saved [dict create]
+    foreach pin [dict get $delays $inst] {
+      dict set saved $pin [dict get $::skew_arrival $pin]
+      dict set ::skew_arrival $pin [get_property [get_pins $pin] arrival_max_rise]
+    }
+    set reason ""
+    if {[lindex [skew_range] 1] < $earliest - 0.05} {
+      set reason earliest
+    } elseif {[sta::worst_slack -max] < $setup_floor} {
+      set reason setup
+    } elseif {[sta::worst_slack -min] < $hold_floor} {
+      set reason hold
+    }
+    if {$reason eq ""} {
+      incr kept
+      lappend swapped $inst
+    } else {
+      $inst swapMaster $master
+      dict for {pin value} $saved {
+        dict set ::skew_arrival $pin $value
+      }
+      dict incr refused $reason
+    }
+  }
+  lassign [skew_range] latest earliest
+  utl::report [format "Skew ECO, round %d: %d swaps kept; latest %.1f ps, earliest %.1f ps, skew %.1f ps at SS" \
+    $round $kept $latest $earliest [expr {$latest - $earliest}]]
+  if {$kept == $kept_before} break
+}
+utl::report "Skew ECO: swaps refused for the earliest arrival, setup and hold: [dict values $refused]"
+utl::report [format "Skew ECO, after: latest %.1f ps, earliest %.1f ps, skew %.1f ps at SS; setup %.2f ps, hold %.2f ps" \
+  $latest $earliest [expr {$latest - $earliest}] [sta::worst_slack -max] [sta::worst_slack -min]]
+report_tns
+
+# RESULT
+set channel [open $::env(ECO_SKEW_SWAPS) w]
+foreach inst $swapped {
+  puts $channel [list [$inst getName] [[$inst getMaster] getName]]
+}
+close $channel
