@@ -359,3 +359,13 @@ over registers and macro clock pins, ps:
 Skew is met at TT and FF; at SS the latest registers now sit behind SLVT delay buffers only, and the stage has
 nothing left to swap. What is left at SS is the tree's depth (426 ps without any delay buffer) and the balance's step.
 The ``ring_clk`` tree, delayed to the core tree's arrival, is unchanged (433.2 ps at SS).
+
+The sign-off command's timing checks on the trial database (``signoff run ... -D variant=skew --only timing``, in the
+kept build folder): ``parasitics``, ``electrical``, ``corners``, ``clocks``, ``constrained``, ``exceptions`` and
+``sdc`` pass, and ``slack`` fails on one endpoint: hold in shift at FF, ``rail_b_rx_data[252]`` to
+``u_receive.u_rail_b.pin_data[252]$_DFF_P_/D``, -0.5 ps (+0.4 ps on the ``hold`` design). Setup is +1.5 ps at SS. The
+registers' earlier arrival moves the mean ``scan_clk`` arrival, and with it the reference register of the input
+budgets in shift, which the stage's session does not time: it holds the func constraints with ``scan_en`` free, where
+a functional input keeps only its func budget. So the ``skew`` variant is not the signed-off one. The next step is
+to run the hold ECO after this stage, with the shift budget set on every input that the shift constraints budget and
+not only on the scan inputs.

@@ -249,3 +249,12 @@ are estimates.
      - 0 router markers
      - 9,693 cells and 23,408 macros
      - fifth_full_pass.rst
+   * - skew ECO trial on the fifth pass's hold design: delay buffers of the latest branches in SLVT (skew variant)
+     - sign-off timing checks: slack fails
+     - +1.5
+     - 0
+     - func met; shift -0.5 at FF (one functional input port)
+     - 0
+     - no wire changed
+     - 9,693 cells and 23,408 macros
+     - clock_tree.rst

@@ -62,7 +62,7 @@ input), and `signoff run --early` on the placed database.
 | `make signoff SIGNOFF_VARIANT=eco` | Sign-off of the design after the ECO stages |
 | `make eco-vt`, `make signoff SIGNOFF_VARIANT=vt` | Setup repair by Vt swaps on the routed design, which keeps every wire, and its sign-off |
 | `make eco-hold` | Hold repair on the Vt swap stage's design in both modes, routing again only the changed nets (the `hold` variant, which `make signoff` judges) |
-| `make eco-skew` | The skew ECO on the hold ECO's design: the balance's delay buffers on the latest clock branches get their SLVT flavour, which keeps every wire (the `skew` variant) |
+| `make eco-skew` | The skew ECO on the hold ECO's design: the balance's delay buffers on the latest clock branches get their SLVT flavour, which keeps every wire (the `skew` variant; not the signed-off one, since its sign-off misses hold in shift by 0.5 ps at FF on one functional input port, runs/clock_tree.rst) |
 | `make views` | The hand-off views from the routed database: GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, and the SDC of both modes (`views/` holds the committed small ones) |
 | `make clock-report` | The clock report per unit and per macro, three corners, both modes (runs/clock_report.rst) |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, clock report, hold, SLVT, utilization and outline |
