@@ -214,7 +214,8 @@ built (Liberty figures within 1%), so they must be copied again after every chan
 The chip places the block from the LEF and plans its timing with the Liberty views. Timing at the chip's sign-off
 should read the netlist and the SPEF of each instance flat, with the SDC views applied to each instance, because the
 abstract leaves out what is listed below. The committed views come from the routed database of the fifth full pass,
-run B (the flow's hold variant, runs/fifth_full_pass.rst), whose sign-off run ends SIGNOFF PASS. The clock tree's
+run B (the flow's hold variant, runs/fifth_full_pass.rst), whose sign-off run ends SIGNOFF PASS; release 2.0 repeats
+that layout from a clean checkout. The clock tree's
 insertion and skew targets, which the sign-off command does not judge, are still missed at SS and TT, and stand in
 the sign-off pending list.
 
@@ -447,7 +448,9 @@ committed views differ from the second pass's only in the database hash in their
 layout by the hash of its DEF, which two builds of one layout share, where the database file's own hash differed.
 On the fifth full pass's database (run B, hold variant): ``make views-commit`` and the full sign-off run, whose
 ``rebuilt`` check passed on the views with the database hash; then ``make views`` again with the DEF hash,
-``make views-commit`` and ``make views-compare``, whose figures are in the table above.
+``make views-commit`` and ``make views-compare``, whose figures are in the table above. Release 2.0
+(runs/release_2_0.rst), built from a clean checkout, gave the same layout, and its sign-off run's ``rebuilt`` check
+passed on these committed views.
 
 The kit has only a typical Liberty view of the SRAM macros, applied with a 10% derate, and the project supplies its own
 model of ``fakeregfile_64x64``. Every timing figure in the hand-off that involves a macro, including the block's Liberty

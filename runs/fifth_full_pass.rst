@@ -163,7 +163,8 @@ open on two shift-mode hold endpoints, both scan input ports.
      - Fifth pass, run A, hold variant
    * - setup, func, SS
      - -92.6 ps, 31 endpoints, 1.36 ns
-     - +3.0 ps (``u_status_crossing.held_status[182]`` to ``shadow_status[182]``, a 1 ns max delay)
+     - +3.0 ps (``u_receive.u_filter.scan_seq[0]`` to ``u_gaps.g_entry[1].above_first[1]``; the first path in the
+       report, ``u_status_crossing.held_status[182]`` under its 1 ns max delay, has +615 ps)
    * - hold, func, SS / TT / FF
      - -0.3 / -6.2 / -11.2 ps
      - +7.0 / +6.5 / +2.1 ps

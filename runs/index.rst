@@ -258,3 +258,12 @@ are estimates.
      - no wire changed
      - 9,693 cells and 23,408 macros
      - clock_tree.rst
+   * - release 2.0: make signoff from a clean checkout of 86d1280 on an empty build folder (hold variant)
+     - sign-off: SIGNOFF PASS
+     - +3.0
+     - 0
+     - met: +2.1 in func at FF, +0.4 in shift at FF
+     - 0
+     - 0 router markers
+     - 9,693 cells and 23,408 macros
+     - release_2_0.rst

@@ -7,45 +7,43 @@ watch each rail, and when one fails the block replays everything unacknowledged 
 both rails, removes duplicates with a seen-bitmap in 4 SRAMs and hands each word to the decapsulator once. The block
 is flat, in ASAP7 at 1.0 GHz, about 46,000 cells after synthesis and 20 macros.
 
-![Routed block, fifth full pass](runs/pictures/fifth_full_pass.png)
+![Routed block, release 2.0](runs/pictures/release_2_0.png)
 
-The fifth full pass (runs/fifth_full_pass.rst, run B: the routing stage of commit 4cdc104 at the flow's 8 threads,
-the hold ECO as committed with its record, the tree stage of commit 0b8762d, RTL c99593b) ends **SIGNOFF PASS**, 29 checks passed,
-on the `hold` variant: the routed design after the Vt swaps and the hold ECO. It gives M6 its full capacity at global
-routing, since it is the only horizontal layer over the store macros, and repairs the last hold misses on the routed
-design in both modes. One of the project's own checks fails: the clock report, on insertion at SS and TT and on skew
-at SS and TT (both are met at FF); the scan shift simulation, the reset simulation and the design figures
-pass. The pass was built in a kept build folder, with its routing stage run in a trial area at the flow's thread count,
-so it is not a release: a release is one `make signoff` from a clean checkout. The last release, 1.0, is the routed
-design of the second full pass (runs/release_1_0.rst).
+Release 2.0 (runs/release_2_0.rst) is one `make signoff` from a clean checkout of commit 86d1280 on an empty build
+folder, in 3 h 11 min at the flow's 8 threads. It ends **SIGNOFF PASS**, 29 checks passed, on the `hold` variant: the
+routed design after the Vt swaps and the hold ECO, with M6 at its full capacity at global routing, since it is the
+only horizontal layer over the store macros. It repeats the fifth full pass (runs/fifth_full_pass.rst, run B, RTL
+c99593b) layout for layout. One of the project's own checks fails: the clock report, on insertion at SS and TT and
+on skew at SS and TT (both are met at FF); the scan shift simulation, the reset simulation and the design figures
+pass.
 
 ## Targets
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% derates unless a row says otherwise. Figures that involve the
-macros rest on their typical-only views and are estimates. "Fifth pass" is the `hold` variant of run B of
-runs/fifth_full_pass.rst; its sign-off figures are in runs/signoff.csv and its clock report in runs/clock_report.rst.
+macros rest on their typical-only views and are estimates. "Release 2.0" is the `hold` variant built by
+runs/release_2_0.rst; its sign-off figures are in runs/signoff.csv and its clock report in runs/clock_report.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 256 Gb/s | 256 Gb/s | fifth pass, sign-off `bench` (`workload`) |
-| Core clock, setup at SS | 1.0 GHz | +3.0 ps WNS on the routed design | fifth pass, sign-off |
-| Hold, func and shift | 0 | met at every corner: +2.1 ps in func at FF, +0.4 ps in shift at FF (a functional input port) | fifth pass, sign-off |
+| Throughput | 256 Gb/s | 256 Gb/s | release 2.0, sign-off `bench` (`workload`) |
+| Core clock, setup at SS | 1.0 GHz | +3.0 ps WNS on the routed design | release 2.0, sign-off |
+| Hold, func and shift | 0 | met at every corner: +2.1 ps in func at FF, +0.4 ps in shift at FF (a functional input port) | release 2.0, sign-off |
 | Failover latency, rail-down register to survivor pins | 8 cycles | 6 cycles worst case (edge n+8 after the report at the pins) | bench `failover` |
 | Bitmap read-modify-write with forwarding | 2 cycles | 2 cycles, RTL assertions held in every bench run | bench, all runs |
-| Cells | about 50,000 | 45,763 after synthesis with `EB_DEPTH` 6; 64,729 placed cells in the routed design | fifth pass, sign-off `size` and `placement` |
-| Outline | 1.2:1, 53% start | 269.46 x 224.64 um (1.1995), 53.0% at the start, 57.2% routed | fifth pass, `make design-figures` |
-| Clock insertion from the `clk` pin | 350 ps | 443.2 ps at SS, 357.9 ps at TT, 314.2 ps at FF over registers and macro clock pins, extracted; 495.1 ps from `scan_clk` in shift at SS (met at FF only) | fifth pass, `make clock-report` |
-| Clock skew | 80 ps | 96.9 ps at SS, 82.2 ps at TT, 76.6 ps at FF with the macro clock pins (met at FF only); the registers alone 62 ps at SS; the `ring_clk` tree 17 ps | fifth pass, `make clock-report` |
-| Port registers from the mean clock arrival | 50 ps | 32.5 ps at worst | fifth pass, sign-off `clocks` |
-| Clock pin slew at TT | 60 ps | 27.7 ps | fifth pass, sign-off `clocks` |
-| Hold buffers | under 10% of cell area | 7.23% | fifth pass, `make design-figures` |
-| SLVT share | at most 35% of cells | 10.30% | fifth pass, `make design-figures` |
-| Routing layers | M1 to M7, supply M8 and M9 | signals on M2 to M7, no router markers, no short | fifth pass, sign-off `routing` |
-| Static IR drop | 3% per rail | 2.71% at worst with the bump model | fifth pass, sign-off `ir` |
-| Power | none set | 181.2 mW in the workload run (macros 135.3 mW as Liberty states it, estimate) | fifth pass, sign-off `power` |
-| Scan chains | 8 | 8 chains of 1,302 or 1,303 flops, flushed in the final netlist | fifth pass, `make scan-sim` |
-| Line and branch coverage | 90% | 99.2% lines, 98.6% branches | fifth pass, sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | fifth pass, sign-off `mutants` |
+| Cells | about 50,000 | 45,763 after synthesis with `EB_DEPTH` 6; 64,729 placed cells in the routed design | release 2.0, sign-off `size` and `placement` |
+| Outline | 1.2:1, 53% start | 269.46 x 224.64 um (1.1995), 53.0% at the start, 56.7% routed (cell and macro area over the core) | release 2.0, `make design-figures` |
+| Clock insertion from the `clk` pin | 350 ps | 443.2 ps at SS, 357.9 ps at TT, 314.2 ps at FF over registers and macro clock pins, extracted; 495.1 ps from `scan_clk` in shift at SS (met at FF only) | release 2.0, `make clock-report` |
+| Clock skew | 80 ps | 96.9 ps at SS, 82.2 ps at TT, 76.6 ps at FF with the macro clock pins (met at FF only); the registers alone 62 ps at SS; the `ring_clk` tree 17 ps | release 2.0, `make clock-report` |
+| Port registers from the mean clock arrival | 50 ps | 32.5 ps at worst | release 2.0, sign-off `clocks` |
+| Clock pin slew at TT | 60 ps | 27.7 ps | release 2.0, sign-off `clocks` |
+| Hold buffers | under 10% of cell area | 7.23% | release 2.0, `make design-figures` |
+| SLVT share | at most 35% of cells | 10.30% | release 2.0, `make design-figures` |
+| Routing layers | M1 to M7, supply M8 and M9 | signals on M2 to M7, no router markers, no short | release 2.0, sign-off `routing` |
+| Static IR drop | 3% per rail | 2.71% at worst with the bump model | release 2.0, sign-off `ir` |
+| Power | none set | 181.2 mW in the workload run (macros 135.3 mW as Liberty states it, estimate) | release 2.0, sign-off `power` |
+| Scan chains | 8 | 8 chains of 1,302 or 1,303 flops, flushed in the final netlist | release 2.0, `make scan-sim` |
+| Line and branch coverage | 90% | 99.2% lines, 98.6% branches | release 2.0, sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | release 2.0, sign-off `mutants` |
 
 ## Using it
 
@@ -57,7 +55,7 @@ input), and `signoff run --early` on the placed database.
 |---|---|
 | `make test` | The CI checks above, about 25 minutes on 8 cores |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make signoff` | Every stage from a clean checkout to the routed GDS, the Vt swap stage and the hold ECO, then `signoff run` and the project's own checks on the `hold` variant (about 3.5 hours on 8 cores) |
+| `make signoff` | Every stage from a clean checkout to the routed GDS, the Vt swap stage and the hold ECO, then `signoff run` and the project's own checks on the `hold` variant (3 h 11 min on 8 threads for release 2.0) |
 | `make eco-clock`, `make eco` | The ECO stages on the routed design: clock balance on its extraction, then setup and hold repair and a full reroute (not yet an improvement, see runs/clock_balance_eco.rst) |
 | `make signoff SIGNOFF_VARIANT=eco` | Sign-off of the design after the ECO stages |
 | `make eco-vt`, `make signoff SIGNOFF_VARIANT=vt` | Setup repair by Vt swaps on the routed design, which keeps every wire, and its sign-off |
@@ -101,25 +99,26 @@ Closed: the specification and interface, the full RTL at size, the testbench wit
 run, coverage and mutants in CI, the constraints of both modes, the flow from synthesis to GDS with the designed
 floorplan, pins, grid, scan chains and clock tree, the hand-off views (`make views`, held to the committed ones by the
 sign-off's `rebuilt` check), the clock report in both modes, release 1.0, the third full pass with the clock pin slew
-met, the fourth with hold repaired in both modes and the port registers within their bound, and the fifth with SIGNOFF
-PASS. The rail pin groups were tried nearer the clock pin at placement and not
-kept (runs/rail_pins.rst).
+met, the fourth with hold repaired in both modes and the port registers within their bound, the fifth with SIGNOFF
+PASS, and release 2.0, which repeats the fifth from a clean checkout with SIGNOFF PASS. The rail pin groups were tried
+nearer the clock pin at placement and not kept (runs/rail_pins.rst).
 
 Open, each listed in `signoff/pending` with its figure:
 
 - The clock tree misses insertion at SS (443.2 ps) and TT (357.9 ps) and skew at SS (96.9 ps) and TT (82.2 ps); it
-  meets both at FF. The registers alone span 62 ps at SS; the macro clock pins lead their registers by 16 to 61 ps
-  against the plan's 40.
-- A release run: one `make signoff` from a clean checkout, which rebuilds the tree and routing stages in the build
-  folder.
+  meets both at FF. The latest register without a delay buffer arrives at 426.0 ps at SS, twelve stages from the pin
+  (runs/clock_path.rst), and the balance's padded branches reach 443.2 ps; the earliest macro clock pin (346.3 ps)
+  sets the skew. The skew ECO (`make eco-skew`, runs/clock_tree.rst) brings the `clk` figures to 432.8 / 352.4 ps of
+  insertion and 86.5 / 76.6 ps of skew at SS / TT on the same design, but its sign-off misses hold in shift by 0.5 ps
+  at FF on one functional input port, so it is not the signed-off variant.
 
 Noticed and not yet acted on: the repair at global routing reads the stage's routes from SPEF, and at the end of the
 fifth pass's routing stage that read setup 12 ps better than the session's own estimate of the same routes. The hold
 ECO sets the shift budget on the scan inputs only; the functional input ports, which the shift constraints give the
-same budget, hold with 0.4 ps to spare at FF. One mutant
-survives with no better test: the configuration crossing's ring reset term during a transfer, an outcome the interface
-leaves free. `make views-compare` was not run on the fifth pass's database. The views' headers name the hash of the
-database file, which differed between two builds of the same design in different folders, so the `rebuilt` check can
-pass only on the build whose views were committed.
+same budget, hold with 0.4 ps to spare at FF, and that is what the skew ECO breaks: run after it, with the budget on
+every input, the hold ECO would repair it. The hold ECO's log names the scan inputs' reference register by the timer's
+object handle, not its name. One mutant survives with no better test: the configuration crossing's ring reset term
+during a transfer, an outcome the interface leaves free. `make views-compare` ran on the fifth pass's database, whose
+layout release 2.0 repeats (doc/integration.rst).
 
-The figures above come from the fifth full pass (run B, hold variant) and the runs it records.
+The figures above come from release 2.0 (hold variant) and the runs it records.
