@@ -42,9 +42,9 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # FLOORPLAN
-export FLOOR_UTILIZATION = 53
-export FLOOR_ASPECT = 1.2
-export FLOOR_MARGIN = 2.16
+# The outline frozen with the RTL: 1.2 to 1 with a 2.16 um margin, 53% at the start.
+export DIE_AREA = 0 0 269.46 224.64
+export CORE_AREA = 2.16 2.16 267.30 222.48
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl

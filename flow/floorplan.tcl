@@ -1,6 +1,7 @@
 # OUTLINE
-# The core is sized from this netlist with every flop counted as its scan twin, because
-# the post-floorplan hook swaps them before placement.
+# The die and the core are frozen and come from the configuration. The utilization that
+# placement starts from follows the netlist, with every flop counted as its scan twin,
+# because the post-floorplan hook swaps them before placement.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,29 +20,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-
-# Cells plus macros fill FLOOR_UTILIZATION of the core, and the die, which is the core
-# with FLOOR_MARGIN on each side, is FLOOR_ASPECT wide to one high.
-set margin $::env(FLOOR_MARGIN)
-set aspect $::env(FLOOR_ASPECT)
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(FLOOR_UTILIZATION)}]
-set extra [expr {2 * $margin * ($aspect - 1)}]
-set height [expr {(-$extra + sqrt($extra * $extra + 4 * $aspect * $core_area)) / (2 * $aspect)}]
-set rows [expr {round($height / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
-  [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 utl::report [format "Outline: cells %.0f um2 with scan flops, macros %.0f um2, core %.3f x %.3f um at %.1f%%, die %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-  [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]

@@ -7,8 +7,9 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/bohinj_lfs/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
+# Synthesis reads only the RTL list of design.json, so its bench entries are not an input.
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS := design.json $(FLOW_RTL) flow/config.mk flow/lfs_clock_gate.v constraints/func.sdc
+SYNTH_INPUTS := $(FLOW_RTL) flow/config.mk flow/lfs_clock_gate.v constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/macro_place.tcl \
   flow/pdn.tcl flow/pdn_store.tcl
 PLACE_INPUTS := $(wildcard flow/place_*.tcl flow/scan_stitch.tcl) flow/set_rc.tcl

@@ -42,28 +42,36 @@ foreach inst [$start_block getInsts] {
 lassign [corners [$start_block getCoreArea]] x0 y0 x1 y1
 set utilization [expr {100.0 * $used / (double($x1 - $x0) * ($y1 - $y0))}]
 set problems {}
-if {$::env(FLOOR_UTILIZATION) != 53} {
-  lappend problems "FLOOR_UTILIZATION is $::env(FLOOR_UTILIZATION), not 53"
-}
 if {abs($utilization - 53.0) > 1.5} {
   lappend problems [format "%.1f%% at the start" $utilization]
 }
 verdict utilization $problems [format "%.1f%% of the core at the start" $utilization]
 
 # OUTLINE
-# Width to height of the die, as the floorplan made it and as placement left it.
+# The die and the core frozen with the RTL, in um, and the die's width to height, as the
+# floorplan made them and as placement left them.
+set frozen_die {0 0 269.46 224.64}
+set frozen_core {2.16 2.16 267.30 222.48}
 set problems {}
-foreach {stage die} [list floorplan [$start_block getDieArea] placement [$block getDieArea]] {
+foreach {stage one} [list floorplan $start_block placement $block] {
+  foreach {what box frozen} [list die [$one getDieArea] $frozen_die core [$one getCoreArea] $frozen_core] {
+    set drawn [lmap value [corners $box] {um $value}]
+    foreach value $drawn expected $frozen {
+      if {abs($value - $expected) > 0.0005} {
+        lappend problems "the $what after $stage is {$drawn}, not {$frozen}"
+        break
+      }
+    }
+  }
+  set die [$one getDieArea]
   set ratio [expr {double([$die dx]) / [$die dy]}]
   if {abs($ratio - 1.2) > 0.005} {
     lappend problems [format "the die after %s is %.4f to 1" $stage $ratio]
   }
 }
-if {$::env(FLOOR_ASPECT) != 1.2} {
-  lappend problems "FLOOR_ASPECT is $::env(FLOOR_ASPECT), not 1.2"
-}
-verdict outline $problems [format "die %.2f x %.2f um, %.4f to 1" [um [expr {$die_x1 - $die_x0}]] \
-  [um [expr {$die_y1 - $die_y0}]] $ratio]
+verdict outline $problems [format "die %.2f x %.2f um and core %.2f x %.2f um as frozen, %.4f to 1" \
+  [um [expr {$die_x1 - $die_x0}]] [um [expr {$die_y1 - $die_y0}]] \
+  [um [expr {$core_x1 - $core_x0}]] [um [expr {$core_y1 - $core_y0}]] $ratio]
 
 # MACROS
 # Orientation R0 or MY, fixed, inside the core and apart. The store is two rows of eight

@@ -58,6 +58,13 @@ macro_mw.fakeregfile_64x64 = 1.0
 figure = "bench_throughput_gbps"
 min = 256.0
 
+# The outline frozen at RTL freeze: die 269.46 x 224.64 um, core 265.14 x 220.32 um
 [[goal]]
 figure = "die_area_um2"
+min = 60531.0
 max = 60532.0
+
+[[goal]]
+figure = "core_area_um2"
+min = 58415.0
+max = 58416.0

@@ -7,8 +7,11 @@ for {set index 0} {$index < 4000} {incr index} {
 }
 
 # OUTLINE
+# A square die after the floorplan, and a core one site wider after placement, which keeps the ratio.
 set die [$start_block getDieArea]
 $start_block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [$die xMax]]
+set core [$block getCoreArea]
+$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] + 54}] [$core yMax]]
 
 # MACROS AND HALOS
 foreach inst [$block getInsts] {
