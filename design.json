@@ -88,7 +88,8 @@
       "+test=resets",
       "+test=registers",
       "+test=timeout",
-      "+test=bitmap"
+      "+test=bitmap",
+      "+test=downrail"
     ]
   },
   "spec": "doc/spec.rst",

@@ -43,14 +43,17 @@ Clocks
      - 100 MHz for scan shift
 
 Every clock must run while its reset is asserted. ``ring_clk`` must run and the ring must be out of reset for the link
-to start, because the core does not leave ``QUIET`` until its configuration has arrived from the ring.
+to start, because the core does not leave ``QUIET`` until its configuration has arrived from the ring. Once the
+configuration has arrived, ``ring_clk`` may stop. The link runs on, and the ring is served again when the clock returns.
 
 Resets
 ------
 
-``rst_n`` must be held for at least 8 cycles of ``clk`` and ``ring_rst_n`` for at least 4 cycles of ``ring_clk``. Both
-are asserted asynchronously and released through synchronizers inside the block, so no chip-level release timing is
-needed. Either reset may be applied alone, in mid-traffic, and both may be applied together in any order.
+``rst_n`` must be held for at least 16 cycles of ``clk`` and ``ring_rst_n`` for at least 4 cycles of ``ring_clk``.
+Both are synchronized inside the block, for the assertion as well as the release, so no chip-level timing is needed.
+Each takes effect at the third edge of its clock after the pin falls and ends at the fourth after it rises. At power-on
+both must be asserted together. Either reset may be applied alone, in mid-traffic, and both may be applied together in
+any order.
 
 - A core reset alone loses every unacknowledged word in both directions and restarts the link at both ends. The block
   does not recover those words, so the tunnel layer above must. The far end's block sees a late ``init`` and restarts
@@ -117,8 +120,8 @@ The two rails may differ in length. The supported skew is bounded in these ways:
   difference.
 - The timers are 16 bits, so ``QUIET_TIME`` limits the slower rail to about 16,000 cycles one way. In practice the
   store bound above comes first.
-- The elastic buffers absorb a loss burst at full load only while the burst or the skew is at most ``EB_DEPTH`` - 1
-  words, 3 in this design. At a larger skew a longer burst leads to buffer drops on the rail that is ahead, which repeat
+- The elastic buffers absorb a loss burst at full load only while the burst or the skew is at most ``EB_DEPTH`` - 2
+  words, 4 in this design. At a larger skew a longer burst leads to buffer drops on the rail that is ahead, which repeat
   every skew period until the encapsulator leaves idle cycles. No word is lost while the other rail is up, but the
   ``BUFFER_DROPS`` counters rise.
 
@@ -428,10 +431,10 @@ before the bitmap macros got a grid of their own), with the macro power estimate
 Resets, rail skew and guard time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These are as given in the sections above. Each reset must be held for its minimum length (8 cycles of ``clk`` for
-``rst_n``, 4 cycles of ``ring_clk`` for ``ring_rst_n``) with its clock running, and needs no release timing at the
-chip. The rails' skew must stay below 2,048 cycles. ``GUARD_TIME`` and ``QUIET_TIME`` are set from the slower rail's
-latency by the rules in section Fiber lengths and timers, and both ends are programmed alike.
+These are as given in the sections above. Each reset must be held for its minimum length (16 cycles of ``clk`` for
+``rst_n``, 4 cycles of ``ring_clk`` for ``ring_rst_n``) with its clock running, and needs no timing at the chip. The
+rails' skew must stay below 2,048 cycles. ``GUARD_TIME`` and ``QUIET_TIME`` are set from the slower rail's latency by
+the rules in section Fiber lengths and timers, and both ends are programmed alike.
 
 What was run
 ~~~~~~~~~~~~

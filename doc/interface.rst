@@ -10,8 +10,9 @@ plan of the implementation is in the Bohinj-LFS specification.
 All times are in cycles of ``clk`` unless a clock is named. A rising edge of ``clk`` is called an edge, and "the word at
 edge n" means the values on the pins that are sampled by edge n. Inputs are sampled only at the rising edge of their
 clock. Two modes are timed: functional (``test_mode`` and ``scan_en`` both 0) and scan shift (both 1). In scan capture
-(``test_mode`` 1, ``scan_en`` 0) every flop and macro takes its functional input at each ``scan_clk`` edge and both
-resets come straight from their pins; this mode is simulated, not timed.
+(``test_mode`` 1, ``scan_en`` 0) every flop and macro takes its functional input at each ``scan_clk`` edge, and each
+reset bypasses its synchronizer, so that it takes effect at the third ``scan_clk`` edge after its pin falls and ends at
+the second after it rises. This mode is simulated, not timed.
 
 Clocks and resets
 -----------------
@@ -28,9 +29,9 @@ Clocks and resets
    * - ``scan_clk``
      - Scan shift clock, 100 MHz, used only while ``test_mode`` is 1.
    * - ``rst_n``
-     - Core reset, active low. Asserted asynchronously, released through a synchronizer in the ``clk`` domain.
+     - Core reset, active low. Its assertion and its release are both synchronized to ``clk``.
    * - ``ring_rst_n``
-     - Ring reset, active low. Asserted asynchronously, released through a synchronizer in the ``ring_clk`` domain.
+     - Ring reset, active low. Its assertion and its release are both synchronized to ``ring_clk``.
 
 Each reset acts on its own domain alone, and each clock must run while its reset is asserted.
 
@@ -41,21 +42,25 @@ Each reset acts on its own domain alone, and each clock must run while its reset
      - Minimum length
      - What it does
    * - ``rst_n``
-     - 8 cycles of ``clk``
+     - 16 cycles of ``clk``
      - The core returns to its reset state: the store and its pointers, the filter, the link state (``QUIET``), the
-       counters and the core's copy of the configuration (defaults). All unacknowledged words are lost. From the first
-       edge after ``rst_n`` falls until the link is active again, ``tun_tx_ready``, ``tun_rx_valid``,
-       ``tun_rx_active`` and the rails' frame valids are 0. The ring node keeps running and its shadows keep their
-       values. When the core leaves reset it asks the ring for its configuration, and the link does not leave
-       ``QUIET`` until that configuration has arrived.
+       counters and the core's copy of the configuration (defaults). All unacknowledged words are lost. The reset
+       takes effect at the third ``clk`` edge after ``rst_n`` falls, or at the fourth if it falls within a flop's
+       setup time of the first. From that edge until the link is active again, ``tun_tx_ready``, ``tun_rx_valid``,
+       ``tun_rx_active`` and the rails' frame valids are 0. Every rail output is 0 from the same edge until the fourth
+       edge after ``rst_n`` rises, so the far end sees control words whose CRC fails, and no beats. The ring node keeps
+       running and its shadows keep their values. When the core leaves reset it asks the ring for its configuration,
+       and the link does not leave ``QUIET`` until that configuration has arrived.
    * - ``ring_rst_n``
      - 4 cycles of ``ring_clk``
-     - The ring node and the shadows return to their reset state, so every writable register reads its default. While
-       ``ring_rst_n`` is asserted every ``ring_out_*`` field is 0 and packets that arrive are lost. After the reset the
-       node sends the default configuration to the core, which takes it within the bound of the register section. The
-       link is not otherwise disturbed.
+     - The ring node and the shadows return to their reset state, so every writable register reads its default. From
+       the third ``ring_clk`` edge after ``ring_rst_n`` falls (the fourth if it falls within a flop's setup time of the
+       first) to the fourth edge after it rises, every ``ring_out_*`` field is 0 and packets that arrive are lost.
+       After the reset the node sends the default configuration to the core, which takes it within the bound of the
+       register section. The link is not otherwise disturbed.
 
-A word accepted at the edge where a core reset takes effect is lost together with the other unacknowledged words.
+A word accepted at the edge where a core reset takes effect is lost together with the other unacknowledged words. No
+word is accepted after that edge until the link is active again.
 
 Ports
 -----
@@ -170,12 +175,13 @@ significant bit down, and have no reflection and no final inversion. One step fo
     crc      = {crc[30:0], 1'b0} ^ (feedback ? 32'h04C11DB7 : 32'h0)
 
 A control word whose ``ctl_crc`` fails is not used at all, and is counted in ``CONTROL_ERRORS``. A frame whose
-``crc`` fails is dropped and counted in ``FRAME_ERRORS`` if its rail is up. The fields of a frame are undefined while its
+``crc`` fails is dropped and counted in ``FRAME_ERRORS`` if its rail is up, in every link state. The fields of a frame are undefined while its
 ``valid`` is 0.
 
 A received control word is *usable* when its CRC passes and the receive monitor of its rail is up. Everything that a
 control word carries except the heartbeat is taken only from usable words, and frames are taken only from rails that
-are up. This keeps noise from a cut fiber out of the link state, the acknowledgments and the data.
+are up. This keeps noise from a cut fiber out of the link state, the acknowledgments and the data. A word's control
+fields are judged with its rail's monitor state before the word's own beat, and its frame with the state after it.
 
 Heartbeat
 ---------
@@ -192,6 +198,9 @@ on ``WINDOW_MAX`` + 1 is late.
 A monitor is down after reset. While it is up, three consecutive misses put it down, and a good beat clears the count.
 While it is down, ``REQUALIFY`` consecutive good beats put it up, and a miss clears the count. The monitor states are
 sent to the far end in ``rx_up`` on both rails in every cycle, and can be read in ``LINK_STATUS``.
+
+After a reset the last reset cycle is the reference. A beat sampled at edge ``n`` is judged at edge ``n + 1``, and the
+control words loaded into the output registers from edge ``n + 2`` carry the resulting state in ``rx_up``.
 
 Link start
 ----------
@@ -215,7 +224,8 @@ The link has three states. Both ends start at sequence 0 every time they become 
      - ``init`` = 0, ``init_ack`` = 1 in the cycle after a usable word with ``init`` = 1 is received, frames and
        acknowledgments
      - A usable word with ``init`` = 1 and ``init_ack`` = 0 is received later than ``GUARD_TIME`` cycles after the
-       state was entered. Goes to ``QUIET``.
+       state was entered (at the pins, sampled ``GUARD_TIME`` + 2 or more edges after the word with ``init_ack`` = 1
+       that made the state ``ACTIVE``). Goes to ``QUIET``.
 
 ``QUIET`` is entered after a core reset and on that late restart request alone. A usable word with ``init`` = 1 and
 ``init_ack`` = 1 comes from a far end in ``WAIT`` that has already received this end's ``init``, such as its last
@@ -234,7 +244,7 @@ Transmit
 
 A word is accepted at an edge where ``tun_tx_valid`` and ``tun_tx_ready`` are both 1. ``tun_tx_ready`` is a register.
 It is 1 in a cycle exactly when the link was ``ACTIVE`` and the far end had been seen ``ACTIVE`` in the cycle before,
-and in this cycle no replay is running, fewer than 2,048 words are unacknowledged and at least one rail is enabled for
+and in this cycle no replay has a word left to read, fewer than 2,048 words are unacknowledged and at least one rail is enabled for
 transmit. The block can accept one word every cycle without a gap. When the link leaves ``ACTIVE`` every
 unacknowledged word is lost, and so is a word accepted at the end of the first cycle outside ``ACTIVE``.
 
@@ -266,11 +276,10 @@ the oldest unacknowledged sequence and ``head`` the next one to be given:
 
 All arithmetic is modulo 65,536. The stale range is the whole half of the sequence space behind ``tail``, because a
 fill that retires 2,048 words at once can leave older acknowledgments on the slower rail just over 2,048 behind. When both rails bring a usable acknowledgment in one cycle, the one that retires more
-wins, and the other is judged by the table against the same ``tail``.
+wins, and the other is judged by the table against the same ``tail``. Two protocol errors in one cycle count once.
 
 The receive side sends ``ack_valid`` = 1 with ``ack_seq`` = ``cum`` on both rails in every cycle where ``cum`` has
-changed since it was last sent, and at least every ``ACK_INTERVAL`` cycles, in ``ACTIVE`` only. ``cum`` starts at 65,535
-(nothing received).
+changed since it was last sent, and at least every ``ACK_INTERVAL`` cycles, in ``ACTIVE`` only.
 
 Failover and replay
 -------------------
@@ -283,19 +292,26 @@ standby. A replay starts in these cases, each counted in ``EVENTS``:
 - Failover: the active rail's ``tx_ok`` falls while the other rail's ``tx_ok`` is 1 after the same edge. Failovers are
   counted separately as well.
 - Recovery: a rail's ``tx_ok`` rises while neither was 1. While neither is 1, the transmit side stalls and keeps the
-  store.
+  store, and a replay that is running reads nothing. A word whose frame falls in a cycle with neither rail enabled is
+  sent on no rail and goes out with the recovery replay.
 - Timeout: words are unacknowledged, a rail is enabled and ``tail`` has not moved for ``REPLAY_TIMEOUT`` cycles (0
-  acts as 1). This recovers a frame lost on every rail.
+  acts as 1). This recovers a frame lost on every rail. The timer restarts at the edge where ``tail`` moves (two edges
+  after the acknowledgment is sampled), at the acceptance of a word with nothing outstanding, in the cycle a replay
+  starts and in every cycle with no rail enabled. The replay's first frame is loaded into the output registers
+  ``REPLAY_TIMEOUT`` + 5 edges after that restart.
 
 Losing the standby rail only stops frames on it, and a rail that rises beside an enabled one starts to carry the next
-frames without a replay. Replays start only in ``ACTIVE``.
+frames without a replay. Replays start only in ``ACTIVE``. A new trigger during a replay restarts it from ``tail``.
+Frames that a replay has already read when a new trigger restarts it, at most four, can still leave ahead of the
+restarted replay.
 
 Failover latency: if the usable control word that makes one rail's ``tx_ok`` fall while the other rail's stays 1 is
 sampled from the input pins at edge ``n``, the first replayed frame, which carries ``tail``, is loaded into the other
 rail's output registers at edge ``n + 10`` at the latest, so that the far end samples it from the pins at edge ``n + 11``.
 The budget is two edges from the pins to the rail-down register (set at edge ``n + 2``) and at most eight from there to
 the output registers. Words accepted up to and including edge ``n + 3`` can still leave as new frames ahead of the
-replay, and ``tun_tx_ready`` is 0 from the cycle after edge ``n + 3`` until the replay has ended.
+replay. ``tun_tx_ready`` is 0 from the cycle after edge ``n + 3`` until the replay has read its last word, so a word can
+be taken at the edge before the one that loads the replay's last frame, and its frame follows that frame.
 
 Receive
 -------
@@ -305,7 +321,7 @@ buffer of ``EB_DEPTH`` frames (6 in this design). A frame that finds its buffer 
 ``BUFFER_DROPS``.
 
 The duplicate filter keeps ``cum``, the highest sequence below which every word has been delivered, and ``hi``, the
-highest delivered. For a frame with sequence ``s``, with ``d = (s - cum - 1) mod 65536``:
+highest delivered. ``cum`` and ``hi`` start at 65,535 (nothing received). For a frame with sequence ``s``, with ``d = (s - cum - 1) mod 65536``:
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +471,7 @@ Where requests meet
      - A ring write while a core reset ends
      - The core ends up with the shadow's value. Which value it uses in the first cycles is free.
    * - Ring node
-     - A packet while ``ring_rst_n`` is asserted
+     - A packet at the edges where the ring reset acts (``ring_rst_n`` row above)
      - Lost, and ``ring_out_*`` is 0.
    * - Configuration
      - A ring reset during a transfer of the configuration to the core

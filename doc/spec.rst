@@ -76,7 +76,7 @@ subsystem gets its own registered copy of the core reset, so that all of them en
      - ``lfs_link_start``, ``lfs_ring_node``, ``lfs_config_crossing``, ``lfs_status_crossing``
      - Link state, register ring and shadows, configuration and status between ``ring_clk`` and ``clk``
    * - Top (``bohinj_lfs``)
-     - ``lfs_clock_mux`` (2), ``lfs_reset_sync`` (2), reset copies, ``tun_rx_active`` register
+     - ``lfs_clock_mux`` (2), ``lfs_reset_sync`` (2), reset assertion flops and copies, ``tun_rx_active`` register
      - Clock roots, reset synchronizers
 
 Shared pieces are ``lfs_pkg`` (types, CRC functions, register addresses, defaults), ``lfs_counter`` (saturating
@@ -107,25 +107,37 @@ Clock         Port position      Period    Mode       Drives
 
 The three clocks are asynchronous to each other. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both
 are 1, and the mux at the root of each domain selects ``scan_clk``, so all eight chains shift on one clock and need no
-lockup latches. Both resets are asserted asynchronously and released through a two-flop synchronizer in their own
-domain. All other flops reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The synchronizer
-flops are the only flops outside the chains, and ``test_mode`` bypasses them.
+lockup latches. Each reset pin goes to a two-flop synchronizer in its own domain, which asserts at once and releases
+after two edges. One more flop of the domain takes the synchronizer output before any logic does, so both edges of
+every synchronous reset and load enable come from flops of that clock and are timed. All other flops reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The synchronizer flops are the only flops outside
+the chains, and ``test_mode`` bypasses them.
 
 What a reset of each domain alone does, and its minimum length, are given in Bohinj-LFS interface, section Clocks and
-resets (8 cycles of ``clk`` for ``rst_n``, 4 cycles of ``ring_clk`` for ``ring_rst_n``). The lengths suffice for
+resets (16 cycles of ``clk`` for ``rst_n``, 4 cycles of ``ring_clk`` for ``ring_rst_n``). The lengths suffice for
 these reasons.
 
 Core reset:
 
-- The synchronizer output rises as soon as ``rst_n`` falls. The subsystem copies load it at the first edge, and the
-  control flops of the core are reset at the second. After ``rst_n`` rises the synchronizer takes two edges and the copy
-  one more, so the control flops are reset at each edge from the second after ``rst_n`` falls to the third after it
-  rises.
-- The status crossing is the one place where the length matters. The ring side can still capture a request that it
-  saw before the reset. The core drops its request at the second edge, and the ring synchronizer and capture take up
-  to three ``ring_clk`` edges more, so the last such capture is at most 14 ns after ``rst_n`` falls. The held snapshot
-  is not loaded during the reset, nor for three release edges and seven settling cycles after it, so it is stable for
-  at least 8 + 3 + 7 = 18 ns. That is one ``ring_clk`` cycle of margin, and the reason for the 8-cycle minimum.
+- The synchronizer output rises as soon as ``rst_n`` falls. The assertion flop takes it at the first edge, the
+  subsystem copies at the second, and the control flops of the core are reset at the third. If ``rst_n`` falls within
+  a flop's setup time of the first edge, the assertion flop may resolve late and every step comes one edge later. After
+  ``rst_n`` rises the synchronizer takes two edges, the assertion flop one and the copies one more, so the control
+  flops are reset at each edge from the third after ``rst_n`` falls to the fourth after it rises.
+- The length is set by power-on, where both resets are asserted together and every flop starts at a random value. The
+  ring side's request of the configuration crossing is reset at the third ``ring_clk`` edge after ``ring_rst_n`` falls,
+  16 ns later at the latest. The core's request synchronizer is released at the fourth edge after ``rst_n`` rises and
+  samples from the fifth, which is more than 16 + 4 = 20 ns after the fall with a 16-cycle reset. It therefore sees the
+  request at 0 and captures no vector that the ring side has not loaded, with 4 ns of margin. With 8 cycles it could
+  capture a random vector and run on it until the defaults arrive.
+- In the status crossing the ring side can still capture a request that it saw before the reset. The core drops its
+  request at the third edge (fourth at the latest), and the ring synchronizer and capture take up to three
+  ``ring_clk`` edges more, so the last such capture is at most 4 + 12 = 16 ns after ``rst_n`` falls. The held snapshot loads only at an edge after a cycle with its reset copy at 0, so its last load
+  before the reset is a whole snapshot at the second edge (third at the latest). It is not loaded during the reset, nor
+  for four release edges and seven settling cycles after it, so it is stable until at least 16 + 4 + 7 = 27 ns after
+  ``rst_n`` falls, 11 ns after the last capture. The acknowledge of that capture falls at the ring side within 16 ns
+  and at the core within two more edges, 18 ns, before the first new request at 27 ns. A reset of 8 cycles would leave
+  3 ns and 1 ns of these margins.
 - The configuration crossing needs no length. The ring side keeps its held vector while its request or its
   synchronized acknowledge is high. A core reset sets ``core_reload`` and holds it until the core has captured a vector,
   so the reload is a level, and a request in flight is captured again from the same vector after the reset.
@@ -134,13 +146,13 @@ Core reset:
 
 Ring reset:
 
-- The ring domain has no copy stage. Its flops are reset at the first ``ring_clk`` edge and released two edges after
-  ``ring_rst_n`` rises.
-- The configuration crossing is the case to check. The ring side drops its request at the first edge. The core sees
-  that within two ``clk`` edges and drops its acknowledge at the third, so the core stops capturing within about 8 ns
-  of ``ring_rst_n`` falling. The ring side's acknowledge synchronizer restarts at 0, so the ring side believes itself
-  idle from the first edge after release and may load the held vector then. That is at least 4 + 2 = 6 ``ring_clk``
-  cycles (24 ns) after the reset starts, so 16 ns of margin.
+- The ring domain has an assertion flop and one reset flop after its synchronizer. Its flops are reset at each
+  ``ring_clk`` edge from the third after ``ring_rst_n`` falls (fourth at the latest) to the fourth after it rises.
+- The configuration crossing is the case to check. The ring side drops its request at the third edge, 16 ns after
+  ``ring_rst_n`` falls at the latest. The core sees that within two ``clk`` edges and drops its acknowledge at the third,
+  so the core stops capturing within about 19 ns. The ring side's acknowledge synchronizer restarts at 0, so the ring
+  side believes itself idle from the first edge after the release and may load the held vector then. That is at least
+  4 + 4 = 8 ``ring_clk`` cycles (32 ns) after the reset starts, so 13 ns of margin.
 - In the status crossing the core keeps its snapshot while its own request is high, and the ring side recaptures it
   after release. The shadows read 0 until the first snapshot after the reset, which arrives within the 16-cycle bound of
   Bohinj-LFS interface, section Register ring.
@@ -168,8 +180,10 @@ same formula, and it is fixed at RTL freeze. ``EB_DEPTH`` moves the size most. T
 at ``EB_DEPTH`` 4 and about 834 cells for each buffer word across both rails, well below the plan's 2,000, so we set
 ``EB_DEPTH`` to 6, the value nearest to 50,000 cells. The run record of the first synthesis gives the count by unit.
 
-The outline is fixed at RTL freeze. Synthesis of the frozen RTL gives a die of 269.46 x 224.64 um (ratio 1.1995) with
-a core of 265.14 x 220.32 um inside a 2.16 um margin, at 53.0% starting utilization.
+The outline was fixed at RTL freeze from the synthesis of the frozen RTL: a die of 269.46 x 224.64 um (ratio 1.1995)
+with a core of 265.14 x 220.32 um inside a 2.16 um margin, at 53.0% starting utilization. The flow sets this die and
+core, and the floorplan check holds both to it. A later netlist moves only the starting utilization, which the
+floorplan stage reports.
 
 ===================================================  ======================================
 Part                                                 Cells after scan (estimate)
@@ -623,7 +637,7 @@ The failover run also fails over with acknowledgments flowing, so that ``tail`` 
 last accepted words are written. It holds the first replayed frame to edge n + 7, or n + 8 when the word accepted at
 edge n + 3 goes to the bank of the first read, since a replay read waits only for a write to its own bank. The
 registers run ends in scan capture (``test_mode`` 1, ``scan_en`` 0), where both domains run on ``scan_clk`` and the
-resets come straight from their pins, and the ring node must serve packets and take its ring reset there.
+resets bypass their synchronizers, and the ring node must serve packets and take its ring reset there.
 
 Two Murphi models run before the RTL of the protocol units, through ``make model``: the protocol model (link start,
 two lossy rails with skew, store, acknowledgments, timeout, failover, replay, filter) and the filter model (two heads,

@@ -96,12 +96,11 @@ module bohinj_lfs #(
 
   logic                 core_clk;
   logic                 ring_domain_clk;
-  logic                 core_reset;
+  logic                 core_reset_async;
+  logic                 core_reset_meta;
+  logic                 ring_reset_async;
+  logic                 ring_reset_meta;
   logic                 ring_reset;
-  logic                 receive_reset_copy;
-  logic                 transmit_reset_copy;
-  logic                 link_reset_copy;
-  logic                 crossing_reset_copy;
   logic                 receive_reset;
   logic                 transmit_reset;
   logic                 link_reset;
@@ -165,30 +164,30 @@ module bohinj_lfs #(
     .clk           (core_clk),
     .async_reset_n (rst_n),
     .test_mode     (test_mode),
-    .reset         (core_reset)
+    .reset         (core_reset_async)
   );
 
   lfs_reset_sync u_ring_reset_sync (
     .clk           (ring_domain_clk),
     .async_reset_n (ring_rst_n),
     .test_mode     (test_mode),
-    .reset         (ring_reset)
+    .reset         (ring_reset_async)
   );
 
-  // One copy per subsystem, so that every subsystem leaves reset on the same edge. The synchronizer output is
-  // added to each copy so that the reset also takes effect at the first edge after rst_n falls, as the ports
-  // require. Its release is masked by the copies for one cycle.
+  // The synchronizer output asserts at once, so one more flop takes it before any logic does. Every reset and load
+  // enable then changes at a clock edge, and one copy per subsystem makes all of them enter and leave reset together.
   always_ff @(posedge core_clk) begin
-    receive_reset_copy <= core_reset;
-    transmit_reset_copy <= core_reset;
-    link_reset_copy <= core_reset;
-    crossing_reset_copy <= core_reset;
+    core_reset_meta <= core_reset_async;
+    receive_reset <= core_reset_meta;
+    transmit_reset <= core_reset_meta;
+    link_reset <= core_reset_meta;
+    crossing_reset <= core_reset_meta;
   end
 
-  assign receive_reset = core_reset | receive_reset_copy;
-  assign transmit_reset = core_reset | transmit_reset_copy;
-  assign link_reset = core_reset | link_reset_copy;
-  assign crossing_reset = core_reset | crossing_reset_copy;
+  always_ff @(posedge ring_domain_clk) begin
+    ring_reset_meta <= ring_reset_async;
+    ring_reset <= ring_reset_meta;
+  end
 
   // RECEIVE
   lfs_receive #(

@@ -90,7 +90,7 @@ module lfs_failover (
   assign read_seq = behind ? tail : pointer;
   assign remaining = behind ? outstanding : pointer != head;
   assign conflict = write_valid && (behind ? tail[2:0] == write_bank : pointer[2:0] == write_bank);
-  assign read_issue = replaying && remaining && !conflict;
+  assign read_issue = replaying && remaining && !conflict && tx_ok != 2'b00;
   assign replaying_next = !link_clear && (replay_start || (replaying && remaining));
 
   always_ff @(posedge clk) begin

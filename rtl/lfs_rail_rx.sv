@@ -26,7 +26,7 @@ module lfs_rail_rx (
   output logic                  up,
 
   // FRAME TO THE ELASTIC BUFFER
-  output logic                  frame_valid,    // a frame is in the check stage, its CRC still open
+  output logic                  frame_valid,    // a frame of a rail that is up is in the check stage, its CRC still open
   output logic [15:0]           frame_seq,
   output logic [255:0]          frame_data,
   output logic                  frame_take,     // CRC passed, rail up and link active
@@ -122,11 +122,13 @@ module lfs_rail_rx (
   assign lower_residue = crc32_136(32'h0, pin_data[135:0]) ^ pin_crc;
   assign stage_in = {pin_seq, pin_data, upper_crc, lower_residue};
 
+  logic checked_valid;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      frame_valid <= 1'b0;
+      checked_valid <= 1'b0;
     end else begin
-      frame_valid <= pin_valid;
+      checked_valid <= pin_valid;
     end
   end
 
@@ -162,13 +164,15 @@ module lfs_rail_rx (
   assign stage_upper_crc = stage_word[32 +: 32];
   assign stage_lower_residue = stage_word[0 +: 32];
   assign frame_ok = crc32_136(stage_upper_crc, 136'h0) == stage_lower_residue;
-  assign frame_take = frame_valid & frame_ok & up & link_active;
+  // A rail that is down offers nothing downstream, so its noise never takes a bitmap read from the other rail.
+  assign frame_valid = checked_valid & up;
+  assign frame_take = frame_valid & frame_ok & link_active;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       frame_error <= 1'b0;
     end else begin
-      frame_error <= frame_valid & ~frame_ok & up;
+      frame_error <= frame_valid & ~frame_ok;
     end
   end
 

@@ -16,9 +16,9 @@ if ! iverilog -g2012 -s reset_sim_tb -o "$work/reset_sim.vvp" "$bench" "$netlist
 fi
 
 # RUNS
-# Each reset at its minimum length (8 clk and 4 ring_clk cycles), then both at twice that.
+# Each reset at its minimum length (16 clk and 4 ring_clk cycles), then both at twice that.
 status=0
-for lengths in "8 4" "16 8"; do
+for lengths in "16 4" "32 8"; do
   read -r core ring <<< "$lengths"
   log=$work/reset_${core}_${ring}.log
   vvp -n "$work/reset_sim.vvp" +core_reset_cycles=$core +ring_reset_cycles=$ring > "$log" 2>&1

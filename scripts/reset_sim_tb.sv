@@ -108,10 +108,10 @@ module reset_sim_tb;
   end
 
   // RESETS
-  // Both resets assert at time zero and are released after the given number of cycles of their own clock, 8 of clk
+  // Both resets assert at time zero and are released after the given number of cycles of their own clock, 16 of clk
   // and 4 of ring_clk at the least. Each release falls on a falling edge of its clock. The check starts after four
   // edges of each clock, while ring_rst_n may still be asserted, and runs 400 ns past the later release.
-  int core_cycles = 8;
+  int core_cycles = 16;
   int ring_cycles = 4;
 
   // A Verilator run from random state keeps the design's assertions off until both resets have ended.
@@ -125,7 +125,7 @@ module reset_sim_tb;
     else $display("RESET_SIM start from the four-state unknown state");
     void'($value$plusargs("core_reset_cycles=%d", core_cycles));
     void'($value$plusargs("ring_reset_cycles=%d", ring_cycles));
-    if (core_cycles < 8 || ring_cycles < 4) begin
+    if (core_cycles < 16 || ring_cycles < 4) begin
       $display("RESET_SIM FAIL reset shorter than its minimum length");
       $finish;
     end

@@ -100,8 +100,23 @@ built = "build/views/func.sdc"
 committed = "views/shift.sdc"
 built = "build/views/shift.sdc"
 
-# The resets run again from random state, drawn from the seed of the command line
+# The resets run again from random state, drawn from the seed of the command line, with every subsystem reset
+# watched for a change between clock edges
 [[extra_bench]]
 top = "lfs_tb"
 files = ["tb/lfs_bench_pkg.sv", "tb/lfs_reference.sv", "tb/lfs_channel.sv", "tb/lfs_ring_master.sv", "tb/lfs_scoreboard.sv", "tb/lfs_port_checker.sv", "tb/lfs_tb.sv"]
 plusargs = ["+test=resets +verilator+rand+reset+2"]
+defines = ["LFS_RESET_STRUCTURE"]
+
+# Each patch puts one RTL fault back, and the run named must catch it
+[[fault]]
+patch = "tests/cases/replay_without_rail.patch"
+fails = "bench:run/test=failover"
+
+[[fault]]
+patch = "tests/cases/down_rail_frames.patch"
+fails = "bench:run/test=downrail"
+
+[[fault]]
+patch = "tests/cases/untimed_reset_assertion.patch"
+fails = "bench:run/test=resets"

@@ -23,6 +23,8 @@ module lfs_channel
   bit forge_init_armed = 1'b0;
   bit forge_init_ack = 1'b0;  // init_ack of the forged init word
   bit strip_acks = 1'b0;      // good control words lose their acknowledgment and keep their beat
+  logic [1:0] rx_up_mask = 2'b11;   // good control words report only these rails up
+  logic [1:0] rx_up_force = 2'b00;  // good control words report these rails up
   bit forge_frame_armed = 1'b0;
   logic [15:0] forge_seq = '0;
   logic [255:0] forge_data = '0;
@@ -73,6 +75,12 @@ module lfs_channel
     if (strip_acks && word.ack_valid && control_ok(word)) begin
       word.ack_valid = 1'b0;
       word.ack_seq = '0;
+      word = seal_control(word);
+    end
+
+    // FORGED RECEIVE REPORTS
+    if ((rx_up_mask != 2'b11 || rx_up_force != 2'b00) && control_ok(word)) begin
+      word.rx_up = (word.rx_up & rx_up_mask) | rx_up_force;
       word = seal_control(word);
     end
 

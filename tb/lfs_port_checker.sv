@@ -33,9 +33,10 @@ module lfs_port_checker
   // TIME
   bit armed = 1'b0;           // outputs are judged once a reset has acted
   longint cycle = 0;
-  bit reset_at_edge = 1'b0;
-  bit reset_before_edge = 1'b1;
-  longint since_release = 0;
+  logic [5:0] reset_samples = '0;   // rst_n low at the last edges, the newest in bit 0
+  logic reset_at_edge;        // the core's flops take their reset at this edge
+  logic reset_before_edge;
+  longint since_release = 0;  // edges since the core's flops last took their reset
 
   // MONITOR MODEL of the block's receive side
   monitor_t model [2];
@@ -152,9 +153,13 @@ module lfs_port_checker
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    reset_at_edge <= !rst_n;
-    reset_before_edge <= reset_at_edge;
+    reset_samples <= {reset_samples[4:0], !rst_n};
   end
+
+  // The synchronizer and two more flops stand between rst_n and the core's flops, so these take the reset from the
+  // third edge after rst_n falls to the fourth edge after it rises.
+  assign reset_at_edge = |reset_samples[4:2];
+  assign reset_before_edge = |reset_samples[5:3];
 
   function automatic longint tail_at(input int back);
     return tail_history[(cycle - back) % HISTORY];
@@ -266,14 +271,18 @@ module lfs_port_checker
     if (reset_at_edge) begin
       if (tun_tx_ready !== 1'b0 || tun_rx_valid !== 1'b0 || tun_rx_active !== 1'b0 || rail_a_tx.valid !== 1'b0
           || rail_b_tx.valid !== 1'b0) begin
-        fail($sformatf("during rst_n: ready %b, rx_valid %b, rx_active %b, rail valids %b%b must all be 0",
+        fail($sformatf("core in reset: ready %b, rx_valid %b, rx_active %b, rail valids %b%b must all be 0",
                        tun_tx_ready, tun_rx_valid, tun_rx_active, rail_a_tx.valid, rail_b_tx.valid));
       end
       // A word may still be taken at the edge where the reset takes effect
       if (accepted && reset_before_edge) begin
-        fail("a tunnel word was accepted while rst_n was asserted");
+        fail("a tunnel word was accepted while the core was in reset");
       end
       reset_models();
+      // The input registers have no reset, so a bad control word sampled at the last edge of the reset is counted
+      for (int r = 0; r < 2; r++) begin
+        control_errors_high[r] = control_ok(rx[r]) ? 0 : 1;
+      end
       since_release = 0;
       previous_active = 1'b0;
       tail_history[cycle % HISTORY] = 0;
@@ -289,7 +298,7 @@ module lfs_port_checker
       control_good[r] = control_ok(rx[r]);
       if (!control_good[r]) begin
         control_errors_high[r] = saturating(control_errors_high[r]);
-        if (since_release > 4) begin
+        if (since_release > 1) begin
           control_errors_low[r] = saturating(control_errors_low[r]);
         end
       end
@@ -380,7 +389,10 @@ module lfs_port_checker
     end
     // Only a restart request after GUARD_TIME ends ACTIVE. The pin falls three edges after the word is sampled.
     if (!tun_rx_active && previous_active) begin
-      if (cycle - last_request_in > 8) begin
+      if (reset_samples[1:0] != 2'b00 && cycle - last_request_in > 8) begin
+        fail($sformatf("tun_rx_active fell at edge %0d after rst_n fell, before the core's flops take the reset at edge 3",
+                       reset_samples[1] ? 2 : 1));
+      end else if (cycle - last_request_in > 8) begin
         fail($sformatf("tun_rx_active fell with no init = 1, init_ack = 0 received in the 8 cycles before (last %0d cycles ago)",
                        cycle - last_request_in));
       end else if (timing_settled && request_active_age + 4 <= longint'(timing.guard_time)) begin
@@ -475,7 +487,7 @@ module lfs_port_checker
     end
 
     // CONTROL WORDS OUT
-    if (since_release > 4) begin
+    if (since_release > 1) begin
       for (int r = 0; r < 2; r++) begin
         if (!control_ok(tx[r])) begin
           fail($sformatf("rail %s ctl_crc %h does not match its control word %h", r ? "B" : "A", tx[r].ctl_crc,
@@ -702,7 +714,7 @@ module lfs_port_checker
     recent_seq[0] = tun_rx_seq;
 
     // ACKNOWLEDGMENTS OUT
-    if (tx[0].ack_valid && since_release > 4) begin
+    if (tx[0].ack_valid && since_release > 1) begin
       claim_queue_cycle.push_back(cycle);
       claim_queue_value.push_back(unwrap(tx[0].ack_seq, rx_delivered_cum));
       if (tun_rx_active && active_age > 8) begin

@@ -1,10 +1,9 @@
 module lfs_ring_master
   import lfs_bench_pkg::*;
-#(
-  parameter int RELEASE_EDGES = 3
-) (
+(
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        test_mode,
   input  logic [3:0]  node_id,
   output logic        ring_in_valid,
   output logic        ring_in_write,
@@ -48,9 +47,10 @@ module lfs_ring_master
   // PACKETS IN FLIGHT
   packet_t sent = '0;          // sampled by the node at the last edge
   bit sent_is_request = 1'b0;
-  bit reset_at_edge = 1'b0;
+  logic [1:0] reset_samples = '0;   // ring_rst_n low at the last edges, the newest in bit 0
+  logic [2:0] synchronized = '0;    // the reset synchronizer's output at the last edges
+  logic node_reset;            // the node's flops take their reset at the last edge
   bit armed = 1'b0;
-  int edges_since_release = 0;
 
   function automatic logic [31:0] field_mask(input logic [7:0] addr);
     case (addr)
@@ -120,23 +120,26 @@ module lfs_ring_master
     return 0;
   endfunction
 
+  // The synchronizer holds its output for two edges after ring_rst_n rises, except in scan capture, where it passes
+  // the pin straight on. Two more flops stand between it and the node's flops, so these take the reset from the third
+  // edge after ring_rst_n falls to the fourth edge after it rises.
   always @(posedge ring_clk) begin
-    reset_at_edge <= !ring_rst_n;
-    edges_since_release <= !ring_rst_n ? 0 : edges_since_release + 1;
+    reset_samples <= {reset_samples[0], !ring_rst_n};
+    synchronized <= {synchronized[1:0], !ring_rst_n || (!test_mode && reset_samples != 2'b00)};
   end
+
+  assign node_reset = synchronized[2];
 
   always @(negedge ring_clk) begin
     packet_t seen;
     packet_t expected;
     packet_t next;
     bit served;
-    bit settling;
     longint wanted;
 
     seen = '{ring_out_valid, ring_out_write, ring_out_node, ring_out_addr, ring_out_data, ring_out_done};
-    settling = edges_since_release <= RELEASE_EDGES;
 
-    if (reset_at_edge) begin
+    if (node_reset) begin
       armed = 1'b1;
     end
 
@@ -146,22 +149,16 @@ module lfs_ring_master
     if (served) begin
       expected.done = 1'b1;
     end
-    if (reset_at_edge) begin
+    if (node_reset) begin
       shadow_defaults();
       if (seen != '0) begin
-        fail($sformatf("ring_out is %h while ring_rst_n is asserted", seen));
+        fail($sformatf("ring_out is %h while the ring node is in reset", seen));
       end
       if (sent_is_request) begin
         answer_lost = 1'b1;
         answers++;
       end
     end else if (!armed) begin
-      if (sent_is_request) begin
-        answer_lost = 1'b1;
-        answers++;
-      end
-    end else if ((settling || !ring_rst_n) && seen == '0 && sent != '0) begin
-      // Held by the reset synchronizer after a release, or cleared at once by an assertion since the edge
       if (sent_is_request) begin
         answer_lost = 1'b1;
         answers++;

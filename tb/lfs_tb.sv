@@ -97,7 +97,14 @@ module lfs_tb;
   rail_word_t   block_a_rx;
   rail_word_t   block_b_rx;
 
-  bohinj_lfs dut (
+  // A build may set the buffer depth, so that the bench also runs at the smaller depths that the block allows
+`ifdef LFS_EB_DEPTH
+  `define LFS_DUT_PARAMETERS #(.EB_DEPTH(`LFS_EB_DEPTH))
+`else
+  `define LFS_DUT_PARAMETERS
+`endif
+
+  bohinj_lfs `LFS_DUT_PARAMETERS dut (
     .clk                 (clk),
     .ring_clk            (ring_clk),
     .scan_clk            (scan_clk),
@@ -219,6 +226,7 @@ module lfs_tb;
   lfs_ring_master ring (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
+    .test_mode     (test_mode),
     .node_id       (ring_node),
     .ring_in_valid (ring_in_valid),
     .ring_in_write (ring_in_write),
@@ -260,7 +268,7 @@ module lfs_tb;
 
   // SCOREBOARDS
   logic ready_previous = 1'b0;
-  bit block_reset_at_edge = 1'b1;
+  logic block_reset_at_edge;
   bit bench_armed = 1'b0;
   int inactive_age = 0;
   logic block_accept;
@@ -276,9 +284,10 @@ module lfs_tb;
   longint to_block_delivered;
   longint to_block_lost;
 
+  assign block_reset_at_edge = ports.reset_at_edge;
+
   always @(posedge clk) begin
-    block_reset_at_edge <= !rst_n;
-    if (!rst_n) begin
+    if (block_reset_at_edge) begin
       bench_armed <= 1'b1;
     end
   end
@@ -395,6 +404,39 @@ module lfs_tb;
       fail($sformatf("scan_out is %h in functional operation", scan_out));
     end
   end
+
+`ifdef LFS_RESET_STRUCTURE
+  // RESET STRUCTURE
+  // Only a bench built with this define reaches inside the block. Whenever the reset pins move between edges, every
+  // reset that the logic reads must still change at a rising edge of its own clock.
+  realtime core_edge_at = 0.0;
+  realtime ring_edge_at = 0.0;
+  int reset_changes = 0;
+
+  always @(posedge dut.core_clk) begin
+    core_edge_at = $realtime;
+  end
+
+  always @(posedge dut.ring_domain_clk) begin
+    ring_edge_at = $realtime;
+  end
+
+  always @(dut.receive_reset or dut.transmit_reset or dut.link_reset or dut.crossing_reset) begin
+    reset_changes++;
+    if ($realtime != core_edge_at) begin
+      fail($sformatf("a core reset changed %0.3f ns after the last core clock edge: receive %b, transmit %b, link %b, crossing %b",
+                     $realtime - core_edge_at, dut.receive_reset, dut.transmit_reset, dut.link_reset, dut.crossing_reset));
+    end
+  end
+
+  always @(dut.ring_reset) begin
+    reset_changes++;
+    if ($realtime != ring_edge_at) begin
+      fail($sformatf("the ring reset changed to %b %0.3f ns after the last ring clock edge", dut.ring_reset,
+                     $realtime - ring_edge_at));
+    end
+  end
+`endif
 
   // WATCHDOG
   longint watchdog_cycles = 200000;
@@ -640,6 +682,12 @@ module lfs_tb;
     $display("checks: %0d rx_up cycles, %0d beat intervals, %0d acknowledgments (%0d values), %0d frames,", ports.up_checks,
              ports.beat_checks, ports.claim_checks, ports.ack_value_checks, ports.frame_checks);
     $display("checks: %0d ring reads, %0d failovers timed", ring.checked_reads, ports.failovers_checked);
+`ifdef LFS_RESET_STRUCTURE
+    $display("checks: %0d changes of the subsystem resets", reset_changes);
+    if (reset_changes == 0) begin
+      fail("no subsystem reset changed, so the reset structure was not checked");
+    end
+`endif
     $display("FIGURE cycles %0d", ports.cycle);
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -669,12 +717,18 @@ module lfs_tb;
     rst_n = 1'b1;
   endtask
 
+  // The ring reset pin moves 100 ps before a ring_clk edge. The ring master samples it at the edge, so a change at the
+  // edge itself could leave its model of the node one edge apart from the block.
+  task automatic drive_ring_reset(input logic value);
+    @(negedge ring_clk);
+    #(1.905);
+    ring_rst_n = value;
+  endtask
+
   task automatic ring_reset_pulse(input int length);
-    #(0.3);
-    ring_rst_n = 1'b0;
+    drive_ring_reset(1'b0);
     repeat (length) @(posedge ring_clk);
-    #(0.3);
-    ring_rst_n = 1'b1;
+    drive_ring_reset(1'b1);
   endtask
 
   task automatic far_reset_pulse(input int length);
@@ -902,6 +956,75 @@ module lfs_tb;
     check_counters(0, 1'b0);
   endtask
 
+  // OUTAGE OF BOTH RAILS
+  // Rail A is reported down beside rail B, which starts a failover replay, and rail B is reported down a few cycles
+  // later. The replay must hold while neither rail is enabled, so the recovery replay on the rail that comes back
+  // starts at tail with no frame of the held replay ahead of it.
+  task automatic outage_replay(input int gap, input int dark, input int back);
+    rail_word_t frame;
+    longint first;
+    longint last;
+    longint expected;
+    longint head_at;
+    int waited;
+    string name;
+
+    name = back ? "B" : "A";
+    far_ack_hold = 1'b1;
+    cycles(120);
+    if (ports.head - ports.tail < dark + 16) begin
+      fail($sformatf("outage of %0d cycles: only %0d words unacknowledged, fewer than the outage needs", dark,
+                     ports.head - ports.tail));
+    end
+
+    // The masks act on the words that the block samples at the edge after they are set
+    @(posedge clk);
+    to_block_a.rx_up_mask = 2'b10;
+    to_block_b.rx_up_mask = 2'b10;
+    repeat (gap) @(posedge clk);
+    to_block_a.rx_up_mask = 2'b00;
+    to_block_b.rx_up_mask = 2'b00;
+    repeat (dark) @(posedge clk);
+    to_block_a.rx_up_mask = back ? 2'b10 : 2'b01;
+    to_block_b.rx_up_mask = back ? 2'b10 : 2'b01;
+    @(posedge clk);
+
+    // RECOVERY REPLAY on the returning rail, from the edge that samples the report
+    head_at = ports.head;
+    first = -1;
+    last = -1;
+    waited = 0;
+    while (last != head_at - 1) begin
+      @(negedge clk);
+      if (++waited > int'(head_at - ports.tail) + 64) begin
+        fail($sformatf("outage of %0d cycles: the recovery replay on rail %s reached %0d, not %0d", dark, name,
+                       last[15:0], head_at[15:0] - 16'd1));
+        break;
+      end
+      frame = back ? block_b_tx : block_a_tx;
+      if (frame.valid !== 1'b1) begin
+        continue;
+      end
+      expected = (first < 0) ? ports.tail : last + 1;
+      if (first < 0) begin
+        first = unwrap(frame.seq, head_at);
+        $display("outage of %0d cycles, rail B %0d cycles after rail A: recovery replay on rail %s from %0d, tail %0d",
+                 dark, gap, name, frame.seq, ports.tail[15:0]);
+      end
+      if (unwrap(frame.seq, head_at) != expected) begin
+        fail($sformatf("outage of %0d cycles: frame %0d on rail %s where the recovery replay must send %0d", dark,
+                       frame.seq, name, expected[15:0]));
+        break;
+      end
+      last = expected;
+    end
+
+    to_block_a.rx_up_mask = 2'b11;
+    to_block_b.rx_up_mask = 2'b11;
+    far_ack_hold = 1'b0;
+    wait_rails_up(3000, "after an outage of both rails");
+  endtask
+
   // FAILOVER
   task automatic run_failover();
     timing_t timing;
@@ -917,6 +1040,7 @@ module lfs_tb;
     int falls;
     bit residues [8];
     bit stalled;
+    int darks [6] = '{3, 4, 7, 12, 40, 100};
 
     watchdog_cycles = 40000;
     timing = short_timing(24);
@@ -1083,6 +1207,26 @@ module lfs_tb;
     end
     check_counters(0, 1'b1);
     check_pointers();
+
+    // Outages of both rails during a failover replay, shorter than the replay. The carrying rail is unknown while
+    // neither is enabled, so the failover obligation is off.
+    start_traffic(100, 100);
+    cycles(300);
+    read_events(failovers_start, replays_start);
+    ports.check_failover = 1'b0;
+    foreach (darks[i]) begin
+      outage_replay(1 + i % 3, darks[i], i % 2);
+    end
+    ports.check_failover = 1'b1;
+    drain(6000);
+    read_events(failovers_end, replays_end);
+    $display("outages: %0d failovers, %0d replays counted", failovers_end - failovers_start, replays_end - replays_start);
+    if (failovers_end - failovers_start != $size(darks) || replays_end - replays_start != 2 * $size(darks)) begin
+      fail($sformatf("%0d outages of both rails counted %0d failovers and %0d replays, expected one failover and two replays each",
+                     $size(darks), failovers_end - failovers_start, replays_end - replays_start));
+    end
+    check_counters(0, 1'b1);
+    check_pointers();
   endtask
 
   // ONE-WAY CUTS
@@ -1235,7 +1379,7 @@ module lfs_tb;
     lost_start[1] = to_block_lost;
 
     fork
-      core_reset_pulse(8);
+      core_reset_pulse(16);
       far_reset_pulse(8);
     join
     cycles(4);
@@ -1334,7 +1478,7 @@ module lfs_tb;
     lost_start[1] = to_block_lost;
 
     fork
-      core_reset_pulse(8);
+      core_reset_pulse(16);
       far_reset_pulse(8);
     join
     waited = 0;
@@ -1351,7 +1495,7 @@ module lfs_tb;
     falls = active_falls;
     rises = active_rises;
     far_restarts = far.restarts;
-    core_reset_pulse(8);
+    core_reset_pulse(16);
     release_cycle = ports.cycle;
     quiet_end = release_cycle + longint'(bound.quiet_time) + 4;
 
@@ -1485,7 +1629,7 @@ module lfs_tb;
     cycles(50 + $urandom % 100);
     #(0.3);
     rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    drive_ring_reset(1'b0);
     ring_cycles(6);
     ring_rst_n = 1'b1;
     ring_cycles(4);
@@ -1509,7 +1653,7 @@ module lfs_tb;
       wait (ring.requests_driven == driven + 1);
       @(posedge ring_clk);
       repeat (offset) @(posedge clk);
-      core_reset_pulse(8);
+      core_reset_pulse(16);
       // A ring packet right after the reset ends, and a tunnel word offered in that cycle by the source
       expect_register(ADDR_GUARD_TIME, 32'(timing.guard_time), 32'hFFFF_FFFF, "shadow across a core reset");
       wait_flowing(4000, "after a core reset");
@@ -1534,8 +1678,13 @@ module lfs_tb;
       @(posedge ring_clk);
       repeat (offset) @(posedge clk);
       ring_reset_pulse(4);
-      // A ring packet in the first cycle after the release; it may meet the synchronizer
+      // A ring packet in the first cycle after the node leaves reset, which samples it at the fifth edge after the release
+      repeat (4) @(posedge ring_clk);
       ring.access(1'b0, ADDR_BEAT_PERIOD, 32'h0, value, lost);
+      if (lost || value !== 32'd64) begin
+        fail($sformatf("ring reset at offset %0d: the read in the first cycle after it %s 0x%08h", offset,
+                       lost ? "was lost, last reply" : "returned", value));
+      end
       timing_block = TIMING_DEFAULT;
       ring_cycles(24);
       timing_settled = 1'b1;
@@ -1566,13 +1715,13 @@ module lfs_tb;
     // Both together, the core released first: it takes the defaults that the node sends after its reset
     #(0.3);
     rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    drive_ring_reset(1'b0);
     timing_settled = 1'b0;
     ring_cycles(4);
     #(0.3);
     rst_n = 1'b1;
     cycles(40);
-    ring_rst_n = 1'b1;
+    drive_ring_reset(1'b1);
     timing_block = TIMING_DEFAULT;
     ring_cycles(24);
     timing_settled = 1'b1;
@@ -1968,7 +2117,7 @@ module lfs_tb;
     timing.window_min = 16'd14;
     timing.window_max = 16'd18;
     program_timing(timing);
-    core_reset_pulse(8);
+    core_reset_pulse(16);
     wait_flowing(6000, "after a core reset with a programmed window");
     expect_register(ADDR_BEAT_WINDOW, {16'd18, 16'd14}, 32'hFFFF_FFFF, "BEAT_WINDOW across a core reset");
     drain(4000);
@@ -2012,7 +2161,7 @@ module lfs_tb;
     reg_write(ADDR_BEAT_PERIOD, 32'd77);
     expect_register(ADDR_BEAT_PERIOD, 32'd77, 32'hFFFF_FFFF, "BEAT_PERIOD written in scan capture");
     ring_reset_pulse(4);
-    ring_cycles(2);
+    repeat (2) @(posedge ring_clk);
     expect_register(ADDR_BEAT_PERIOD, 32'd64, 32'hFFFF_FFFF, "BEAT_PERIOD after a ring reset in scan capture");
     $display("scan capture: %0d ring reads checked on scan_clk", ring.checked_reads - reads_before);
     test_mode = 1'b0;
@@ -2233,6 +2382,103 @@ module lfs_tb;
   endtask
 
 
+  // DOWN RAIL
+  // Frames of a rail whose monitor is down must never slow the rail that carries alone. Rail B loses frames, so the
+  // far end's timeout replays bring gap fills and duplicates, each of which needs its seen bit, while rail A is down.
+  task automatic survivor_drops(input string what, input logic [31:0] drops_start);
+    logic [31:0] drops;
+    ring_cycles(24);
+    reg_read(ADDR_BUFFER_DROPS, drops);
+    $display("down rail, %s: rail B dropped %0d frames from a full buffer", what, drops[31:16] - drops_start[31:16]);
+    if (drops[31:16] != drops_start[31:16]) begin
+      fail($sformatf("rail B alone dropped %0d frames from a full buffer with rail A down, %s",
+                     drops[31:16] - drops_start[31:16], what));
+    end
+  endtask
+
+  task automatic run_downrail();
+    logic [31:0] drops_start;
+    longint target;
+    int waited;
+
+    watchdog_cycles = 40000;
+    set_latencies(20, 20, 20, 20);
+    bring_up(short_timing(24));
+    timing_far.replay_timeout = 16'd64;
+    start_traffic(100, 100);
+    cycles(300);
+
+    // RANDOM LOSS, with rail A cut toward the far end and passing noise toward the block
+    to_far_a.cut = 1'b1;
+    to_block_a.noise = 1'b1;
+    waited = 0;
+    while (block_a_tx.rx_up[0] !== 1'b0) begin
+      cycles(1);
+      if (++waited > 400) begin
+        fail("down rail: the block's monitor of rail A stayed up with noise on its fiber");
+        break;
+      end
+    end
+    ring_cycles(24);
+    reg_read(ADDR_BUFFER_DROPS, drops_start);
+    to_block_b.drop_permille = 40;
+    cycles(5000);
+    to_block_b.drop_permille = 0;
+    cycles(200);
+    survivor_drops("noise on rail A and random loss on rail B", drops_start);
+    to_far_a.cut = 1'b0;
+    to_block_a.noise = 1'b0;
+    wait_rails_up(3000, "after noise on rail A");
+
+    // LOST FILLS, with every word on rail A corrupted by one bit. The far end is told that rail A still arrives, so
+    // rail A carries copies of rail B's frames, a few of them with a wrong sequence number. Rail B loses a frame and
+    // its first replayed copy, so every word of that replay up to hi needs its seen bit.
+    timing_far.replay_timeout = 16'd256;
+    to_far_a.rx_up_force = 2'b01;
+    to_far_b.rx_up_force = 2'b01;
+    to_block_a.corrupt_frames = 1000000;
+    to_block_a.corrupt_controls = 1000000;
+    waited = 0;
+    while (block_a_tx.rx_up[0] !== 1'b0) begin
+      cycles(1);
+      if (++waited > 400) begin
+        fail("down rail: the block's monitor of rail A stayed up with every control word corrupted");
+        break;
+      end
+    end
+    cycles(100);
+    ring_cycles(24);
+    reg_read(ADDR_BUFFER_DROPS, drops_start);
+    repeat (6) begin
+      target = to_block_head + 20;
+      to_block_b.drop_seq = target[15:0];
+      for (int copy = 0; copy < 2; copy++) begin
+        to_block_b.drop_seq_armed = 1'b1;
+        waited = 0;
+        while (to_block_b.drop_seq_armed) begin
+          cycles(1);
+          if (++waited > 2000) begin
+            fail($sformatf("down rail: copy %0d of word %0d never reached rail B", copy + 1, target[15:0]));
+            break;
+          end
+        end
+      end
+      cycles(int'(timing_far.replay_timeout) + 200);
+    end
+    survivor_drops("corrupted copies on rail A and lost fills on rail B", drops_start);
+    to_block_a.corrupt_frames = 0;
+    to_block_a.corrupt_controls = 0;
+    to_far_a.rx_up_force = 2'b00;
+    to_far_b.rx_up_force = 2'b00;
+    timing_far.replay_timeout = timing_block.replay_timeout;
+    wait_rails_up(3000, "after corrupted copies on rail A");
+
+    drain(8000);
+    check_counters(0, 1'b0);
+    check_pointers();
+  endtask
+
+
   initial begin
     string test;
     int seed;
@@ -2260,6 +2506,7 @@ module lfs_tb;
       "registers": run_registers();
       "timeout": run_timeout();
       "bitmap": run_bitmap();
+      "downrail": run_downrail();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
