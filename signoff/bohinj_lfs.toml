@@ -100,13 +100,13 @@ built = "build/views/func.sdc"
 committed = "views/shift.sdc"
 built = "build/views/shift.sdc"
 
-# The resets run again from random state, drawn from the seed of the command line, with every subsystem reset
-# watched for a change between clock edges
+# The resets run again from random state, drawn from the seed of the command line. Its watch on the
+# subsystem resets names signals inside the block, which the mutant netlists do not keep, so it runs in
+# make reset-structure instead.
 [[extra_bench]]
 top = "lfs_tb"
 files = ["tb/lfs_bench_pkg.sv", "tb/lfs_reference.sv", "tb/lfs_channel.sv", "tb/lfs_ring_master.sv", "tb/lfs_scoreboard.sv", "tb/lfs_port_checker.sv", "tb/lfs_tb.sv"]
 plusargs = ["+test=resets +verilator+rand+reset+2"]
-defines = ["LFS_RESET_STRUCTURE"]
 
 # Each patch puts one RTL fault back, and the run named must catch it
 [[fault]]
