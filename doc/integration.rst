@@ -218,7 +218,8 @@ The chip places the block from the LEF and plans its timing with the Liberty vie
 should read the netlist and the SPEF of each instance flat, with the SDC views applied to each instance, because the
 abstract leaves out what is listed below. The committed views come from the routed database of the fifth full pass,
 run B (the flow's hold variant, runs/fifth_full_pass.rst), whose sign-off run ends SIGNOFF PASS; release 2.0 repeats
-that layout from a clean checkout. The clock tree's
+that layout from a clean checkout. That layout is of the RTL before the reset timing and the minimum ``rst_n`` length
+of section Resets, which the views of the next signed-off layout will follow. The clock tree's
 insertion and skew targets, which the sign-off command does not judge, are still missed at SS and TT, and stand in
 the sign-off pending list.
 

@@ -612,7 +612,8 @@ sends leaves the tunnel receive port once, with its sequence.
      - Bursts at full load up to and beyond the absorbed burst, at ``EB_DEPTH`` 2, 4 and 6
    * - failover
      - Cut of either rail in mid-traffic with ``(head - 1 - tail) mod 8 = 0``, latency checked against edge n + 10,
-       standby loss, both rails down and recovery with the store kept
+       standby loss, both rails down and recovery with the store kept, and outages of both rails of 3 to 100 cycles
+       during a failover replay, after which the recovery replay starts at ``tail``
    * - oneway
      - One-way cuts, far to near on rail A and near to far on rail B, and the reverse
    * - noise
@@ -632,12 +633,17 @@ sends leaves the tunnel receive port once, with its sequence.
        acknowledgment at skews 2 to 16 (P2)
    * - bitmap
      - Same-word lookups in consecutive cycles, row clears against sets, the 16-bit wrap
+   * - downrail
+     - A rail whose monitor is down passes noise, and then corrupted copies of the other rail's frames, beside a rail
+       that carries alone with losses and replays. The survivor's buffer must drop nothing
 
 The failover run also fails over with acknowledgments flowing, so that ``tail`` passes the replay pointer while the
 last accepted words are written. It holds the first replayed frame to edge n + 7, or n + 8 when the word accepted at
 edge n + 3 goes to the bank of the first read, since a replay read waits only for a write to its own bank. The
 registers run ends in scan capture (``test_mode`` 1, ``scan_en`` 0), where both domains run on ``scan_clk`` and the
-resets bypass their synchronizers, and the ring node must serve packets and take its ring reset there.
+resets bypass their synchronizers, and the ring node must serve packets and take its ring reset there. The resets
+run is also built with every subsystem reset watched for a change between clock edges (``make reset-structure``),
+which needs the RTL's internal names and so runs outside the sign-off benches.
 
 Two Murphi models run before the RTL of the protocol units, through ``make model``: the protocol model (link start,
 two lossy rails with skew, store, acknowledgments, timeout, failover, replay, filter) and the filter model (two heads,

@@ -267,3 +267,13 @@ are estimates.
      - 0 router markers
      - 9,693 cells and 23,408 macros
      - release_2_0.rst
+   * - sixth pass: the RTL after three mends (6c25add), frozen die and core set by the flow, make eco-hold from
+       synthesis (stopped in detailed routing by the end of the session)
+     - detailed routing
+     - -11.2 at global routing
+     - not read
+     - +9.8 in func at global routing
+     - 0
+     - 23 router markers after the 5th pass, still routing
+     - not read
+     - sixth_full_pass.rst

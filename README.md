@@ -9,6 +9,12 @@ is flat, in ASAP7 at 1.0 GHz, about 46,000 cells after synthesis and 20 macros.
 
 ![Routed block, release 2.0](runs/pictures/release_2_0.png)
 
+The RTL changed after release 2.0 for three faults (commit 6c25add, section RTL freeze), so the present RTL has no
+signed-off layout yet. Its layout, the sixth full pass (runs/sixth_full_pass.rst), was started by `make eco-hold`
+from synthesis with the frozen outline and had reached detailed routing when this was written; the Vt swap stage,
+the hold ECO, the hand-off views and the sign-off run are still to come. The picture and the figures below are those
+of release 2.0, the last layout with SIGNOFF PASS, of the RTL before the mends.
+
 Release 2.0 (runs/release_2_0.rst) is one `make signoff` from a clean checkout of commit 86d1280 on an empty build
 folder, in 3 h 11 min at the flow's 8 threads. It ends **SIGNOFF PASS**, 29 checks passed, on the `hold` variant: the
 routed design after the Vt swaps and the hold ECO, with M6 at its full capacity at global routing, since it is the
@@ -21,17 +27,18 @@ pass.
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% derates unless a row says otherwise. Figures that involve the
 macros rest on their typical-only views and are estimates. "Release 2.0" is the `hold` variant built by
-runs/release_2_0.rst; its sign-off figures are in runs/signoff.csv and its clock report in runs/clock_report.rst.
+runs/release_2_0.rst, of the RTL before the mends; its sign-off figures are in runs/signoff.csv and its clock report
+in runs/clock_report.rst. "CI trial" is `.ci/run` on a clean clone of commit 30914f7, the present RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 256 Gb/s | 256 Gb/s | release 2.0, sign-off `bench` (`workload`) |
+| Throughput | 256 Gb/s | 256 Gb/s | CI trial and release 2.0, sign-off `bench` (`workload`) |
 | Core clock, setup at SS | 1.0 GHz | +3.0 ps WNS on the routed design | release 2.0, sign-off |
 | Hold, func and shift | 0 | met at every corner: +2.1 ps in func at FF, +0.4 ps in shift at FF (a functional input port) | release 2.0, sign-off |
-| Failover latency, rail-down register to survivor pins | 8 cycles | 6 cycles worst case (edge n+8 after the report at the pins) | bench `failover` |
+| Failover latency, rail-down register to survivor pins | 8 cycles | 6 cycles worst case (edge n+8 after the report at the pins) | bench `failover`, CI trial |
 | Bitmap read-modify-write with forwarding | 2 cycles | 2 cycles, RTL assertions held in every bench run | bench, all runs |
-| Cells | about 50,000 | 45,763 after synthesis with `EB_DEPTH` 6; 64,729 placed cells in the routed design | release 2.0, sign-off `size` and `placement` |
-| Outline | 1.2:1, 53% start | 269.46 x 224.64 um (1.1995), 53.0% at the start, 56.7% routed (cell and macro area over the core) | release 2.0, `make design-figures` |
+| Cells | about 50,000 | 46,159 after synthesis with `EB_DEPTH` 6 (release 2.0: 45,763, and 64,729 placed cells in the routed design) | sixth full pass, synthesis report; release 2.0, sign-off `size` and `placement` |
+| Outline | 1.2:1, 53% start | 269.46 x 224.64 um (1.1995), frozen; 53.0% at the start in the sixth full pass's floorplan (53.5% with the tap cells); release 2.0: 53.0% at the start, 56.7% routed (cell and macro area over the core) | sixth full pass, floorplan log and floorplan check; release 2.0, `make design-figures` |
 | Clock insertion from the `clk` pin | 350 ps | 443.2 ps at SS, 357.9 ps at TT, 314.2 ps at FF over registers and macro clock pins, extracted; 495.1 ps from `scan_clk` in shift at SS (met at FF only) | release 2.0, `make clock-report` |
 | Clock skew | 80 ps | 96.9 ps at SS, 82.2 ps at TT, 76.6 ps at FF with the macro clock pins (met at FF only); the registers alone 62 ps at SS; the `ring_clk` tree 17 ps | release 2.0, `make clock-report` |
 | Port registers from the mean clock arrival | 50 ps | 32.5 ps at worst | release 2.0, sign-off `clocks` |
@@ -42,25 +49,26 @@ runs/release_2_0.rst; its sign-off figures are in runs/signoff.csv and its clock
 | Static IR drop | 3% per rail | 2.71% at worst with the bump model | release 2.0, sign-off `ir` |
 | Power | none set | 181.2 mW in the workload run (macros 135.3 mW as Liberty states it, estimate) | release 2.0, sign-off `power` |
 | Scan chains | 8 | 8 chains of 1,302 or 1,303 flops, flushed in the final netlist | release 2.0, `make scan-sim` |
-| Line and branch coverage | 90% | 99.2% lines, 98.6% branches | release 2.0, sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | release 2.0, sign-off `mutants` |
+| Line and branch coverage | 90% | 99.5% lines, 99.0% branches | CI trial, sign-off `coverage` (release 2.0: 99.2%, 98.6%) |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | CI trial and release 2.0, sign-off `mutants` |
 
 ## Using it
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the sign-off command's lock, design, bench,
-coverage and mutant checks, then synthesis, floorplan and placement, the floorplan and scan target check (and its bad
-input), and `signoff run --early` on the placed database.
+coverage and mutant checks, the reset structure run and its bad input, then synthesis, floorplan and placement, the
+floorplan and scan target check (and its bad input), and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
-| `make test` | The CI checks above, about 25 minutes on 8 cores |
+| `make test` | The CI checks above, about 30 minutes on 8 cores |
+| `make reset-structure`, `make reset-structure-selftest` | The resets test on the RTL with every subsystem reset watched for a change between clock edges, and the same on a copy with the untimed reset put back, which must fail |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
 | `make signoff` | Every stage from a clean checkout to the routed GDS, the Vt swap stage and the hold ECO, then `signoff run` and the project's own checks on the `hold` variant (3 h 11 min on 8 threads for release 2.0) |
-| `make eco-clock`, `make eco` | The ECO stages on the routed design: clock balance on its extraction, then setup and hold repair and a full reroute (not yet an improvement, see runs/clock_balance_eco.rst) |
+| `make eco-clock`, `make eco` | The ECO stages on the routed design: clock balance on its extraction, then setup and hold repair and a full reroute (not yet an improvement, run on the second full pass at commit 9f8ba2e, runs/clock_balance_eco.rst; outside the sign-off build and CI) |
 | `make signoff SIGNOFF_VARIANT=eco` | Sign-off of the design after the ECO stages |
 | `make eco-vt`, `make signoff SIGNOFF_VARIANT=vt` | Setup repair by Vt swaps on the routed design, which keeps every wire, and its sign-off |
 | `make eco-hold` | Hold repair on the Vt swap stage's design in both modes, routing again only the changed nets (the `hold` variant, which `make signoff` judges) |
-| `make eco-skew` | The skew ECO on the hold ECO's design: the balance's delay buffers on the latest clock branches get their SLVT flavour, which keeps every wire (the `skew` variant; not the signed-off one, since its sign-off misses hold in shift by 0.5 ps at FF on one functional input port, runs/clock_tree.rst) |
+| `make eco-skew` | The skew ECO on the hold ECO's design: the balance's delay buffers on the latest clock branches get their SLVT flavour, which keeps every wire (the `skew` variant; not the signed-off one, since its sign-off on the fifth full pass at commit 13f2db3 missed hold in shift by 0.5 ps at FF on one functional input port, runs/clock_tree.rst; outside the sign-off build and CI) |
 | `make views` | The hand-off views from the routed database: GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, and the SDC of both modes (`views/` holds the committed small ones) |
 | `make clock-report` | The clock report per unit and per macro, three corners, both modes (runs/clock_report.rst) |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, clock report, hold, SLVT, utilization and outline |
@@ -85,25 +93,39 @@ pictures, and `rumur` for the models. `build/` may be a link to a folder elsewhe
 | `signoff/` | Sign-off configuration, locked limits, bump model and the list of open items |
 | `doc/` | Specification, interface, integration notes, design review, model checking |
 | `runs/` | Run records, the table of runs and `signoff.csv` |
-| `tests/cases/` | Bad inputs for the project's own checks |
+| `tests/cases/` | Bad inputs for the project's own checks, and the patches that put back a mended RTL fault for the sign-off's `faults` check |
 
 ## RTL freeze
 
-The RTL is frozen at commit c99593b, after the fixes for the protocol model's counterexamples P1 and P2. The frozen
-outline is 269.46 x 224.64 um (1.1995:1) at 53.0% starting utilization, stated in the specification. Later RTL changes
-need a reason from a report, a review or a failing test.
+The RTL was frozen at commit c99593b, after the fixes for the protocol model's counterexamples P1 and P2. The frozen
+outline is a die of 269.46 x 224.64 um (1.1995:1) with a core of 265.14 x 220.32 um, at 53.0% starting utilization,
+stated in the specification. The flow sets that die and core, and the floorplan check holds both to it. Later RTL
+changes need a reason from a report, a review or a failing test. Since the freeze the RTL changed at commit 6c25add for
+three faults, each with its test and a `[[fault]]` patch: a replay read the store with no rail enabled, a rail that
+was down took bitmap reads from the other, and the reset's assertion reached flops untimed. The last one moves the
+edges of both resets and raises the minimum `rst_n` length to 16 cycles (Bohinj-LFS interface, section Clocks and
+resets).
 
 ## Status
 
-Closed: the specification and interface, the full RTL at size, the testbench with eleven runs and a random-start reset
+Closed: the specification and interface, the full RTL at size, the testbench with twelve runs and a random-start reset
 run, coverage and mutants in CI, the constraints of both modes, the flow from synthesis to GDS with the designed
 floorplan, pins, grid, scan chains and clock tree, the hand-off views (`make views`, held to the committed ones by the
 sign-off's `rebuilt` check), the clock report in both modes, release 1.0, the third full pass with the clock pin slew
 met, the fourth with hold repaired in both modes and the port registers within their bound, the fifth with SIGNOFF
 PASS, and release 2.0, which repeats the fifth from a clean checkout with SIGNOFF PASS. The rail pin groups were tried
-nearer the clock pin at placement and not kept (runs/rail_pins.rst).
+nearer the clock pin at placement and not kept (runs/rail_pins.rst). After release 2.0: three RTL faults mended with a
+test each and a `[[fault]]` patch that the bench catches, the reset structure run, the frozen die and core set by the
+flow and held by the floorplan check, and the interface and integration notes made exact on fourteen points.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, not yet in `signoff/pending` because no sign-off run has judged it:
+
+- The layout of the present RTL. The sixth full pass (runs/sixth_full_pass.rst) has its tree stage and global routing
+  (setup -11.2 ps, hold +9.8 ps in func at global routing) and was in detailed routing when this was written. The Vt
+  swap stage, the hold ECO, the hand-off views, `make signoff` with `--record` for runs/signoff.csv and the own checks
+  on it are still to come. Until then views/, runs/signoff.csv and runs/clock_report.rst are release 2.0's.
+
+Open in release 2.0, each listed in `signoff/pending` with its figure:
 
 - The clock tree misses insertion at SS (443.2 ps) and TT (357.9 ps) and skew at SS (96.9 ps) and TT (82.2 ps); it
   meets both at FF. The latest register without a delay buffer arrives at 426.0 ps at SS, twelve stages from the pin
@@ -112,7 +134,13 @@ Open, each listed in `signoff/pending` with its figure:
   insertion and 86.5 / 76.6 ps of skew at SS / TT on the same design, but its sign-off misses hold in shift by 0.5 ps
   at FF on one functional input port, so it is not the signed-off variant.
 
-Noticed and not yet acted on: the repair at global routing reads the stage's routes from SPEF, and at the end of the
+Noticed and not yet acted on: at `EB_DEPTH` 2, a bench built with `-DLFS_EB_DEPTH=2` (by hand, not in CI or
+sign-off) fails the `loss` run on the present RTL with "acknowledgment 13565 names a point that the delivered words
+passed over"; its cause is not traced. With more than four gaps open, as at 4% loss with the far end's
+`REPLAY_TIMEOUT` at 1024, `cum` falls behind the delivered words and the bench's check that a delivered word is
+acknowledged within 100 cycles fails, so the downrail run sets the far end's timeout to 64; this may be the same
+effect. The tree stage's setup repair took 49 minutes in the sixth full pass (1,172 endpoints, -176.8 ps at the
+bitmap macros' read address at the start, -25.9 ps at the end). The repair at global routing reads the stage's routes from SPEF, and at the end of the
 fifth pass's routing stage that read setup 12 ps better than the session's own estimate of the same routes. The hold
 ECO sets the shift budget on the scan inputs only; the functional input ports, which the shift constraints give the
 same budget, hold with 0.4 ps to spare at FF, and that is what the skew ECO breaks: run after it, with the budget on
@@ -121,4 +149,5 @@ object handle, not its name. One mutant survives with no better test: the config
 during a transfer, an outcome the interface leaves free. `make views-compare` ran on the fifth pass's database, whose
 layout release 2.0 repeats (doc/integration.rst).
 
-The figures above come from release 2.0 (hold variant) and the runs it records.
+The figures above come from release 2.0 (hold variant) and the runs it records, except where a row names the sixth
+full pass or the CI trial.
