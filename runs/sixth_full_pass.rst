@@ -67,6 +67,11 @@ At global routing (wire 1,026 mm, no overflow on any layer, M6 at 26%): func set
 the balance, -20.1 ps and +5.0 ps after the balance and repair (4,311 hold buffers in func, 695 more in shift, where
 the worst slack went from -36.8 to +10.0 ps), and -11.2 ps and +9.8 ps after the closing round, with no slew miss.
 
+.. figure:: pictures/sixth_full_pass_grt.png
+
+   The design at global routing (written as DEF from the routing stage's database): the frozen outline, the grid and
+   the macros as in release 2.0. Global routes are not in the DEF, so no signal wire is drawn.
+
 Detailed routing: 14,419 markers after the 0th pass (fifth pass 14,953), 1,434 after the 1st (1,639), 28 after the
 3rd, 23 after the 4th and 5th; the 6th pass (stubborn tiles) was running at 15:07. The fifth pass took 14 passes
 and 51 minutes to reach no marker.
