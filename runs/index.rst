@@ -268,12 +268,12 @@ are estimates.
      - 9,693 cells and 23,408 macros
      - release_2_0.rst
    * - sixth pass: the RTL after three mends (6c25add), frozen die and core set by the flow, make eco-hold from
-       synthesis (stopped in detailed routing by the end of the session)
-     - detailed routing
-     - -11.2 at global routing
-     - not read
-     - +9.8 in func at global routing
+       synthesis (stopped after detailed routing by the end of the session)
+     - routed, base variant
+     - -37.1 (-11.2 at global routing)
+     - -3,087
+     - -9.6 in func at FF (+9.8 at global routing)
      - 0
-     - 23 router markers after the 5th pass, still routing
+     - 0 router markers
      - not read
      - sixth_full_pass.rst

@@ -50,8 +50,8 @@ session had to land before the run ended, so this record stops where the run sto
      - 34:07
      - 3.8 GB
    * - detailed routing
-     - over 1:55 so far (started 13:12)
-     -
+     - 2:16:29
+     - 33.7 GB
 
 Synthesis gave 46,159 cells (45,763 for the RTL before the mends). The floorplan stage reported the frozen core of
 265.140 x 220.320 um at 53.0% with the scan flops counted, and the floorplan check passed on the placed design (53.5%
@@ -67,14 +67,27 @@ At global routing (wire 1,026 mm, no overflow on any layer, M6 at 26%): func set
 the balance, -20.1 ps and +5.0 ps after the balance and repair (4,311 hold buffers in func, 695 more in shift, where
 the worst slack went from -36.8 to +10.0 ps), and -11.2 ps and +9.8 ps after the closing round, with no slew miss.
 
-.. figure:: pictures/sixth_full_pass_grt.png
-
-   The design at global routing (written as DEF from the routing stage's database): the frozen outline, the grid and
-   the macros as in release 2.0. Global routes are not in the DEF, so no signal wire is drawn.
-
 Detailed routing: 14,419 markers after the 0th pass (fifth pass 14,953), 1,434 after the 1st (1,639), 28 after the
-3rd, 23 after the 4th and 5th; the 6th pass (stubborn tiles) was running at 15:07. The fifth pass took 14 passes
-and 51 minutes to reach no marker.
+3rd, 23 after the 4th and 5th, 8 after the 7th, 1 after the 9th and 10th, and none after the 11th. The fifth pass
+took 14 passes and 51 minutes to reach no marker; here the first pass shared the machine with the CI trial.
+
+The flow's final report of the routed ``base`` variant, on its own extraction (``6_timing_by_corner.rpt``)::
+
+    slow setup wns -37.1 tns -3087.0 hold wns 4.7 tns 0.0
+    fast setup wns 212.8 tns 0.0 hold wns -9.6 tns -47.0
+
+The worst setup path is of the family that bound the fifth pass (there +3.0 ps after the Vt swaps)::
+
+    Startpoint: u_receive.u_filter.scan_seq[1]$_DFF_P_
+    Endpoint: u_receive.u_filter.u_gaps.oldest_first[4]$_DFFE_PP_
+                                    -37.10   slack (VIOLATED)
+
+.. figure:: pictures/sixth_full_pass.png
+
+   The routed ``base`` variant of the sixth full pass, drawn from its DEF: the same floorplan as release 2.0.
+
+The Vt swap stage started on this database at 15:34 and the hold ECO was to follow; neither had ended when the
+session landed, and both runs ended with it.
 
 
 Verdicts
@@ -90,8 +103,9 @@ one mend in a copy, and its bench run failed.
 Figures
 -------
 
-Only the flow's own figures exist so far, above. The sign-off figures, the clock report and the design figures of this
-layout are still to come.
+Only the flow's own figures exist so far, above: setup -37.1 ps at SS and hold -9.6 ps at FF on the routed ``base``
+variant, before the Vt swaps and the hold ECO that closed the fifth pass from a similar start. The sign-off figures,
+the clock report and the design figures of this layout are still to come.
 
 What failed or was not checked
 ------------------------------
