@@ -268,10 +268,10 @@ are estimates.
      - 9,693 cells and 23,408 macros
      - release_2_0.rst
    * - sixth pass: the RTL after three mends (6c25add), frozen die and core set by the flow, make eco-hold from
-       synthesis (stopped after detailed routing by the end of the session)
-     - routed, base variant
-     - -37.1 (-11.2 at global routing)
-     - -3,087
+       synthesis, Vt swap stage (stopped in the hold ECO by the end of the session)
+     - Vt swap stage (vt variant)
+     - 0.0 (base variant -37.1, -11.2 at global routing)
+     - 0 (base -3,087)
      - -9.6 in func at FF (+9.8 at global routing)
      - 0
      - 0 router markers

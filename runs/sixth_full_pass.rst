@@ -86,8 +86,15 @@ The worst setup path is of the family that bound the fifth pass (there +3.0 ps a
 
    The routed ``base`` variant of the sixth full pass, drawn from its DEF: the same floorplan as release 2.0.
 
-The Vt swap stage started on this database at 15:34 and the hold ECO was to follow; neither had ended when the
-session landed, and both runs ended with it.
+The Vt swap stage (``make eco-vt``, on the stage's own extraction) found 244 endpoints below zero and made 62 swaps,
+with every wire kept (70,040 routed nets, none without a wire after), and read setup +0.02 ps after them. The flow's
+final report of the ``vt`` variant::
+
+    slow setup wns 0.0 tns 0.0 hold wns 4.7 tns 0.0
+    fast setup wns 212.8 tns 0.0 hold wns -9.6 tns -47.0
+
+The hold ECO, which repairs the -9.6 ps at FF in both modes, started after it and had not ended when the session
+landed, so the run ended with it.
 
 
 Verdicts
@@ -103,14 +110,14 @@ one mend in a copy, and its bench run failed.
 Figures
 -------
 
-Only the flow's own figures exist so far, above: setup -37.1 ps at SS and hold -9.6 ps at FF on the routed ``base``
-variant, before the Vt swaps and the hold ECO that closed the fifth pass from a similar start. The sign-off figures,
+Only the flow's own figures exist so far, above: setup met at SS (0.0 ps WNS, no TNS) and hold -9.6 ps at FF on the
+``vt`` variant, before the hold ECO. The sign-off figures,
 the clock report and the design figures of this layout are still to come.
 
 What failed or was not checked
 ------------------------------
 
-- The Vt swap stage, the hold ECO, the hand-off views, ``make signoff SIGNOFF_ARGS=--record`` and the own checks on
+- The hold ECO, the hand-off views, ``make signoff SIGNOFF_ARGS=--record`` and the own checks on
   this layout. views/, runs/signoff.csv and runs/clock_report.rst stay release 2.0's until then.
 - The four-state reset simulation of the new RTL ran on a flattened RTL netlist (Yosys) with empty cell models, not
   on a final netlist: it failed at the 8-cycle ``rst_n`` minimum and passed at 16 and 32 cycles, and from random

@@ -11,9 +11,9 @@ is flat, in ASAP7 at 1.0 GHz, about 46,000 cells after synthesis and 20 macros.
 
 The RTL changed after release 2.0 for three faults (commit 6c25add, section RTL freeze), so the present RTL has no
 signed-off layout yet. Its layout, the sixth full pass (runs/sixth_full_pass.rst), was built by `make eco-hold` from
-synthesis with the frozen outline through detailed routing, with no router marker and, before the Vt swaps and the
-hold ECO, setup -37.1 ps at SS and hold -9.6 ps at FF in the flow's final report. The Vt swap stage, the hold ECO,
-the hand-off views and the sign-off run are still to come. The picture and the figures below are those
+synthesis with the frozen outline through detailed routing (no router marker) and the Vt swap stage, whose 62 swaps
+took setup at SS from -37.1 ps to 0.0 ps in the flow's final report, with hold at -9.6 ps at FF before the hold ECO.
+The hold ECO, the hand-off views and the sign-off run are still to come. The picture and the figures below are those
 of release 2.0, the last layout with SIGNOFF PASS, of the RTL before the mends.
 
 Release 2.0 (runs/release_2_0.rst) is one `make signoff` from a clean checkout of commit 86d1280 on an empty build
@@ -122,9 +122,8 @@ flow and held by the floorplan check, and the interface and integration notes ma
 Open, not yet in `signoff/pending` because no sign-off run has judged it:
 
 - The layout of the present RTL. The sixth full pass (runs/sixth_full_pass.rst) is routed with no router marker; its
-  `base` variant reads setup -37.1 ps at SS and hold -9.6 ps at FF in the flow's final report. The Vt swap stage, the
-  hold ECO, the hand-off views, `make signoff` with `--record` for runs/signoff.csv and the own checks on it are
-  still to come. Until then views/, runs/signoff.csv and runs/clock_report.rst are release 2.0's.
+  `vt` variant reads setup 0.0 ps at SS and hold -9.6 ps at FF in the flow's final report. The hold ECO, the hand-off
+  views, `make signoff` with `--record` for runs/signoff.csv and the own checks on it are still to come. Until then views/, runs/signoff.csv and runs/clock_report.rst are release 2.0's.
 
 Open in release 2.0, each listed in `signoff/pending` with its figure:
 
