@@ -339,12 +339,13 @@ highest delivered. ``cum`` and ``hi`` start at 65,535 (nothing received). For a 
 
 Each sequence is delivered exactly once per link start, first copy wins. The filter keeps up to four open gaps below
 ``hi``. A jump that finds four gaps open is still delivered, and its gap is joined to the newest one, whose delivered
-words are then skipped as already seen. Words leave in the order in which their first
-copy left the buffers, so after a loss on one rail the other rail's copy can leave after later sequences. The
-decapsulator must restore the order from ``tun_rx_seq``. When ``tun_rx_active`` falls it must discard its ordering
-state, and when it rises the next link's words start at sequence 0. At most one word is delivered per cycle. A frame
-that fills a gap leaves before a new frame. When the same sequence heads both buffers in one cycle, rail A's copy is
-taken.
+words are then skipped as already seen. Once such a gap fills, ``cum`` passes over the delivered words in it one a
+cycle, so for that time ``ack_seq`` names a point below words that have already been delivered. Words leave in the order
+in which their first copy left the buffers, so after a loss on one rail the other rail's copy can leave after later
+sequences. The decapsulator must restore the order from ``tun_rx_seq``. When ``tun_rx_active`` falls it must discard its
+ordering state, and when it rises the next link's words start at sequence 0. At most one word is delivered per cycle. A
+frame that fills a gap leaves before a new frame. When the same sequence heads both buffers in one cycle, rail A's copy
+is taken.
 
 Register ring
 -------------

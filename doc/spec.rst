@@ -609,7 +609,7 @@ sends leaves the tunnel receive port once, with its sequence.
    * - loss
      - Single and recurring losses on either rail, skews 0 to 5 and 400, acknowledgment lag checked
    * - burst
-     - Bursts at full load up to and beyond the absorbed burst, at ``EB_DEPTH`` 2, 4 and 6
+     - Bursts at full load up to and beyond the absorbed burst, at ``EB_DEPTH`` 6
    * - failover
      - Cut of either rail in mid-traffic with ``(head - 1 - tail) mod 8 = 0``, latency checked against edge n + 10,
        standby loss, both rails down and recovery with the store kept, and outages of both rails of 3 to 100 cycles

@@ -134,20 +134,26 @@ Open in release 2.0, each listed in `signoff/pending` with its figure:
   insertion and 86.5 / 76.6 ps of skew at SS / TT on the same design, but its sign-off misses hold in shift by 0.5 ps
   at FF on one functional input port, so it is not the signed-off variant.
 
-Noticed and not yet acted on: at `EB_DEPTH` 2, a bench built with `-DLFS_EB_DEPTH=2` (by hand, not in CI or
-sign-off) fails the `loss` run on the present RTL with "acknowledgment 13565 names a point that the delivered words
-passed over"; its cause is not traced. With more than four gaps open, as at 4% loss with the far end's
-`REPLAY_TIMEOUT` at 1024, `cum` falls behind the delivered words and the bench's check that a delivered word is
-acknowledged within 100 cycles fails, so the downrail run sets the far end's timeout to 64; this may be the same
-effect. The tree stage's setup repair took 49 minutes in the sixth full pass (1,172 endpoints, -176.8 ps at the
-bitmap macros' read address at the start, -25.9 ps at the end). The repair at global routing reads the stage's routes from SPEF, and at the end of the
-fifth pass's routing stage that read setup 12 ps better than the session's own estimate of the same routes. The hold
-ECO sets the shift budget on the scan inputs only; the functional input ports, which the shift constraints give the
-same budget, hold with 0.4 ps to spare at FF, and that is what the skew ECO breaks: run after it, with the budget on
-every input, the hold ECO would repair it. The hold ECO's log names the scan inputs' reference register by the timer's
-object handle, not its name. One mutant survives with no better test: the configuration crossing's ring reset term
-during a transfer, an outcome the interface leaves free. `make views-compare` ran on the fifth pass's database, whose
-layout release 2.0 repeats (doc/integration.rst).
+Noticed and not yet acted on: at `EB_DEPTH` 2, a bench built with `-DLFS_EB_DEPTH=2` (by hand, not in CI or sign-off)
+fails the `loss` run with "acknowledgment N names a point that the delivered words passed over" (N moves with the seed).
+A trace of that build put the cause in the bench's checks, not in the RTL. At depth 2 no fill is absorbed at any skew
+(the absorbed burst is `min(L, s) <= EB_DEPTH - 2`, Bohinj-LFS specification, section Loss burst at full load), so each
+fill from rail B makes rail A drop its next word, whose copy comes back as a fill one skew later. These chains open more
+than four gaps, a jump is joined to the newest gap, and `cum` then passes over the joined gap's delivered words one a
+cycle (Bohinj-LFS interface, section Frames and control words). The port checker's acknowledgment checks do not allow
+for that lag, and the loss run's check of outstanding words 600 cycles after the losses does not allow for chains that
+outlive them. The same effect is why the downrail run sets the far end's `REPLAY_TIMEOUT` to 64: at 1024, with 4% loss,
+more than four gaps open. A bench that allows for joined gaps passed the loss run at depth 2 for eight seeds, and all
+twelve runs at depth 6, in that trace; it is not in the tree, and depth 2 is not built in CI. The tree stage's setup
+repair took 49 minutes in the sixth full pass (1,172 endpoints, -176.8 ps at the bitmap macros' read address at the
+start, -25.9 ps at the end). The repair at global routing reads the stage's routes from SPEF, and at the end of the
+fifth pass's routing stage that read setup 12 ps better than the session's own estimate of the same routes. The hold ECO
+sets the shift budget on the scan inputs only; the functional input ports, which the shift constraints give the same
+budget, hold with 0.4 ps to spare at FF, and that is what the skew ECO breaks: run after it, with the budget on every
+input, the hold ECO would repair it. The hold ECO's log names the scan inputs' reference register by the timer's object
+handle, not its name. One mutant survives with no better test: the configuration crossing's ring reset term during a
+transfer, an outcome the interface leaves free. `make views-compare` ran on the fifth pass's database, whose layout
+release 2.0 repeats (doc/integration.rst).
 
 The figures above come from release 2.0 (hold variant) and the runs it records, except where a row names the sixth
 full pass or the CI trial.
