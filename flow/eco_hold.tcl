@@ -17,6 +17,67 @@ source [file join [file dirname [info script]] eco_timing.tcl]
 load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
 eco_timing_on_extraction "Hold ECO"
 
+# The detailed router can stop with DRT-1231 on a pin without access point, on a net that the ECO
+# did not touch but whose wires it rips up near the changes, although pin access found a point
+# for every pin. In the sixth full pass this came on the SE pin of a scan flop in three rounds,
+# each time on another flop and net, and a net whose wires were taken off routed cleanly in the
+# next round. Each pin so named is added to the access file, and the stage stops; the next round,
+# in a new session, takes the wires off every net on that pin of that cell type.
+proc eco_detailed_route_access {arguments access_file} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set pins {}
+  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    lappend pins $pin
+  }
+  set pins [lsort -unique $pins]
+  if {$message ne "DRT-1231" || ![llength $pins]} {
+    error $message
+  }
+  set stream [open $access_file a]
+  foreach pin $pins {
+    puts $stream $pin
+  }
+  close $stream
+  utl::error FLW 1004 "Hold ECO: detailed routing stopped on [llength $pins] pins without access point;\
+    the nets on those pins of those cell types lose their wires in the next round"
+}
+
+# The nets on each pin of a cell type that the access file names.
+proc eco_access_nets {access_file} {
+  if {![file exists $access_file]} {
+    return {}
+  }
+  set stream [open $access_file]
+  set kinds {}
+  foreach pin [split [string trim [read $stream]] \n] {
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 1005 "Hold ECO: no cell for the access file's pin $pin"
+    }
+    dict set kinds [[$inst getMaster] getName] [string range $pin [expr {$slash + 1}] end] 1
+  }
+  close $stream
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $kinds $master]} continue
+    foreach terminal [dict keys [dict get $kinds $master]] {
+      set net [[$inst findITerm $terminal] getNet]
+      if {$net ne "NULL"} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  utl::report "Hold ECO: [llength [lsort -unique $nets]] nets on [dict size $kinds] cell types from the access file"
+  return $nets
+}
+
 # Each cell's nets, to find the nets whose pins change.
 set block [ord::get_db_block]
 proc eco_hold_nets {inst} {
@@ -104,11 +165,15 @@ foreach inst [$block getInsts] {
     lappend changed {*}[dict get $nets_before $name]
   }
 }
+# Nets on the pins that an earlier round of this stage found without an access point lose their
+# wires as well.
+set access_file [file join $::env(ECO_HOLD_OUT) access_pins.txt]
+lappend changed {*}[eco_access_nets $access_file]
 set cleared [eco_clear_wires [lsort -unique $changed]]
 utl::report "Hold ECO: [llength [lsort -unique $changed]] nets changed, wires of $cleared of them cleared"
 global_route -end_incremental -allow_congestion
 set arguments [eco_route_arguments eco_hold_drc.rpt]
-detailed_route {*}$arguments
+eco_detailed_route_access $arguments $access_file
 eco_antennas $arguments
 set unrouted 0
 foreach net [$block getNets] {

@@ -187,7 +187,11 @@ $(VT_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_vt.sha1
 # The last hold misses of the Vt swap stage's design are repaired on the routed design's
 # extraction (the swaps change no wire), and only the nets whose pins changed are routed again
 # (flow/eco_hold.tcl). The result is the fill stage of the variant hold, whose final report and
-# GDS the flow then makes.
+# GDS the flow then makes. A round that stops on pins without access point names them, and the
+# next round, from the start, also clears the wires of every net on those pins of those cell
+# types (at most eight rounds). The list
+# is kept while the stage's inputs stay the same, so a stopped stage resumes with it, and the
+# rounds are repeatable at the pinned thread count.
 HOLD_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/hold
 
 $(VT_RESULTS)/6_final.odb: $(VT_RESULTS)/6_final.gds
@@ -201,9 +205,16 @@ eco-hold: $(HOLD_RESULTS)/6_final.gds
 $(HOLD_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_hold.sha1
 	mkdir -p $(HOLD_RESULTS)
 	rm -f $(HOLD_RESULTS)/6_1_fill.odb $(HOLD_RESULTS)/6_1_fill.sdc
-	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=6_eco_hold \
-	  ECO_INPUT=../vt/6_final.odb ECO_INPUT_SDC=../vt/6_1_fill.sdc ECO_SPEF=$(ECO_RESULTS)/routed.spef \
-	  ECO_HOLD_OUT=$(HOLD_RESULTS)
+	if ! cmp -s $(BACKEND_STAMPS)/eco_hold.sha1 $(HOLD_RESULTS)/access_pins.sha1; then \
+	  rm -f $(HOLD_RESULTS)/access_pins.txt; cp $(BACKEND_STAMPS)/eco_hold.sha1 $(HOLD_RESULTS)/access_pins.sha1; fi
+	named=$$(cat $(HOLD_RESULTS)/access_pins.txt 2>/dev/null | wc -l); for round in 1 2 3 4 5 6 7 8; do \
+	  $(BACKEND) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=6_eco_hold_$$round \
+	    ECO_INPUT=../vt/6_final.odb ECO_INPUT_SDC=../vt/6_1_fill.sdc ECO_SPEF=$(ECO_RESULTS)/routed.spef \
+	    ECO_HOLD_OUT=$(HOLD_RESULTS) && break; \
+	  now=$$(cat $(HOLD_RESULTS)/access_pins.txt 2>/dev/null | wc -l); \
+	  if [ $$now -le $$named -o $$round -eq 8 ]; then exit 1; fi; \
+	  named=$$now; \
+	done
 	test -f $(HOLD_RESULTS)/6_1_fill.odb -a -f $(HOLD_RESULTS)/6_1_fill.sdc
 	$(BACKEND) FLOW_VARIANT=hold do-6_report
 	$(BACKEND) FLOW_VARIANT=hold do-gds
