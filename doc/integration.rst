@@ -216,12 +216,11 @@ built (Liberty figures within 1%), so they must be copied again after every chan
 
 The chip places the block from the LEF and plans its timing with the Liberty views. Timing at the chip's sign-off
 should read the netlist and the SPEF of each instance flat, with the SDC views applied to each instance, because the
-abstract leaves out what is listed below. The committed views come from the routed database of the fifth full pass,
-run B (the flow's hold variant, runs/fifth_full_pass.rst), whose sign-off run ends SIGNOFF PASS; release 2.0 repeats
-that layout from a clean checkout. That layout is of the RTL before the reset timing and the minimum ``rst_n`` length
-of section Resets, which the views of the next signed-off layout will follow. The clock tree's
-insertion and skew targets, which the sign-off command does not judge, are still missed at SS and TT, and stand in
-the sign-off pending list.
+abstract leaves out what is listed below. The committed views come from the routed database of the sixth full pass's ``vt`` variant
+(runs/sixth_full_pass.rst), the first layout of the present RTL, whose sign-off run misses hold by up to 16.6 ps
+because its hold ECO did not finish. Its hold figures, and with them the input and output hold arcs of the views,
+will change with the repaired layout. The clock tree's insertion and skew targets, which the sign-off command does
+not judge, are still missed at SS and TT, and stand in the sign-off pending list.
 
 Pin groups
 ~~~~~~~~~~
@@ -390,8 +389,8 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the block's registers, so the neighbours' port registers must
-be balanced to that arrival. On the fifth full pass's database (run B), with sign-off's extraction and the late
-derate, the mean arrival at the registers is (runs/clock_report.rst):
+be balanced to that arrival. On the sixth full pass's database (``vt`` variant), with sign-off's extraction and the
+late derate, the mean arrival at the registers is (runs/clock_report.rst):
 
 .. list-table::
    :header-rows: 1
@@ -401,21 +400,21 @@ derate, the mean arrival at the registers is (runs/clock_report.rst):
      - TT
      - FF
    * - ``clk``
-     - 412.0 ps
-     - 327.3 ps
-     - 281.8 ps
+     - 411.2 ps
+     - 328.4 ps
+     - 284.0 ps
    * - ``ring_clk``
-     - 425.4 ps
-     - 312.1 ps
-     - 246.7 ps
+     - 428.1 ps
+     - 313.9 ps
+     - 247.2 ps
    * - ``scan_clk`` (``shift``)
-     - 464.5 ps
-     - 362.8 ps
-     - 307.1 ps
+     - 463.8 ps
+     - 363.9 ps
+     - 309.2 ps
 
 These are that database's figures. The resolved SDC views name the mean arrival that their budgets refer to in a
-comment, on the views' own extraction (383.4 ps for ``clk`` at SS). The tree does not meet its targets at SS and TT
-yet (443.2 ps of insertion and 96.9 ps of skew at SS against 350 and 80; both met at FF), so they can change. The
+comment, on the views' own extraction. The tree does not meet its targets at SS and TT yet (446.3 ps of insertion and
+110.4 ps of skew at SS against 350 and 80; both met at FF), so they can change. The
 ``ring_clk`` tree is delayed to the core tree's arrival, so that both trees take ``scan_clk`` together in shift.
 The clock report gives insertion and skew per flop group and per macro.
 
@@ -426,8 +425,8 @@ The chip connects ``VDD`` and ``VSS`` from above, on the M9 straps, which run no
 added straps over the store. M8 carries the straps that join M9 to M7 and is given as pins too, but no connection is
 expected there. The IR-drop figure of the sign-off run rests on the bump model of the sign-off configuration, which
 feeds each supply at points on the M9 straps under 16 um bump pads at a 50 um pitch (section Supply above). On the
-fifth full pass (run B) it read 2.46% on ``VDD`` and 2.71% on ``VSS`` against the 3% limit (3.95% and 4.34% in the first,
-before the bitmap macros got a grid of their own), with the macro power estimated. A chip with sparser bumps over the block will see more drop.
+sixth full pass (``vt`` variant) it read 2.37% on ``VDD`` and 2.84% on ``VSS`` against the 3% limit (3.95% and 4.34% in
+the first, before the bitmap macros got a grid of their own), with the macro power estimated. A chip with sparser bumps over the block will see more drop.
 
 Resets, rail skew and guard time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -454,7 +453,9 @@ On the fifth full pass's database (run B, hold variant): ``make views-commit`` a
 ``rebuilt`` check passed on the views with the database hash; then ``make views`` again with the DEF hash,
 ``make views-commit`` and ``make views-compare``, whose figures are in the table above. Release 2.0
 (runs/release_2_0.rst), built from a clean checkout, gave the same layout, and its sign-off run's ``rebuilt`` check
-passed on these committed views.
+passed on those views. On the sixth full pass's database (``vt`` variant): ``make views-commit SIGNOFF_VARIANT=vt``
+and the full sign-off run of that variant, whose ``rebuilt`` check passed on the views committed now;
+``make views-compare`` was not run on it.
 
 The kit has only a typical Liberty view of the SRAM macros, applied with a 10% derate, and the project supplies its own
 model of ``fakeregfile_64x64``. Every timing figure in the hand-off that involves a macro, including the block's Liberty

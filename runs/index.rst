@@ -268,12 +268,13 @@ are estimates.
      - 9,693 cells and 23,408 macros
      - release_2_0.rst
    * - sixth pass: the RTL after three mends (6c25add), frozen die and core set by the flow, make eco-hold from
-       synthesis, Vt swap stage (stopped in the hold ECO by the end of the session)
-     - Vt swap stage (vt variant)
-     - 0.0 (base variant -37.1, -11.2 at global routing)
+       synthesis and the Vt swap stage; the hold ECO's detailed routing stops on pins without access point
+       (DRT-1231), so the vt variant is signed off: SIGNOFF FAIL on hold alone
+     - Vt swap stage (vt variant), sign-off
+     - +0.0 (base variant -37.1, -11.2 at global routing)
      - 0 (base -3,087)
-     - -9.6 in func at FF (+9.8 at global routing)
+     - -16.6 in shift at SS, -9.6 in func at FF (+9.8 at global routing)
      - 0
      - 0 router markers
-     - not read
+     - 9,875 cells and 23,408 macros
      - sixth_full_pass.rst

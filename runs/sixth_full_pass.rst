@@ -29,7 +29,7 @@ What was run
 threads, started at 10:33 from the tree that was then committed as 2d78cb2 and 6c25add (the stamps hold the inputs'
 content, and later commits touched no stage input). A testbench helper's simulations ran beside global placement, and
 a CI trial beside global and detailed routing, so the stage times below are longer than an unshared run's. The
-session had to land before the run ended, so this record stops where the run stood.
+hold ECO ran again later from the kept build folder (section Hold ECO).
 
 .. list-table::
    :header-rows: 1
@@ -93,33 +93,132 @@ final report of the ``vt`` variant::
     slow setup wns 0.0 tns 0.0 hold wns 4.7 tns 0.0
     fast setup wns 212.8 tns 0.0 hold wns -9.6 tns -47.0
 
-The hold ECO, which repairs the -9.6 ps at FF in both modes, started after it and had not ended when the session
-landed, so the run ended with it.
+Hold ECO
+--------
+
+The hold ECO (``make eco-hold``, on the ``vt`` variant, from the kept build folder) placed 58 hold buffers in func
+and 4 more for the scan input ports in shift, which took the worst hold slack on its extraction from -10.85 ps to
++3.14 ps, and cleared the wires of the 89 changed nets that had any. Its detailed routing never finished. In every
+attempt the router stopped with DRT-1231, "Pin ... does not have access point", on a pin of a flop that the ECO had
+not touched, on a net whose wires it had ripped up near the changes. Pin access on the legalised ECO database (a
+trial that stopped before detailed routing) found access points for every pin of every standard cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets cleared
+     - Where the router stopped
+     - Pin
+   * - the stage of commit 65c08a7, and round 1 of a version that cleared only the named nets
+     - 89
+     - about half way through the 0th pass (72 markers)
+     - ``u_receive.u_buffer_b.g_slot[0].g_slice[2].slice_word[8]`` SE
+   * - round 2 of that version, the pin's net cleared too
+     - 90
+     - near the end of the 0th pass
+     - ``u_receive.u_buffer_b.g_slot[5].g_slice[5].slice_word[33]`` SE
+   * - round 3, both nets cleared
+     - 91
+     - 1st pass (0th pass: 241 markers in 23:31)
+     - ``u_transmit.u_store.g_channel[1].g_slice[6].write_slice[14]`` SE
+   * - commit a853c45: every net on the SE pin of the scan flop type (532 nets)
+     - 610
+     - 2nd pass (0th pass: 5,021 markers in 27:38; 1st pass: 500)
+     - ``u_receive.u_buffer_a.g_slot[4].g_slice[3].slice_word[32]`` D
+
+The last attempt began from its first round's named pin, which the two earlier first rounds had found identically,
+so that round was not run again. Its next round would have cleared every net on a D pin of that flop type, most of
+the design, and was stopped: with each round taking 35 to 60 minutes, the session could no longer finish a hold ECO
+and its sign-off. The cause of DRT-1231 on untouched pins is not found. Clearing a named net let that net route, and each round then stopped on another pin.
+Pin access run on the ``vt`` database in a session of its own gave the first named SE pin one access point, at the
+east end of the pin (1,215 nm into the mirrored cell), while the routed wire of its net meets the pin at the west
+end, about 220 nm into the cell. The third SE pin, also in a mirrored cell, reads the same; for the second, in an
+unmirrored cell, the point and the wire agree. So pin access on a routed database may choose other points than the
+routing stage did, and a net that the router rips up is then left with a pin whose only point it cannot use. This
+was read on four pins and not tested further.
+
+The sign-off below therefore judges the ``vt`` variant, with the hold misses that the hold ECO was to repair.
 
 
 Verdicts
 --------
 
-No sign-off run has judged this layout yet. The function checks ran in the CI trial of commit 30914f7 on the present
-RTL (``.ci/run`` on a clean clone with an empty ``HOME``, exit 0): design, bench (17 of 17 items, the 12 runs at
-256 Gb/s), coverage (99.5% of lines, 99.0% of branches) and mutants (30 of 30, 19 of 20 in control logic) passed,
-with the reset structure run and its self-test, the placement, the floorplan check and its bad case, and
-``signoff run --early``. ``signoff run --only faults`` passed 3 of 3 on the tree of commit 30914f7 (277 s): each patch of tests/cases put back
-one mend in a copy, and its bench run failed.
+``make views-commit SIGNOFF_VARIANT=vt`` wrote the hand-off views of the ``vt`` variant (DEF sha1 7c003bcfaf42), and
+``make signoff SIGNOFF_VARIANT=vt SIGNOFF_ARGS=--record`` judged it: SIGNOFF FAIL, 29 checks passed, ``slack`` failed,
+and frozen, antenna, levels and record had nothing to judge. ``rebuilt`` passed on the new views, and ``faults`` caught
+all three patches. The ``slack`` items that fail are all hold::
+
+    fail hold/func/SS: -0.01183 ns (at least 0), scan_in[6] to u_transmit.u_store.g_channel[1].g_slice[5].read_slice[10]$_DFF_P_/SI; 2 of 25086 endpoints miss
+    fail hold/func/FF: -0.009636 ns (at least 0), u_transmit.u_store.g_channel[0].g_slice[0].read_slice[19]$_DFF_P_/QN to u_transmit.u_failover.u_replays.count[11]$_SDFFE_PP0P_/SI; 19 of 25086 endpoints miss
+    fail hold/shift/SS: -0.01657 ns (at least 0), scan_in[6] to u_transmit.u_store.g_channel[1].g_slice[5].read_slice[10]$_DFF_P_/SI; 4 of 25085 endpoints miss
+    fail hold/shift/FF: -0.011589 ns (at least 0), scan_in[6] to u_transmit.u_store.g_channel[1].g_slice[5].read_slice[10]$_DFF_P_/SI; 66 of 25085 endpoints miss
+
+These are the misses that the hold ECO repairs on its extraction, and they stand in signoff/pending under
+``bohinj_lfs:slack:hold/*``. runs/signoff.csv holds this run's figures.
 
 Figures
 -------
 
-Only the flow's own figures exist so far, above: setup met at SS (0.0 ps WNS, no TNS) and hold -9.6 ps at FF on the
-``vt`` variant, before the hold ECO. The sign-off figures,
-the clock report and the design figures of this layout are still to come.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.0, hold variant
+     - Sixth pass, vt variant
+   * - setup, func, SS
+     - +3.0 ps
+     - +0.0 ps (18 fs)
+   * - hold, worst of both modes and three corners
+     - +0.4 ps (shift, FF)
+     - -16.6 ps (shift, SS); func -11.8 / -7.1 / -9.6 ps at SS / TT / FF
+   * - slew, capacitance, fanout
+     - none over
+     - none over
+   * - port registers from the mean arrival; clock pin slew at TT
+     - 32.5 ps; 27.7 ps
+     - 21.6 ps (FF), 19.8 ps (SS); 24.8 ps
+   * - static IR drop, VDD / VSS
+     - 2.46% / 2.71%
+     - 2.37% / 2.84%
+   * - cell area, wire length, power (workload)
+     - 9,693 um2, 911 mm, 181.2 mW
+     - 9,875 um2, 921 mm, 181.9 mW
+   * - cells after synthesis (sign-off ``size``)
+     - 45,763
+     - 46,139
+   * - coverage, mutants
+     - 99.2 / 98.6%, 30 of 30 and 19 of 20
+     - 99.5 / 99.0% lines / branches, 30 of 30 and 19 of 20
+
+Own checks (``make own-checks`` within ``make signoff``, on the ``vt`` variant): scan shift simulation PASS (8 chains
+of 1,303 or 1,304 flops, 1,561 cycles), four-state reset simulation PASS (16 and 32 cycles from the unknown state, 16
+cycles from four random states), design figures PASS (hold buffers 7.88% of the cell area, SLVT 10.77% of cells,
+53.05% at the start and 56.98% routed, outline 1.1995), clock report FAIL, as in release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mode
+     - Insertion SS / TT / FF (ps)
+     - Skew SS / TT / FF (ps)
+   * - ``clk``, func
+     - 446.3 / 364.3 / 320.3
+     - 110.4 / 88.0 / 76.1
+   * - ``ring_clk``, func
+     - 433.9 / 319.0 / 252.2
+     - 10.4 / 9.3 / 8.9
+   * - ``scan_clk``, shift
+     - 498.1 / 400.5 / 347.3
+     - 110.4 / 88.0 / 76.1
+
+The earliest clock pin at SS is bitmap bank 3's read clock at 335.9 ps, 62.6 ps ahead of its registers' mean (the
+plan allows 40), and it sets the skew; release 2.0 read 96.9 ps of skew at SS, set by a store macro at 346.3 ps.
 
 What failed or was not checked
 ------------------------------
 
-- The hold ECO, the hand-off views, ``make signoff SIGNOFF_ARGS=--record`` and the own checks on
-  this layout. views/, runs/signoff.csv and runs/clock_report.rst stay release 2.0's until then.
-- The four-state reset simulation of the new RTL ran on a flattened RTL netlist (Yosys) with empty cell models, not
-  on a final netlist: it failed at the 8-cycle ``rst_n`` minimum and passed at 16 and 32 cycles, and from random
-  state.
-- The bench built at ``EB_DEPTH`` 2 (by hand) fails the ``loss`` run on the present RTL, untraced.
+- Hold: the hold ECO did not finish (section Hold ECO), so the judged variant misses hold in both modes at every
+  corner, and the layout is not signed off.
+- The views are the ``vt`` variant's and carry those hold figures.
+- ``make views-compare`` was not run on this database.

@@ -7,14 +7,17 @@ watch each rail, and when one fails the block replays everything unacknowledged 
 both rails, removes duplicates with a seen-bitmap in 4 SRAMs and hands each word to the decapsulator once. The block
 is flat, in ASAP7 at 1.0 GHz, about 46,000 cells after synthesis and 20 macros.
 
-![Routed block, release 2.0](runs/pictures/release_2_0.png)
+![Routed block, sixth full pass](runs/pictures/sixth_full_pass.png)
 
 The RTL changed after release 2.0 for three faults (commit 6c25add, section RTL freeze), so the present RTL has no
 signed-off layout yet. Its layout, the sixth full pass (runs/sixth_full_pass.rst), was built by `make eco-hold` from
-synthesis with the frozen outline through detailed routing (no router marker) and the Vt swap stage, whose 62 swaps
-took setup at SS from -37.1 ps to 0.0 ps in the flow's final report, with hold at -9.6 ps at FF before the hold ECO.
-The hold ECO, the hand-off views and the sign-off run are still to come. The picture and the figures below are those
-of release 2.0, the last layout with SIGNOFF PASS, of the RTL before the mends.
+synthesis with the frozen outline through detailed routing (no router marker) and the Vt swap stage. The hold ECO
+repairs its hold misses with 62 buffers, but its detailed routing stops on untouched flop pins without an access
+point (DRT-1231), so the layout judged is the `vt` variant, before the hold ECO. `make signoff SIGNOFF_VARIANT=vt
+SIGNOFF_ARGS=--record` on it ends SIGNOFF FAIL, 29 checks passed, with only `slack` failing: setup is met (+0.0 ps at
+SS) and hold misses by up to 16.6 ps (shift, SS), listed in `signoff/pending`. The hand-off views and runs/signoff.csv
+are this variant's. The picture above is the sixth full pass's routed design, whose wires the `vt` variant keeps. Release 2.0, of the
+RTL before the mends, is the last layout with SIGNOFF PASS.
 
 Release 2.0 (runs/release_2_0.rst) is one `make signoff` from a clean checkout of commit 86d1280 on an empty build
 folder, in 3 h 11 min at the flow's 8 threads. It ends **SIGNOFF PASS**, 29 checks passed, on the `hold` variant: the
@@ -27,31 +30,32 @@ pass.
 ## Targets
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% derates unless a row says otherwise. Figures that involve the
-macros rest on their typical-only views and are estimates. "Release 2.0" is the `hold` variant built by
-runs/release_2_0.rst, of the RTL before the mends; its sign-off figures are in runs/signoff.csv and its clock report
-in runs/clock_report.rst. "CI trial" is `.ci/run` on a clean clone of commit 30914f7, the present RTL.
+macros rest on their typical-only views and are estimates. "Sixth pass" is the `vt` variant of
+runs/sixth_full_pass.rst, the present RTL, whose sign-off figures are in runs/signoff.csv and whose clock report is
+runs/clock_report.rst. "Release 2.0" is the `hold` variant built by runs/release_2_0.rst, of the RTL before the
+mends. "CI trial" is `.ci/run` on a clean clone of commit fce440d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 256 Gb/s | 256 Gb/s | CI trial and release 2.0, sign-off `bench` (`workload`) |
-| Core clock, setup at SS | 1.0 GHz | +3.0 ps WNS on the routed design | release 2.0, sign-off |
-| Hold, func and shift | 0 | met at every corner: +2.1 ps in func at FF, +0.4 ps in shift at FF (a functional input port) | release 2.0, sign-off |
+| Throughput | 256 Gb/s | 256 Gb/s | sixth pass and CI trial, sign-off `bench` (`workload`) |
+| Core clock, setup at SS | 1.0 GHz | +0.0 ps WNS on the routed design (release 2.0: +3.0 ps) | sixth pass, sign-off |
+| Hold, func and shift | 0 | missed: -16.6 ps in shift at SS (a scan input), -9.6 ps on 19 endpoints in func at FF, in `signoff/pending`; release 2.0 met it at every corner (+0.4 ps in shift at FF) | sixth pass, sign-off |
 | Failover latency, rail-down register to survivor pins | 8 cycles | 6 cycles worst case (edge n+8 after the report at the pins) | bench `failover`, CI trial |
 | Bitmap read-modify-write with forwarding | 2 cycles | 2 cycles, RTL assertions held in every bench run | bench, all runs |
-| Cells | about 50,000 | 46,159 after synthesis with `EB_DEPTH` 6 (release 2.0: 45,763, and 64,729 placed cells in the routed design) | sixth full pass, synthesis report; release 2.0, sign-off `size` and `placement` |
-| Outline | 1.2:1, 53% start | 269.46 x 224.64 um (1.1995), frozen; 53.0% at the start in the sixth full pass's floorplan (53.5% with the tap cells); release 2.0: 53.0% at the start, 56.7% routed (cell and macro area over the core) | sixth full pass, floorplan log and floorplan check; release 2.0, `make design-figures` |
-| Clock insertion from the `clk` pin | 350 ps | 443.2 ps at SS, 357.9 ps at TT, 314.2 ps at FF over registers and macro clock pins, extracted; 495.1 ps from `scan_clk` in shift at SS (met at FF only) | release 2.0, `make clock-report` |
-| Clock skew | 80 ps | 96.9 ps at SS, 82.2 ps at TT, 76.6 ps at FF with the macro clock pins (met at FF only); the registers alone 62 ps at SS; the `ring_clk` tree 17 ps | release 2.0, `make clock-report` |
-| Port registers from the mean clock arrival | 50 ps | 32.5 ps at worst | release 2.0, sign-off `clocks` |
-| Clock pin slew at TT | 60 ps | 27.7 ps | release 2.0, sign-off `clocks` |
-| Hold buffers | under 10% of cell area | 7.23% | release 2.0, `make design-figures` |
-| SLVT share | at most 35% of cells | 10.30% | release 2.0, `make design-figures` |
-| Routing layers | M1 to M7, supply M8 and M9 | signals on M2 to M7, no router markers, no short | release 2.0, sign-off `routing` |
-| Static IR drop | 3% per rail | 2.71% at worst with the bump model | release 2.0, sign-off `ir` |
-| Power | none set | 181.2 mW in the workload run (macros 135.3 mW as Liberty states it, estimate) | release 2.0, sign-off `power` |
-| Scan chains | 8 | 8 chains of 1,302 or 1,303 flops, flushed in the final netlist | release 2.0, `make scan-sim` |
-| Line and branch coverage | 90% | 99.5% lines, 99.0% branches | CI trial, sign-off `coverage` (release 2.0: 99.2%, 98.6%) |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | CI trial and release 2.0, sign-off `mutants` |
+| Cells | about 50,000 | 46,139 after synthesis with `EB_DEPTH` 6 (release 2.0: 45,763) | sixth pass, sign-off `size` |
+| Outline | 1.2:1, 53% start | 269.46 x 224.64 um (1.1995), frozen; 53.05% at the start, 56.98% routed (cell and macro area over the core) | sixth pass, `make design-figures` and the floorplan check |
+| Clock insertion from the `clk` pin | 350 ps | 446.3 ps at SS, 364.3 ps at TT, 320.3 ps at FF over registers and macro clock pins, extracted; 498.1 ps from `scan_clk` in shift at SS (met at FF only; release 2.0: 443.2 ps at SS) | sixth pass, `make clock-report` |
+| Clock skew | 80 ps | 110.4 ps at SS, 88.0 ps at TT, 76.1 ps at FF with the macro clock pins (met at FF only; release 2.0: 96.9 ps at SS); the `ring_clk` tree 10.4 ps | sixth pass, `make clock-report` |
+| Port registers from the mean clock arrival | 50 ps | 21.6 ps at worst (FF) | sixth pass, sign-off `clocks` |
+| Clock pin slew at TT | 60 ps | 24.8 ps | sixth pass, sign-off `clocks` |
+| Hold buffers | under 10% of cell area | 7.88% | sixth pass, `make design-figures` |
+| SLVT share | at most 35% of cells | 10.77% | sixth pass, `make design-figures` |
+| Routing layers | M1 to M7, supply M8 and M9 | signals on M2 to M7, no router markers, no short | sixth pass, sign-off `routing` |
+| Static IR drop | 3% per rail | 2.84% at worst (VSS) with the bump model | sixth pass, sign-off `ir` |
+| Power | none set | 181.9 mW in the workload run (macros as Liberty states them, estimate) | sixth pass, sign-off `power` |
+| Scan chains | 8 | 8 chains of 1,303 or 1,304 flops, flushed in the final netlist (1,561 cycles) | sixth pass, `make scan-sim` |
+| Line and branch coverage | 90% | 99.5% lines, 99.0% branches | sixth pass and CI trial, sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | sixth pass and CI trial, sign-off `mutants` |
 
 ## Using it
 
@@ -64,7 +68,7 @@ floorplan and scan target check (and its bad input), and `signoff run --early` o
 | `make test` | The CI checks above, about 30 minutes on 8 cores |
 | `make reset-structure`, `make reset-structure-selftest` | The resets test on the RTL with every subsystem reset watched for a change between clock edges, and the same on a copy with the untimed reset put back, which must fail |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make signoff` | Every stage from a clean checkout to the routed GDS, the Vt swap stage and the hold ECO, then `signoff run` and the project's own checks on the `hold` variant (3 h 11 min on 8 threads for release 2.0) |
+| `make signoff` | Every stage from a clean checkout to the routed GDS, the Vt swap stage and the hold ECO, then `signoff run` and the project's own checks on the `hold` variant (3 h 11 min on 8 threads for release 2.0). On the present RTL the hold ECO does not finish, and `make signoff SIGNOFF_VARIANT=vt` judges the design before it |
 | `make eco-clock`, `make eco` | The ECO stages on the routed design: clock balance on its extraction, then setup and hold repair and a full reroute (not yet an improvement, run on the second full pass at commit 9f8ba2e, runs/clock_balance_eco.rst; outside the sign-off build and CI) |
 | `make signoff SIGNOFF_VARIANT=eco` | Sign-off of the design after the ECO stages |
 | `make eco-vt`, `make signoff SIGNOFF_VARIANT=vt` | Setup repair by Vt swaps on the routed design, which keeps every wire, and its sign-off |
@@ -119,20 +123,24 @@ nearer the clock pin at placement and not kept (runs/rail_pins.rst). After relea
 test each and a `[[fault]]` patch that the bench catches, the reset structure run, the frozen die and core set by the
 flow and held by the floorplan check, and the interface and integration notes made exact on fourteen points.
 
-Open, not yet in `signoff/pending` because no sign-off run has judged it:
+Open in the sixth full pass, each listed in `signoff/pending` with its figure:
 
-- The layout of the present RTL. The sixth full pass (runs/sixth_full_pass.rst) is routed with no router marker; its
-  `vt` variant reads setup 0.0 ps at SS and hold -9.6 ps at FF in the flow's final report. The hold ECO, the hand-off
-  views, `make signoff` with `--record` for runs/signoff.csv and the own checks on it are still to come. Until then views/, runs/signoff.csv and runs/clock_report.rst are release 2.0's.
+- Hold. The `vt` variant misses hold in both modes at every corner, by up to 16.6 ps (shift, SS, at a scan input)
+  and 9.6 ps in func at FF. The hold ECO (`make eco-hold`) repairs them on its extraction with 62 buffers, but its
+  detailed routing stops with DRT-1231 on a flop pin that the ECO did not touch, a new one in each round; clearing
+  the named nets, or every net on the scan flops' SE pins, moved the stop elsewhere (runs/sixth_full_pass.rst,
+  section Hold ECO). Pin access on the routed database put the only access point of such a pin away from where its
+  routed wire meets it, which the next attempt should test. The stage keeps its retry rounds (commit a853c45); on this
+  design its third round would clear the wires of nearly every net on a flop's D pin, and it was not run.
+- The clock tree misses insertion at SS (446.3 ps) and TT (364.3 ps) and skew at SS (110.4 ps) and TT (88.0 ps); it
+  meets both at FF. The earliest clock pin, bitmap bank 3's read clock at 335.9 ps at SS, leads its registers by
+  62.6 ps and sets the skew (runs/clock_report.rst).
 
-Open in release 2.0, each listed in `signoff/pending` with its figure:
-
-- The clock tree misses insertion at SS (443.2 ps) and TT (357.9 ps) and skew at SS (96.9 ps) and TT (82.2 ps); it
-  meets both at FF. The latest register without a delay buffer arrives at 426.0 ps at SS, twelve stages from the pin
-  (runs/clock_path.rst), and the balance's padded branches reach 443.2 ps; the earliest macro clock pin (346.3 ps)
-  sets the skew. The skew ECO (`make eco-skew`, runs/clock_tree.rst) brings the `clk` figures to 432.8 / 352.4 ps of
-  insertion and 86.5 / 76.6 ps of skew at SS / TT on the same design, but its sign-off misses hold in shift by 0.5 ps
-  at FF on one functional input port, so it is not the signed-off variant.
+In release 2.0 the clock tree missed the same targets (443.2 / 357.9 ps of insertion and 96.9 / 82.2 ps of skew at
+SS / TT). The latest register without a delay buffer arrived at 426.0 ps at SS, twelve stages from the pin
+(runs/clock_path.rst). The skew ECO (`make eco-skew`, runs/clock_tree.rst) brought those figures to 432.8 / 352.4 ps
+and 86.5 / 76.6 ps on that design, but its sign-off missed hold in shift by 0.5 ps at FF on one functional input
+port, so it was not the signed-off variant.
 
 Noticed and not yet acted on: at `EB_DEPTH` 2, a bench built with `-DLFS_EB_DEPTH=2` (by hand, not in CI or sign-off)
 fails the `loss` run with "acknowledgment N names a point that the delivered words passed over" (N moves with the seed).
@@ -155,5 +163,5 @@ handle, not its name. One mutant survives with no better test: the configuration
 transfer, an outcome the interface leaves free. `make views-compare` ran on the fifth pass's database, whose layout
 release 2.0 repeats (doc/integration.rst).
 
-The figures above come from release 2.0 (hold variant) and the runs it records, except where a row names the sixth
-full pass or the CI trial.
+The figures above come from the sixth full pass (`vt` variant) and the runs it records, except where a row names
+release 2.0 or the CI trial.
