@@ -121,7 +121,8 @@ met, the fourth with hold repaired in both modes and the port registers within t
 PASS, and release 2.0, which repeats the fifth from a clean checkout with SIGNOFF PASS. The rail pin groups were tried
 nearer the clock pin at placement and not kept (runs/rail_pins.rst). After release 2.0: three RTL faults mended with a
 test each and a `[[fault]]` patch that the bench catches, the reset structure run, the frozen die and core set by the
-flow and held by the floorplan check, and the interface and integration notes made exact on fourteen points.
+flow and held by the floorplan check, the interface and integration notes made exact on fourteen points, and the
+sixth full pass, the layout of the present RTL, through sign-off of its `vt` variant with new views.
 
 Open in the sixth full pass, each listed in `signoff/pending` with its figure:
 
