@@ -51,9 +51,10 @@ Resets
 
 ``rst_n`` must be held for at least 16 cycles of ``clk`` and ``ring_rst_n`` for at least 4 cycles of ``ring_clk``.
 Both are synchronized inside the block, for the assertion as well as the release, so no chip-level timing is needed.
-Each takes effect at the third edge of its clock after the pin falls and ends at the fourth after it rises. At power-on
-both must be asserted together. Either reset may be applied alone, in mid-traffic, and both may be applied together in
-any order.
+Each takes effect at the third edge of its clock after the pin falls (the fourth if it falls within a flop's setup
+time of the first) and acts until the fourth edge after it rises (the fifth if it rises within a flop's setup time of
+the first). At power-on both must be asserted together. Either reset may be applied alone, in mid-traffic, and both
+may be applied together in any order.
 
 - A core reset alone loses every unacknowledged word in both directions and restarts the link at both ends. The block
   does not recover those words, so the tunnel layer above must. The far end's block sees a late ``init`` and restarts

@@ -47,15 +47,17 @@ Each reset acts on its own domain alone, and each clock must run while its reset
        counters and the core's copy of the configuration (defaults). All unacknowledged words are lost. The reset
        takes effect at the third ``clk`` edge after ``rst_n`` falls, or at the fourth if it falls within a flop's
        setup time of the first. From that edge until the link is active again, ``tun_tx_ready``, ``tun_rx_valid``,
-       ``tun_rx_active`` and the rails' frame valids are 0. Every rail output is 0 from the same edge until the fourth
-       edge after ``rst_n`` rises, so the far end sees control words whose CRC fails, and no beats. The ring node keeps
+       ``tun_rx_active`` and the rails' frame valids are 0. Each rail's valid, its control fields and ``ctl_crc``
+       are 0 from the same edge until the fourth edge after ``rst_n`` rises (the fifth if it rises within a flop's
+       setup time of the first), so the far end sees control words whose CRC fails, and no beats. The ring node keeps
        running and its shadows keep their values. When the core leaves reset it asks the ring for its configuration,
        and the link does not leave ``QUIET`` until that configuration has arrived.
    * - ``ring_rst_n``
      - 4 cycles of ``ring_clk``
      - The ring node and the shadows return to their reset state, so every writable register reads its default. From
        the third ``ring_clk`` edge after ``ring_rst_n`` falls (the fourth if it falls within a flop's setup time of the
-       first) to the fourth edge after it rises, every ``ring_out_*`` field is 0 and packets that arrive are lost.
+       first) to the fourth edge after it rises (the fifth if it rises within a flop's setup time of the first), every
+       ``ring_out_*`` field is 0 and packets that arrive are lost.
        After the reset the node sends the default configuration to the core, which takes it within the bound of the
        register section. The link is not otherwise disturbed.
 

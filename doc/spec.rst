@@ -123,7 +123,8 @@ Core reset:
   subsystem copies at the second, and the control flops of the core are reset at the third. If ``rst_n`` falls within
   a flop's setup time of the first edge, the assertion flop may resolve late and every step comes one edge later. After
   ``rst_n`` rises the synchronizer takes two edges, the assertion flop one and the copies one more, so the control
-  flops are reset at each edge from the third after ``rst_n`` falls to the fourth after it rises.
+  flops are reset at each edge from the third after ``rst_n`` falls to the fourth after it rises (the fifth if it rises
+  within a flop's setup time of the first).
 - The length is set by power-on, where both resets are asserted together and every flop starts at a random value. The
   ring side's request of the configuration crossing is reset at the third ``ring_clk`` edge after ``ring_rst_n`` falls,
   16 ns later at the latest. The core's request synchronizer is released at the fourth edge after ``rst_n`` rises and
@@ -147,7 +148,8 @@ Core reset:
 Ring reset:
 
 - The ring domain has an assertion flop and one reset flop after its synchronizer. Its flops are reset at each
-  ``ring_clk`` edge from the third after ``ring_rst_n`` falls (fourth at the latest) to the fourth after it rises.
+  ``ring_clk`` edge from the third after ``ring_rst_n`` falls (fourth at the latest) to the fourth after it rises
+  (fifth at the latest).
 - The configuration crossing is the case to check. The ring side drops its request at the third edge, 16 ns after
   ``ring_rst_n`` falls at the latest. The core sees that within two ``clk`` edges and drops its acknowledge at the third,
   so the core stops capturing within about 19 ns. The ring side's acknowledge synchronizer restarts at 0, so the ring
