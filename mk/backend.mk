@@ -185,45 +185,49 @@ $(VT_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_vt.sha1
 
 # HOLD ECO
 # The last hold misses of the Vt swap stage's design are repaired on the routed design's
-# extraction (the swaps change no wire), and only the nets whose pins changed are routed again
-# (flow/eco_hold.tcl). The result is the fill stage of the variant hold, whose final report and
-# GDS the flow then makes. A round that stops on pins without access point names them, and the
-# next round, from the start, also clears the wires of every net on those pins of those cell
-# types (at most eight rounds). The list
-# is kept while the stage's inputs stay the same, so a stopped stage resumes with it, and the
-# rounds are repeatable at the pinned thread count.
+# extraction (the swaps change no wire), to a margin of 8 ps, and every signal net is routed
+# again as the flow routes it (flow/eco_hold.tcl). The result is the fill stage of the variant
+# hold, whose final report and GDS the flow then makes. The stage's own thread count is pinned
+# at 12: its detailed routing is the only large job when it runs, and it stays within 36 GB.
+# flow/eco_hold.tcl also keeps its mode that routes only the changed nets (ECO_HOLD_ROUTE=changed),
+# whose rounds on the pins without access point make did at commit a853c45; the make targets
+# no longer run it.
 HOLD_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/hold
+HOLD_CORES := 12
+HOLD_MARGIN := 8
 
 $(VT_RESULTS)/6_final.odb: $(VT_RESULTS)/6_final.gds
 
+# The stage's settings, as a file whose content its stamp takes in.
+$(BACKEND_STAMPS)/eco_hold.settings: backend-always
+	@mkdir -p $(@D)
+	@echo "margin $(HOLD_MARGIN) route all threads $(HOLD_CORES)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
 $(BACKEND_STAMPS)/eco_hold.sha1: $(VT_RESULTS)/6_final.odb $(ECO_RESULTS)/routed.spef $(BACKEND_CONFIG) \
   flow/eco_hold.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/shift_hold_repair.tcl flow/route_layers.tcl \
-  flow/route_capacity.tcl flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc backend-always
+  flow/route_capacity.tcl flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc \
+  $(BACKEND_STAMPS)/eco_hold.settings backend-always
 	$(content_stamp)
 
 eco-hold: $(HOLD_RESULTS)/6_final.gds
 $(HOLD_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_hold.sha1
 	mkdir -p $(HOLD_RESULTS)
-	rm -f $(HOLD_RESULTS)/6_1_fill.odb $(HOLD_RESULTS)/6_1_fill.sdc
-	if ! cmp -s $(BACKEND_STAMPS)/eco_hold.sha1 $(HOLD_RESULTS)/access_pins.sha1; then \
-	  rm -f $(HOLD_RESULTS)/access_pins.txt; cp $(BACKEND_STAMPS)/eco_hold.sha1 $(HOLD_RESULTS)/access_pins.sha1; fi
-	named=$$(cat $(HOLD_RESULTS)/access_pins.txt 2>/dev/null | wc -l); for round in 1 2 3 4 5 6 7 8; do \
-	  $(BACKEND) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=6_eco_hold_$$round \
-	    ECO_INPUT=../vt/6_final.odb ECO_INPUT_SDC=../vt/6_1_fill.sdc ECO_SPEF=$(ECO_RESULTS)/routed.spef \
-	    ECO_HOLD_OUT=$(HOLD_RESULTS) && break; \
-	  now=$$(cat $(HOLD_RESULTS)/access_pins.txt 2>/dev/null | wc -l); \
-	  if [ $$now -le $$named -o $$round -eq 8 ]; then exit 1; fi; \
-	  named=$$now; \
-	done
+	rm -f $(HOLD_RESULTS)/6_1_fill.odb $(HOLD_RESULTS)/6_1_fill.sdc $(HOLD_RESULTS)/access_pins.txt
+	$(BACKEND) NUM_CORES=$(HOLD_CORES) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=6_eco_hold \
+	  ECO_INPUT=../vt/6_final.odb ECO_INPUT_SDC=../vt/6_1_fill.sdc ECO_SPEF=$(ECO_RESULTS)/routed.spef \
+	  ECO_HOLD_OUT=$(HOLD_RESULTS) ECO_HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_ROUTE=all
 	test -f $(HOLD_RESULTS)/6_1_fill.odb -a -f $(HOLD_RESULTS)/6_1_fill.sdc
 	$(BACKEND) FLOW_VARIANT=hold do-6_report
 	$(BACKEND) FLOW_VARIANT=hold do-gds
 
 # SKEW ECO
-# The delay buffers on the latest branches of the core tree get their SLVT flavour, planned on
-# the hold ECO's own extraction (flow/eco_skew.tcl) and made on the routed database, which keeps
-# every wire (flow/eco_vt_apply.tcl). The result is the fill stage of the variant skew, whose
-# final report and GDS the flow then makes.
+# Vt swaps alone, planned on the hold ECO's own extraction (flow/eco_skew.tcl) and made on the
+# routed database, which keeps every wire (flow/eco_vt_apply.tcl): setup swaps where the hold
+# ECO's routing left a miss, the SLVT flavour for the delay buffers on the latest branches of the
+# core tree, and the LVT flavour for a macro clock buffer that runs more than 40 ps ahead of the
+# earliest register. The result is the fill stage of the variant skew, whose final report and
+# GDS the flow then makes.
 SKEW_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/skew
 
 $(HOLD_RESULTS)/6_final.odb: $(HOLD_RESULTS)/6_final.gds
@@ -237,8 +241,8 @@ $(HOLD_RESULTS)/routed.spef: $(BACKEND_STAMPS)/eco_extract_hold.sha1
 	mv $@.tmp $@
 
 $(BACKEND_STAMPS)/eco_skew.sha1: $(HOLD_RESULTS)/6_final.odb $(HOLD_RESULTS)/routed.spef $(BACKEND_CONFIG) \
-  flow/eco_skew.tcl flow/eco_timing.tcl flow/eco_vt_apply.tcl flow/final_report.tcl flow/final_timing.tcl \
-  constraints/func.sdc backend-always
+  flow/eco_skew.tcl flow/eco_timing.tcl flow/shift_hold_repair.tcl flow/route_layers.tcl flow/eco_vt_apply.tcl \
+  flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc backend-always
 	$(content_stamp)
 
 eco-skew: $(SKEW_RESULTS)/6_final.gds
@@ -254,13 +258,14 @@ $(SKEW_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_skew.sha1
 # own, which finds the database once it exists), then runs the sign-off command, whose rebuilt
 # check holds the committed views to these, and the project's own checks. Each runs even when
 # one before it fails, and any failure fails the target.
-# The design judged by default is the hold variant: the routed design after the Vt swap stage,
-# which keeps every wire (third full pass: setup -183.3 to -56.2 ps), and the hold ECO, which
-# routes again only the nets whose pins it changed. SIGNOFF_VARIANT=vt judges the design before
-# the hold ECO, SIGNOFF_VARIANT=base the routed design before both, and SIGNOFF_VARIANT=eco the
-# design after the clock and repair ECO stages, which do not yet improve on it: their full
-# reroute redraws the clock trunks.
-SIGNOFF_VARIANT ?= hold
+# The design judged by default is the skew variant: the routed design after the Vt swap stage,
+# which keeps every wire (third full pass: setup -183.3 to -56.2 ps), the hold ECO, which routes
+# the design again, and the skew ECO, which keeps every wire. SIGNOFF_VARIANT=hold judges the
+# design before the skew ECO, SIGNOFF_VARIANT=vt the design before the hold ECO,
+# SIGNOFF_VARIANT=base the routed design before all three, and SIGNOFF_VARIANT=eco the design
+# after the clock and repair ECO stages, which do not yet improve on it: their full reroute
+# redraws the clock trunks.
+SIGNOFF_VARIANT ?= skew
 SIGNOFF_OUT := $(BUILD)/signoff/full
 FINAL_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/$(SIGNOFF_VARIANT)
 SIGNOFF_STAGE := $(or $(word 2,$(subst :, ,$(filter $(SIGNOFF_VARIANT):%,eco:eco vt:eco-vt hold:eco-hold skew:eco-skew))),final)
