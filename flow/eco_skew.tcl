@@ -86,7 +86,9 @@ proc skew_output_net {inst} {
   return "NULL"
 }
 
-# The clock pins below a net, through tree buffers and clock gates, by their timer names.
+# The clock pins below a net, through tree buffers and clock gates, by their timer names. The
+# macros' clock pins are of the LEF's clock use, which isInputSignal leaves out, so the input
+# pins are taken by direction.
 proc skew_pins_below {net} {
   set pins {}
   set nets [list $net]
@@ -94,7 +96,7 @@ proc skew_pins_below {net} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} continue
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && $pin in {A CLK}} {
@@ -165,7 +167,9 @@ set setup_floor [expr {min($setup_before, 1.0)}]
 set hold_floor [expr {min($hold_before, 1.0)}]
 set shift_floor [expr {min($shift_before, 1.0)}]
 utl::report [format "Skew ECO: shift hold between registers before the swaps %.2f ps" $shift_before]
-# The checks that every kept swap passes; the reason for a refusal, or "".
+# The checks in the func mode that every kept swap passes; the reason for a refusal, or "".
+# The shift mode's check sets up its clock network anew and times the whole design again, so
+# it is made once a round and once a macro clock buffer (skew_shift_check).
 proc skew_refusal {} {
   if {[sta::worst_slack -max] < $::setup_floor} {
     return setup
@@ -173,16 +177,16 @@ proc skew_refusal {} {
   if {[sta::worst_slack -min] < $::hold_floor} {
     return hold
   }
-  if {[skew_shift_hold] < $::shift_floor} {
-    return shift
-  }
   return ""
 }
-utl::report [format "Skew ECO: %d clock pins, %d delay buffers above them" [dict size $::skew_arrival] [dict size $delays]]
-utl::report [format "Skew ECO, before: latest %.1f ps, earliest %.1f ps, skew %.1f ps at SS; setup %.2f ps, hold %.2f ps" \
-  $latest $earliest [expr {$latest - $earliest}] $setup_before $hold_before]
-
 # SWAPS
+# A swap and its way back: the cell's flavour and the arrivals of the clock pins below it.
+proc skew_swap {inst master pins} {
+  $inst swapMaster $master
+  foreach pin $pins {
+    dict set ::skew_arrival $pin [get_property [get_pins $pin] arrival_max_rise]
+  }
+}
 set kept 0
 set swapped {}
 set refused [dict create earliest 0 setup 0 hold 0 shift 0]
@@ -193,18 +197,15 @@ for {set round 1} {$round <= 6} {incr round} {
     if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} continue
     lappend candidates [list $inst [tcl::mathfunc::max {*}[lmap pin $pins {dict get $::skew_arrival $pin}]]]
   }
+  set round_swaps {}
   foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     lassign $candidate inst branch_latest
     lassign [skew_range] latest earliest
     # Branches more than 8 ps below the latest are left as they are.
     if {$branch_latest < $latest - 8.0} break
     set master [$inst getMaster]
-    $inst swapMaster [$db findMaster [regsub {_L$} [$master getName] _SL]]
-    set saved [dict create]
-    foreach pin [dict get $delays $inst] {
-      dict set saved $pin [dict get $::skew_arrival $pin]
-      dict set ::skew_arrival $pin [get_property [get_pins $pin] arrival_max_rise]
-    }
+    set pins [dict get $delays $inst]
+    skew_swap $inst [$db findMaster [regsub {_L$} [$master getName] _SL]] $pins
     set reason ""
     if {[lindex [skew_range] 1] < $earliest - 0.05} {
       set reason earliest
@@ -213,14 +214,23 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     if {$reason eq ""} {
       incr kept
-      lappend swapped $inst
+      lappend round_swaps [list $inst $master $pins]
     } else {
-      $inst swapMaster $master
-      dict for {pin value} $saved {
-        dict set ::skew_arrival $pin $value
-      }
+      skew_swap $inst $master $pins
       dict incr refused $reason
     }
+  }
+  # The shift mode: the round's swaps are taken back from the last one until its hold between
+  # registers is at its floor again.
+  while {[llength $round_swaps] && [skew_shift_hold] < $shift_floor} {
+    lassign [lindex $round_swaps end] inst master pins
+    skew_swap $inst $master $pins
+    set round_swaps [lrange $round_swaps 0 end-1]
+    incr kept -1
+    dict incr refused shift
+  }
+  foreach entry $round_swaps {
+    lappend swapped [lindex $entry 0]
   }
   lassign [skew_range] latest earliest
   utl::report [format "Skew ECO, round %d: %d swaps kept; latest %.1f ps, earliest %.1f ps, skew %.1f ps at SS" \
@@ -235,7 +245,7 @@ utl::report "Skew ECO: swaps refused for the earliest arrival, setup, hold and s
 proc skew_register_earliest {} {
   set values {}
   dict for {pin value} $::skew_arrival {
-    if {![string match */u_macro/* $pin]} {
+    if {![string match *.u_macro/* $pin]} {
       lappend values $value
     }
   }
@@ -249,17 +259,18 @@ foreach inst [$block getInsts] {
   set pins [lmap pin [skew_pins_below [skew_output_net $inst]] {
     expr {[dict exists $::skew_arrival $pin] ? $pin : [continue]}
   }]
-  if {![llength $pins]} continue
+  if {![llength $pins]} {
+    utl::report "Skew ECO: [$inst getName] drives no macro clock pin that the timer clocks"
+    continue
+  }
   set first [tcl::mathfunc::min {*}[lmap pin $pins {dict get $::skew_arrival $pin}]]
   set lead [expr {[skew_register_earliest] - $first}]
   if {$lead <= 40.0} continue
-  $inst swapMaster [$db findMaster [regsub {_SL$} [$master getName] _L]]
-  set saved [dict create]
-  foreach pin $pins {
-    dict set saved $pin [dict get $::skew_arrival $pin]
-    dict set ::skew_arrival $pin [get_property [get_pins $pin] arrival_max_rise]
-  }
+  skew_swap $inst [$db findMaster [regsub {_SL$} [$master getName] _L]] $pins
   set reason [skew_refusal]
+  if {$reason eq "" && [skew_shift_hold] < $shift_floor} {
+    set reason shift
+  }
   set now [tcl::mathfunc::min {*}[lmap pin $pins {dict get $::skew_arrival $pin}]]
   if {$reason eq ""} {
     incr macro_kept
@@ -267,10 +278,7 @@ foreach inst [$block getInsts] {
     utl::report [format "Skew ECO: %s to LVT, its macro clock pins from %.1f to %.1f ps at SS (lead %.1f ps)" \
       [$inst getName] $first $now $lead]
   } else {
-    $inst swapMaster $master
-    dict for {pin value} $saved {
-      dict set ::skew_arrival $pin $value
-    }
+    skew_swap $inst $master $pins
     utl::report "Skew ECO: [$inst getName] kept at SLVT ($reason)"
   }
 }
