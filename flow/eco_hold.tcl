@@ -10,11 +10,15 @@
 #                   so the extraction of the routed design before it serves
 #   ECO_HOLD_OUT    folder of the variant to write, as its fill stage
 #   ECO_HOLD_MARGIN hold margin of the repair, in ps
-#   ECO_HOLD_ROUTE  all: every signal net loses its wires and the design is routed as the flow
-#                   routes it (flow/eco_route.tcl, eco_route_all); changed: only the nets whose
-#                   pins changed lose their wires, and the detailed router keeps every other wire
-#                   that it finds clean. The make targets use all: on the sixth full pass the
-#                   detailed router stopped with DRT-1231 in every round of changed (below).
+#   ECO_HOLD_ROUTE  changed: only the nets whose pins changed lose their wires, and the detailed
+#                   router keeps every other wire that it finds clean, the clock tree's among
+#                   them; all: every signal net loses its wires and the design is routed as the
+#                   flow routes it (flow/eco_route.tcl, eco_route_all). The make targets use
+#                   changed: on the sixth full pass, all moved the clock tree's wires, and with them
+#                   hold at FF by up to 22 ps (-13.7 ps after a repair to +8 ps) and setup at SS to
+#                   -30.0 ps (runs/sixth_full_pass.rst)
+#   ECO_MIN_ACCESS_POINTS  the least count of access points that pin access seeks on each pin, in
+#                   the changed mode (below)
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] shift_hold_repair.tcl]
@@ -30,8 +34,12 @@ eco_timing_on_extraction "Hold ECO"
 # did not touch but whose wires it rips up near the changes, although pin access found a point
 # for every pin. In the sixth full pass this came on the SE pin of a scan flop in three rounds,
 # each time on another flop and net, and a net whose wires were taken off routed cleanly in the
-# next round. Each pin so named is added to the access file, and the stage stops; the next round,
-# in a new session, takes the wires off every net on that pin of that cell type.
+# next round. Pin access gave three of the four pins named one access point, at one end of the
+# pin, and the wire of the first met its pin at the other end; a router worker that holds the
+# wire's end but not the point has no point for the pin. So pin access here seeks at least
+# ECO_MIN_ACCESS_POINTS points on each pin. Each pin that the router still names is added to the
+# access file, and the stage stops; the next round, in a new session, takes the wires off every
+# net on that pin of that cell type.
 proc eco_detailed_route_access {arguments access_file} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$arguments} message]
@@ -195,7 +203,7 @@ if {$::env(ECO_HOLD_ROUTE) eq "all"} {
   set cleared [eco_clear_wires [lsort -unique $changed]]
   utl::report "Hold ECO: [llength [lsort -unique $changed]] nets changed, wires of $cleared of them cleared"
   global_route -end_incremental -allow_congestion
-  set arguments [eco_route_arguments eco_hold_drc.rpt]
+  set arguments [concat [eco_route_arguments eco_hold_drc.rpt] -min_access_points $::env(ECO_MIN_ACCESS_POINTS)]
   eco_detailed_route_access $arguments $access_file
   eco_antennas $arguments
 }

@@ -185,23 +185,26 @@ $(VT_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_vt.sha1
 
 # HOLD ECO
 # The last hold misses of the Vt swap stage's design are repaired on the routed design's
-# extraction (the swaps change no wire), to a margin of 8 ps, and every signal net is routed
-# again as the flow routes it (flow/eco_hold.tcl). The result is the fill stage of the variant
-# hold, whose final report and GDS the flow then makes. The stage's own thread count is pinned
-# at 12: its detailed routing is the only large job when it runs, and it stays within 36 GB.
-# flow/eco_hold.tcl also keeps its mode that routes only the changed nets (ECO_HOLD_ROUTE=changed),
-# whose rounds on the pins without access point make did at commit a853c45; the make targets
-# no longer run it.
+# extraction (the swaps change no wire), to a margin of 4 ps, and only the nets whose pins
+# changed are routed again (flow/eco_hold.tcl), with pin access seeking three access points on
+# each pin. The result is the fill stage of the variant hold, whose final report and GDS the flow
+# then makes. A round that stops on pins without access point names them, and the next round,
+# from the start, also clears the wires of every net on those pins of those cell types (at most
+# eight rounds). The list is kept while the stage's inputs stay the same, so a stopped stage
+# resumes with it. The stage's own thread count is pinned at 12: its detailed routing is the
+# only large job when it runs, and it stays within 37 GB.
 HOLD_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/hold
 HOLD_CORES := 12
-HOLD_MARGIN := 8
+HOLD_MARGIN := 4
+HOLD_ROUTE := changed
+HOLD_ACCESS_POINTS := 3
 
 $(VT_RESULTS)/6_final.odb: $(VT_RESULTS)/6_final.gds
 
 # The stage's settings, as a file whose content its stamp takes in.
 $(BACKEND_STAMPS)/eco_hold.settings: backend-always
 	@mkdir -p $(@D)
-	@echo "margin $(HOLD_MARGIN) route all threads $(HOLD_CORES)" > $@.new
+	@echo "margin $(HOLD_MARGIN) route $(HOLD_ROUTE) access points $(HOLD_ACCESS_POINTS) threads $(HOLD_CORES)" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(BACKEND_STAMPS)/eco_hold.sha1: $(VT_RESULTS)/6_final.odb $(ECO_RESULTS)/routed.spef $(BACKEND_CONFIG) \
@@ -213,10 +216,18 @@ $(BACKEND_STAMPS)/eco_hold.sha1: $(VT_RESULTS)/6_final.odb $(ECO_RESULTS)/routed
 eco-hold: $(HOLD_RESULTS)/6_final.gds
 $(HOLD_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_hold.sha1
 	mkdir -p $(HOLD_RESULTS)
-	rm -f $(HOLD_RESULTS)/6_1_fill.odb $(HOLD_RESULTS)/6_1_fill.sdc $(HOLD_RESULTS)/access_pins.txt
-	$(BACKEND) NUM_CORES=$(HOLD_CORES) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=6_eco_hold \
-	  ECO_INPUT=../vt/6_final.odb ECO_INPUT_SDC=../vt/6_1_fill.sdc ECO_SPEF=$(ECO_RESULTS)/routed.spef \
-	  ECO_HOLD_OUT=$(HOLD_RESULTS) ECO_HOLD_MARGIN=$(HOLD_MARGIN) ECO_HOLD_ROUTE=all
+	rm -f $(HOLD_RESULTS)/6_1_fill.odb $(HOLD_RESULTS)/6_1_fill.sdc
+	if ! cmp -s $(BACKEND_STAMPS)/eco_hold.sha1 $(HOLD_RESULTS)/access_pins.sha1; then \
+	  rm -f $(HOLD_RESULTS)/access_pins.txt; cp $(BACKEND_STAMPS)/eco_hold.sha1 $(HOLD_RESULTS)/access_pins.sha1; fi
+	named=$$(cat $(HOLD_RESULTS)/access_pins.txt 2>/dev/null | wc -l); for round in 1 2 3 4 5 6 7 8; do \
+	  $(BACKEND) NUM_CORES=$(HOLD_CORES) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) \
+	    RUN_LOG_NAME_STEM=6_eco_hold_$$round ECO_INPUT=../vt/6_final.odb ECO_INPUT_SDC=../vt/6_1_fill.sdc \
+	    ECO_SPEF=$(ECO_RESULTS)/routed.spef ECO_HOLD_OUT=$(HOLD_RESULTS) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
+	    ECO_HOLD_ROUTE=$(HOLD_ROUTE) ECO_MIN_ACCESS_POINTS=$(HOLD_ACCESS_POINTS) && break; \
+	  now=$$(cat $(HOLD_RESULTS)/access_pins.txt 2>/dev/null | wc -l); \
+	  if [ $$now -le $$named -o $$round -eq 8 ]; then exit 1; fi; \
+	  named=$$now; \
+	done
 	test -f $(HOLD_RESULTS)/6_1_fill.odb -a -f $(HOLD_RESULTS)/6_1_fill.sdc
 	$(BACKEND) FLOW_VARIANT=hold do-6_report
 	$(BACKEND) FLOW_VARIANT=hold do-gds
