@@ -238,8 +238,12 @@ $(HOLD_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_hold.sha1
 # ECO's routing left a miss, the SLVT flavour for the delay buffers on the latest branches of the
 # core tree, and the LVT flavour for a macro clock buffer that runs more than 40 ps ahead of the
 # earliest register. The result is the fill stage of the variant skew, whose final report and
-# GDS the flow then makes.
+# GDS the flow then makes. SKEW_INPUT=vt runs the stage on the Vt swap stage's design instead,
+# on that design's extraction, for a layout whose hold ECO did not finish.
 SKEW_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/skew
+SKEW_INPUT ?= hold
+SKEW_INPUT_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/$(SKEW_INPUT)
+SKEW_INPUT_SPEF = $(if $(filter vt,$(SKEW_INPUT)),$(ECO_RESULTS)/routed.spef,$(HOLD_RESULTS)/routed.spef)
 
 $(HOLD_RESULTS)/6_final.odb: $(HOLD_RESULTS)/6_final.gds
 
@@ -251,18 +255,23 @@ $(HOLD_RESULTS)/routed.spef: $(BACKEND_STAMPS)/eco_extract_hold.sha1
 	  { tail -5 $(@D)/extract_routed.log; exit 1; }
 	mv $@.tmp $@
 
-$(BACKEND_STAMPS)/eco_skew.sha1: $(HOLD_RESULTS)/6_final.odb $(HOLD_RESULTS)/routed.spef $(BACKEND_CONFIG) \
+$(BACKEND_STAMPS)/eco_skew.settings: backend-always
+	@mkdir -p $(@D)
+	@echo "input $(SKEW_INPUT)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(BACKEND_STAMPS)/eco_skew.sha1: $(SKEW_INPUT_RESULTS)/6_final.odb $(SKEW_INPUT_SPEF) $(BACKEND_CONFIG) \
   flow/eco_skew.tcl flow/eco_timing.tcl flow/shift_hold_repair.tcl flow/route_layers.tcl flow/eco_vt_apply.tcl \
-  flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc backend-always
+  flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc $(BACKEND_STAMPS)/eco_skew.settings backend-always
 	$(content_stamp)
 
 eco-skew: $(SKEW_RESULTS)/6_final.gds
 $(SKEW_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_skew.sha1
 	$(call swap_stage_start,$(SKEW_RESULTS))
 	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco_skew.tcl) RUN_LOG_NAME_STEM=6_eco_skew \
-	  ECO_INPUT=../hold/6_final.odb ECO_INPUT_SDC=../hold/6_1_fill.sdc ECO_SPEF=$(HOLD_RESULTS)/routed.spef \
+	  ECO_INPUT=../$(SKEW_INPUT)/6_final.odb ECO_INPUT_SDC=../$(SKEW_INPUT)/6_1_fill.sdc ECO_SPEF=$(SKEW_INPUT_SPEF) \
 	  ECO_SKEW_SWAPS=$(SKEW_RESULTS)/swaps.txt.tmp
-	$(call swap_stage_finish,$(SKEW_RESULTS),$(HOLD_RESULTS)/6_final.odb,$(HOLD_RESULTS)/6_1_fill.sdc,skew)
+	$(call swap_stage_finish,$(SKEW_RESULTS),$(SKEW_INPUT_RESULTS)/6_final.odb,$(SKEW_INPUT_RESULTS)/6_1_fill.sdc,skew)
 
 # SIGN-OFF
 # The full run rebuilds what changed down to the GDS, builds the hand-off views (a make of its
