@@ -238,10 +238,11 @@ $(HOLD_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_hold.sha1
 # ECO's routing left a miss, the SLVT flavour for the delay buffers on the latest branches of the
 # core tree, and the LVT flavour for a macro clock buffer that runs more than 40 ps ahead of the
 # earliest register. The result is the fill stage of the variant skew, whose final report and
-# GDS the flow then makes. SKEW_INPUT=vt runs the stage on the Vt swap stage's design instead,
-# on that design's extraction, for a layout whose hold ECO did not finish.
+# GDS the flow then makes. Its input is the Vt swap stage's design and that design's extraction
+# (SKEW_INPUT=vt), since the hold ECO's routing does not finish on the sixth full pass;
+# SKEW_INPUT=hold runs it on the hold ECO's design.
 SKEW_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/skew
-SKEW_INPUT ?= hold
+SKEW_INPUT ?= vt
 SKEW_INPUT_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/$(SKEW_INPUT)
 SKEW_INPUT_SPEF = $(if $(filter vt,$(SKEW_INPUT)),$(ECO_RESULTS)/routed.spef,$(HOLD_RESULTS)/routed.spef)
 
