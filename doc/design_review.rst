@@ -333,10 +333,11 @@ way, each with its failing case, and fixed in the flow.
        at FF in both modes (fourth pass: 66 endpoints in func, 93 in shift); the ECO stages that existed routed the
        whole design again, which redraws the clock trunks
      - medium
-     - A hold ECO on the routed design's extraction after the Vt swaps, in both modes, to a margin of 3 ps, routes
-       again only the nets whose pins changed (flow/eco_hold.tcl). In the shift mode it also sets the scan inputs'
-       budget, with the reference register chosen as the shift constraints choose it (scan_en held), since the
-       register paths alone left two scan input ports at -3.6 and -0.3 ps in the fifth pass's run A
+     - A hold ECO on the routed design's extraction after the Vt swaps, in both modes, to a margin of 4 ps, routes
+       again only the nets whose pins changed (flow/eco_hold.tcl). In the shift mode it also sets the budget of
+       every scan and functional port, with the reference register chosen as the shift constraints choose it
+       (scan_en held), since the register paths alone left two scan input ports at -3.6 and -0.3 ps in the fifth
+       pass's run A. On the sixth pass its detailed routing stops with DRT-1231, which stays open
      - sign-off ``slack``; runs/fifth_full_pass.rst
    * - C19
      - The balance at global routing pads the branches of the core tree in steps of one delay buffer (about 32 ps at
@@ -345,6 +346,7 @@ way, each with its failing case, and fixed in the flow.
        96.9 ps at SS and 82.2 ps at TT
      - medium
      - A skew ECO on the routed design gives the delay buffers on the latest branches their SLVT flavour, which has
-       the same pins, while the earliest arrival holds and setup and hold stay above 1 ps (flow/eco_skew.tcl); no
-       wire changes
-     - own clock report; runs/clock_tree.rst
+       the same pins, while the earliest arrival holds and setup, hold and the shift mode's hold between registers
+       stay at their values before it or above 1 ps (flow/eco_skew.tcl); no wire changes. On the sixth pass it took
+       the latest ``clk`` pin from 446.3 to 430.3 ps at SS
+     - own clock report; runs/clock_tree.rst, runs/sixth_full_pass.rst

@@ -217,9 +217,9 @@ built (Liberty figures within 1%), so they must be copied again after every chan
 
 The chip places the block from the LEF and plans its timing with the Liberty views. Timing at the chip's sign-off
 should read the netlist and the SPEF of each instance flat, with the SDC views applied to each instance, because the
-abstract leaves out what is listed below. The committed views come from the routed database of the sixth full pass's ``vt`` variant
-(runs/sixth_full_pass.rst), the first layout of the present RTL, whose sign-off run misses hold by up to 16.6 ps
-because its hold ECO did not finish. Its hold figures, and with them the input and output hold arcs of the views,
+abstract leaves out what is listed below. The committed views come from the routed database of the sixth full pass's ``skew``
+variant (runs/sixth_full_pass.rst), the first layout of the present RTL, whose sign-off run misses hold by up to
+18.7 ps because its hold ECO does not finish. Its hold figures, and with them the input and output hold arcs of the views,
 will change with the repaired layout. The clock tree's insertion and skew targets, which the sign-off command does
 not judge, are still missed at SS and TT, and stand in the sign-off pending list.
 
@@ -390,7 +390,7 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the block's registers, so the neighbours' port registers must
-be balanced to that arrival. On the sixth full pass's database (``vt`` variant), with sign-off's extraction and the
+be balanced to that arrival. On the sixth full pass's database (``skew`` variant), with sign-off's extraction and the
 late derate, the mean arrival at the registers is (runs/clock_report.rst):
 
 .. list-table::
@@ -401,17 +401,17 @@ late derate, the mean arrival at the registers is (runs/clock_report.rst):
      - TT
      - FF
    * - ``clk``
-     - 411.2 ps
-     - 328.4 ps
-     - 284.0 ps
+     - 400.8 ps
+     - 321.9 ps
+     - 280.2 ps
    * - ``ring_clk``
      - 428.1 ps
      - 313.9 ps
      - 247.2 ps
    * - ``scan_clk`` (``shift``)
-     - 463.8 ps
-     - 363.9 ps
-     - 309.2 ps
+     - 454.0 ps
+     - 357.7 ps
+     - 305.6 ps
 
 These are that database's figures. The resolved SDC views name the mean arrival that their budgets refer to in a
 comment, on the views' own extraction. The tree does not meet its targets at SS and TT yet (446.3 ps of insertion and
@@ -426,7 +426,7 @@ The chip connects ``VDD`` and ``VSS`` from above, on the M9 straps, which run no
 added straps over the store. M8 carries the straps that join M9 to M7 and is given as pins too, but no connection is
 expected there. The IR-drop figure of the sign-off run rests on the bump model of the sign-off configuration, which
 feeds each supply at points on the M9 straps under 16 um bump pads at a 50 um pitch (section Supply above). On the
-sixth full pass (``vt`` variant) it read 2.37% on ``VDD`` and 2.84% on ``VSS`` against the 3% limit (3.95% and 4.34% in
+sixth full pass (``skew`` variant) it read 2.37% on ``VDD`` and 2.84% on ``VSS`` against the 3% limit (3.95% and 4.34% in
 the first, before the bitmap macros got a grid of their own), with the macro power estimated. A chip with sparser bumps over the block will see more drop.
 
 Resets, rail skew and guard time
@@ -454,8 +454,8 @@ On the fifth full pass's database (run B, hold variant): ``make views-commit`` a
 ``rebuilt`` check passed on the views with the database hash; then ``make views`` again with the DEF hash,
 ``make views-commit`` and ``make views-compare``, whose figures are in the table above. Release 2.0
 (runs/release_2_0.rst), built from a clean checkout, gave the same layout, and its sign-off run's ``rebuilt`` check
-passed on those views. On the sixth full pass's database (``vt`` variant): ``make views-commit SIGNOFF_VARIANT=vt``
-and the full sign-off run of that variant, whose ``rebuilt`` check passed on the views committed now;
+passed on those views. On the sixth full pass's database (``skew`` variant): ``make views-commit`` and the full sign-off
+run of that variant, whose ``rebuilt`` check passed on the views committed now;
 ``make views-compare`` was not run on it.
 
 The kit has only a typical Liberty view of the SRAM macros, applied with a 10% derate, and the project supplies its own

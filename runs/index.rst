@@ -278,3 +278,33 @@ are estimates.
      - 0 router markers
      - 9,875 cells and 23,408 macros
      - sixth_full_pass.rst
+   * - sixth pass, hold ECO routing the whole design again (f9c2dbb, margin 8 ps, every port in shift) on the vt
+       variant: the tree's wires are drawn again and move hold and setup
+     - hold ECO, detailed routing
+     - -30.0 (flow's final report)
+     - -1,256
+     - -13.7 in func at FF
+     - 0
+     - 0 router markers
+     - design area 33,633 (vt 33,577)
+     - sixth_full_pass.rst
+   * - sixth pass, hold ECO routing the changed nets alone with three access points a pin (32fa805): stops with
+       DRT-1231 on the pins of the earlier attempts, in round 1 and round 2
+     - hold ECO, detailed routing stopped
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not finished
+     - not reached
+     - sixth_full_pass.rst
+   * - sixth pass, skew ECO on the vt variant (d437fa2): 315 delay buffers of the latest branches in SLVT; make
+       signoff judges this skew variant: SIGNOFF FAIL on hold alone, clock tree within release 2.0's figures
+     - skew ECO (skew variant), sign-off
+     - +0.0
+     - 0
+     - -18.7 in shift at SS, -5.7 in func at FF
+     - 0
+     - 0 router markers
+     - 9,875 cells and 23,408 macros
+     - sixth_full_pass.rst

@@ -138,24 +138,86 @@ unmirrored cell, the point and the wire agree. So pin access on a routed databas
 routing stage did, and a net that the router rips up is then left with a pin whose only point it cannot use. This
 was read on four pins and not tested further.
 
-The sign-off below therefore judges the ``vt`` variant, with the hold misses that the hold ECO was to repair.
+Two more versions of the stage ran later on the ``vt`` variant, from the kept build folder, at 12 threads.
+
+The whole design routed again (commit f9c2dbb). The repair went to a margin of 8 ps and set the shift budget on every
+scan and functional port: 17 buffers in func (379 endpoints below the margin), 4 in shift between registers and 388 at
+the ports in shift. Every signal net (69,316) then lost its wires and was routed as the flow routes it: a full global
+route with the flow's layers (1,040 mm), then detailed routing, with 14,576 markers after the 0th pass, 1,481 after
+the 1st, 34 after the 3rd and none after the 21st, in 1 h 31 min and 36.4 GB. The flow's final report of that
+design::
+
+    slow setup wns -30.0 tns -1255.6 hold wns 4.1 tns 0.0
+    fast setup wns 259.9 tns 0.0 hold wns -13.7 tns -115.5
+
+The tree's wires were drawn again with the rest, and the delays under the repair moved with them. On the report's
+worst hold path at FF (-10.3 ps, from a store read slice to a read slice of the next channel), the capture clock's
+net from ``clock_tree_7`` to a read gate took 34.3 ps of wire delay and reached the gate with 104.8 ps of slew. The
+design was not kept; runs/pictures/sixth_full_pass_reroute.png is drawn from its DEF.
+
+The changed nets alone, with pin access seeking three access points on each pin (commit 32fa805). With a margin of
+4 ps the repair placed 81 buffers in func and 146 at the ports in shift, and 702 nets changed. Round 1 (255 nets
+cleared) stopped with DRT-1231 half way through the 0th pass, on the SE pin of
+``u_receive.u_buffer_b.g_slot[0].g_slice[2].slice_word[8]``, as in the first attempt above. Round 2, which also
+clears the 532 nets on the scan flop's SE pin (774 cleared), had 5,126 markers after the 0th pass and 505 after the
+1st, and stopped in the 2nd pass on the D pin of ``u_receive.u_buffer_a.g_slot[4].g_slice[3].slice_word[32]``, the
+pin and pass of the last attempt above. The added access points changed neither stop. Round 3 would have cleared the
+wires of about 10,000 nets on that D pin and was stopped, for the time left to the session.
+
+Pin shapes. In the cell library the SE pin of ``SDFHx1_ASAP7_75t_L`` has an M2 bar across the cell (211 to 1,229 nm)
+beside its M1 shapes, and its one access point on the first named pin (1,215 nm, 81 nm in the cell) is on the M1
+shape at the east end, while the kept wire of its net reaches the M2 bar at the west end. Of the pins in the design,
+those with M2 shapes are D, SE and SI of the SDFH flops (10,105 of type x1), CLK of the clock gate ``ICGx5`` (1,459
+gates) and the inputs of a few gates, and every pin that stopped the router is among them. A kept wire that meets a
+pin's M2 shape away from the pin's access points, in a router worker that does not hold those points, would leave the
+pin without a point; this was read on two pins and not tested further. Clearing every net on such pins would route
+again every clock gate's input net, which the full reroute above shows to move the tree.
+
+Skew ECO
+--------
+
+``make eco-skew`` (commit d437fa2, ``SKEW_INPUT=vt``) ran on the ``vt`` variant and its extraction, at the flow's 8
+threads (planning 15 min). Setup needed no repair (+0.02 ps). In its first round 315 delay buffers on the latest
+branches took their SLVT flavour and 8 were refused for setup; the second round kept none more. On the stage's
+extraction the latest clock pin at SS went from 446.3 to 430.3 ps and the skew from 110.4 to 94.4 ps, the earliest
+pin staying bitmap bank 3's read clock (335.9 ps); the worst hold slack went from -10.85 to -5.71 ps in func and
+from -9.64 to -5.71 ps in shift between registers. No macro clock buffer took the LVT flavour: the delay buffer swaps
+also moved the earliest register earlier (374.5 ps at SS in the sign-off extraction, 389.5 ps before), and no macro
+clock pin then ran more than 40 ps ahead of it. (In a trial on the ``vt`` variant without the delay
+buffer swaps, the LVT flavour for bank 3's read clock buffer was refused for setup.) The flow's final report of the
+``skew`` variant::
+
+    slow setup wns 0.0 tns 0.0 hold wns 5.5 tns 0.0
+    fast setup wns 212.9 tns 0.0 hold wns -5.7 tns -25.1
+
+The swaps change no wire (70,040 routed nets, none without a wire after), so runs/pictures/sixth_full_pass.png
+stands for this variant too.
+
+The sign-off below therefore judges the ``skew`` variant: the ``vt`` variant after the skew ECO, with the hold
+misses that the hold ECO was to repair.
 
 
 Verdicts
 --------
 
-``make views-commit SIGNOFF_VARIANT=vt`` wrote the hand-off views of the ``vt`` variant (DEF sha1 7c003bcfaf42), and
-``make signoff SIGNOFF_VARIANT=vt SIGNOFF_ARGS=--record`` judged it: SIGNOFF FAIL, 29 checks passed, ``slack`` failed,
-and frozen, antenna, levels and record had nothing to judge. ``rebuilt`` passed on the new views, and ``faults`` caught
-all three patches. The ``slack`` items that fail are all hold::
+``make views-commit`` wrote the hand-off views of the ``skew`` variant (DEF sha1 d8db5e61a6fc), and
+``make signoff SIGNOFF_ARGS=--record`` judged it: SIGNOFF OPEN (not signed off), 29 checks passed, ``slack`` open
+through its pending row, and frozen, antenna, levels and record with nothing to judge. ``rebuilt`` passed on the new
+views, and ``faults`` caught all three patches. The ``slack`` items that miss are all hold::
 
-    fail hold/func/SS: -0.01183 ns (at least 0), scan_in[6] to u_transmit.u_store.g_channel[1].g_slice[5].read_slice[10]$_DFF_P_/SI; 2 of 25086 endpoints miss
-    fail hold/func/FF: -0.009636 ns (at least 0), u_transmit.u_store.g_channel[0].g_slice[0].read_slice[19]$_DFF_P_/QN to u_transmit.u_failover.u_replays.count[11]$_SDFFE_PP0P_/SI; 19 of 25086 endpoints miss
-    fail hold/shift/SS: -0.01657 ns (at least 0), scan_in[6] to u_transmit.u_store.g_channel[1].g_slice[5].read_slice[10]$_DFF_P_/SI; 4 of 25085 endpoints miss
-    fail hold/shift/FF: -0.011589 ns (at least 0), scan_in[6] to u_transmit.u_store.g_channel[1].g_slice[5].read_slice[10]$_DFF_P_/SI; 66 of 25085 endpoints miss
+    fail hold/func/SS: -0.00481 ns (at least 0), scan_in[6] to u_transmit.u_store.g_channel[1].g_slice[5].read_slice[10]$_DFF_P_/SI; 1 of 25086 endpoints miss
+    fail hold/func/TT: -0.001887 ns (at least 0), scan_in[6] to u_transmit.u_store.g_channel[1].g_slice[5].read_slice[10]$_DFF_P_/SI; 1 of 25086 endpoints miss
+    fail hold/func/FF: -0.005708 ns (at least 0), u_transmit.u_store.g_channel[0].g_slice[0].read_slice[19]$_DFF_P_/QN to u_transmit.u_failover.u_replays.count[11]$_SDFFE_PP0P_/SI; 16 of 25086 endpoints miss
+    fail hold/shift/SS: -0.018736 ns (at least 0), ring_in_addr[2] to u_ring_node.ring_out_addr[2]$_SDFF_PP0_/D; 6 of 25085 endpoints miss
+    fail hold/shift/TT: -0.007984 ns (at least 0), scan_in[6] to u_transmit.u_store.g_channel[1].g_slice[5].read_slice[10]$_DFF_P_/SI; 3 of 25085 endpoints miss
+    fail hold/shift/FF: -0.009249 ns (at least 0), scan_in[6] to u_transmit.u_store.g_channel[1].g_slice[5].read_slice[10]$_DFF_P_/SI; 87 of 25085 endpoints miss
 
-These are the misses that the hold ECO repairs on its extraction, and they stand in signoff/pending under
-``bohinj_lfs:slack:hold/*``. runs/signoff.csv holds this run's figures.
+They stand in signoff/pending under ``bohinj_lfs:slack:hold/*``, and runs/signoff.csv holds this run's figures. The
+same run on the ``vt`` variant before the skew ECO (``make signoff SIGNOFF_VARIANT=vt``, views DEF 7c003bcfaf42) read
+-11.8 ps in func at SS, -9.6 ps on 19 endpoints in func at FF, -16.6 ps in shift at SS (``scan_in[6]``) and 66
+endpoints in shift at FF. The skew ECO's swaps make the latest branches earlier, which helps the paths into them, and
+move the mean ``scan_clk`` arrival earlier, which the ports' shift budget follows: ``ring_in_addr[2]``, whose capture
+register is on the ring tree that the stage leaves alone, went from -10.1 to -18.7 ps at SS.
 
 Figures
 -------
@@ -166,34 +228,43 @@ Figures
    * - Check
      - Release 2.0, hold variant
      - Sixth pass, vt variant
+     - Sixth pass, skew variant
    * - setup, func, SS
      - +3.0 ps
+     - +0.0 ps (18 fs)
      - +0.0 ps (18 fs)
    * - hold, worst of both modes and three corners
      - +0.4 ps (shift, FF)
      - -16.6 ps (shift, SS); func -11.8 / -7.1 / -9.6 ps at SS / TT / FF
+     - -18.7 ps (shift, SS); func -4.8 / -1.9 / -5.7 ps at SS / TT / FF
    * - slew, capacitance, fanout
+     - none over
      - none over
      - none over
    * - port registers from the mean arrival; clock pin slew at TT
      - 32.5 ps; 27.7 ps
-     - 21.6 ps (FF), 19.8 ps (SS); 24.8 ps
+     - 21.6 ps (FF); 24.8 ps
+     - 24.1 ps (func, SS); 24.8 ps
    * - static IR drop, VDD / VSS
      - 2.46% / 2.71%
+     - 2.37% / 2.84%
      - 2.37% / 2.84%
    * - cell area, wire length, power (workload)
      - 9,693 um2, 911 mm, 181.2 mW
      - 9,875 um2, 921 mm, 181.9 mW
+     - 9,875 um2, 921 mm, 182.0 mW
    * - cells after synthesis (sign-off ``size``)
      - 45,763
+     - 46,139
      - 46,139
    * - coverage, mutants
      - 99.2 / 98.6%, 30 of 30 and 19 of 20
      - 99.5 / 99.0% lines / branches, 30 of 30 and 19 of 20
+     - 99.5 / 99.0%, 30 of 30 and 19 of 20
 
-Own checks (``make own-checks`` within ``make signoff``, on the ``vt`` variant): scan shift simulation PASS (8 chains
+Own checks (``make own-checks`` within ``make signoff``, on the ``skew`` variant): scan shift simulation PASS (8 chains
 of 1,303 or 1,304 flops, 1,561 cycles), four-state reset simulation PASS (16 and 32 cycles from the unknown state, 16
-cycles from four random states), design figures PASS (hold buffers 7.88% of the cell area, SLVT 10.77% of cells,
+cycles from four random states), design figures PASS (hold buffers 7.88% of the cell area, SLVT 11.24% of cells,
 53.05% at the start and 56.98% routed, outline 1.1995), clock report FAIL, as in release 2.0:
 
 .. list-table::
@@ -202,23 +273,34 @@ cycles from four random states), design figures PASS (hold buffers 7.88% of the 
    * - Clock, mode
      - Insertion SS / TT / FF (ps)
      - Skew SS / TT / FF (ps)
+     - ``vt`` variant: insertion; skew
+     - Release 2.0: insertion; skew
    * - ``clk``, func
-     - 446.3 / 364.3 / 320.3
-     - 110.4 / 88.0 / 76.1
+     - 430.3 / 355.3 / 317.3
+     - 94.4 / 78.9 / 76.0
+     - 446.3 / 364.3 / 320.3; 110.4 / 88.0 / 76.1
+     - 443.2 / 357.9 / 314.2; 96.9 / 82.2 / 76.6
    * - ``ring_clk``, func
      - 433.9 / 319.0 / 252.2
      - 10.4 / 9.3 / 8.9
+     - the same
+     - 433.2 / 320.1 / 254.7; 17.4 / 16.3 / 16.0
    * - ``scan_clk``, shift
-     - 498.1 / 400.5 / 347.3
-     - 110.4 / 88.0 / 76.1
+     - 486.2 / 391.4 / 344.4
+     - 98.6 / 78.9 / 76.0
+     - 498.1 / 400.5 / 347.3; 110.4 / 88.0 / 76.1
+     - 495.1 / 394.1 / 341.3; 96.9 / 82.2 / 76.6
 
-The earliest clock pin at SS is bitmap bank 3's read clock at 335.9 ps, 62.6 ps ahead of its registers' mean (the
-plan allows 40), and it sets the skew; release 2.0 read 96.9 ps of skew at SS, set by a store macro at 346.3 ps.
+The earliest clock pin at SS is still bitmap bank 3's read clock at 335.9 ps, 62.6 ps ahead of its registers' mean
+(the plan allows 40), and it sets the skew with the latest ``clk`` register at 430.3 ps. In shift the latest pins are
+the ring node's registers, behind the scan clock mux of the ring tree, which the skew ECO does not touch; so the
+shift skew at SS (98.6 ps) is 1.7 ps above release 2.0's, while the ``clk`` figures at SS and TT are within it.
 
 What failed or was not checked
 ------------------------------
 
-- Hold: the hold ECO did not finish (section Hold ECO), so the judged variant misses hold in both modes at every
+- Hold: the hold ECO does not finish (section Hold ECO), so the judged variant misses hold in both modes at every
   corner, and the layout is not signed off.
-- The views are the ``vt`` variant's and carry those hold figures.
+- The views are the ``skew`` variant's and carry those hold figures.
+- The skew ECO's own check of shift hold covers the paths between registers, not the ports.
 - ``make views-compare`` was not run on this database.

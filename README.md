@@ -10,14 +10,18 @@ is flat, in ASAP7 at 1.0 GHz, about 46,000 cells after synthesis and 20 macros.
 ![Routed block, sixth full pass](runs/pictures/sixth_full_pass.png)
 
 The RTL changed after release 2.0 for three faults (commit 6c25add, section RTL freeze), so the present RTL has no
-signed-off layout yet. Its layout, the sixth full pass (runs/sixth_full_pass.rst), was built by `make eco-hold` from
-synthesis with the frozen outline through detailed routing (no router marker) and the Vt swap stage. The hold ECO
-repairs its hold misses with 62 buffers, but its detailed routing stops on untouched flop pins without an access
-point (DRT-1231), so the layout judged is the `vt` variant, before the hold ECO. `make signoff SIGNOFF_VARIANT=vt
-SIGNOFF_ARGS=--record` on it ends SIGNOFF FAIL, 29 checks passed, with only `slack` failing: setup is met (+0.0 ps at
-SS) and hold misses by up to 16.6 ps (shift, SS), listed in `signoff/pending`. The hand-off views and runs/signoff.csv
-are this variant's. The picture above is the sixth full pass's routed design, whose wires the `vt` variant keeps. Release 2.0, of the
-RTL before the mends, is the last layout with SIGNOFF PASS.
+signed-off layout yet. Its layout, the sixth full pass (runs/sixth_full_pass.rst), was built from synthesis with the
+frozen outline through detailed routing (no router marker), the Vt swap stage and the skew ECO, whose swaps keep every
+routed wire. That is the `skew` variant, which `make signoff` judges: SIGNOFF OPEN (not signed off), 29 checks
+passed, with only `slack` open, all of it hold: -18.7 ps in shift at SS (the ring input `ring_in_addr[2]`), 87 endpoints in shift at FF
+and -5.7 ps on 16 endpoints in func at FF, listed in `signoff/pending`. Setup is met. The hold ECO repairs these
+misses on its extraction, but its routing of the changed nets stops on flop pins that it did not touch (DRT-1231),
+and routing the whole design again moves the clock tree's wires, and with them hold and setup. The `clk` tree is
+within release 2.0's figures at SS and TT (430.3 ps of insertion and 94.4 ps of skew at SS, 355.3 ps and 78.9 ps at
+TT): it meets the skew limit at TT and misses the others there. In shift, the skew at SS is 1.7 ps above release
+2.0's. The hand-off views and runs/signoff.csv are the `skew`
+variant's. The picture above is the sixth full pass's routed design, whose wires the `skew` variant keeps. Release
+2.0, of the RTL before the mends, is the last layout with SIGNOFF PASS.
 
 Release 2.0 (runs/release_2_0.rst) is one `make signoff` from a clean checkout of commit 86d1280 on an empty build
 folder, in 3 h 11 min at the flow's 8 threads. It ends **SIGNOFF PASS**, 29 checks passed, on the `hold` variant: the
@@ -30,29 +34,29 @@ pass.
 ## Targets
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% derates unless a row says otherwise. Figures that involve the
-macros rest on their typical-only views and are estimates. "Sixth pass" is the `vt` variant of
+macros rest on their typical-only views and are estimates. "Sixth pass" is the `skew` variant of
 runs/sixth_full_pass.rst, the present RTL, whose sign-off figures are in runs/signoff.csv and whose clock report is
 runs/clock_report.rst. "Release 2.0" is the `hold` variant built by runs/release_2_0.rst, of the RTL before the
-mends. "CI trial" is `.ci/run` on a clean clone of commit fce440d.
+mends. "CI trial" is `.ci/run` on a clean clone of commit bd12d61.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 256 Gb/s | 256 Gb/s | sixth pass and CI trial, sign-off `bench` (`workload`) |
 | Core clock, setup at SS | 1.0 GHz | +0.0 ps WNS on the routed design (release 2.0: +3.0 ps) | sixth pass, sign-off |
-| Hold, func and shift | 0 | missed: -16.6 ps in shift at SS (a scan input), -9.6 ps on 19 endpoints in func at FF, in `signoff/pending`; release 2.0 met it at every corner (+0.4 ps in shift at FF) | sixth pass, sign-off |
+| Hold, func and shift | 0 | missed: -18.7 ps in shift at SS (a ring input), 87 endpoints in shift at FF, -5.7 ps on 16 endpoints in func at FF, in `signoff/pending`; release 2.0 met it at every corner (+0.4 ps in shift at FF) | sixth pass, sign-off |
 | Failover latency, rail-down register to survivor pins | 8 cycles | 6 cycles worst case (edge n+8 after the report at the pins) | bench `failover`, CI trial |
 | Bitmap read-modify-write with forwarding | 2 cycles | 2 cycles, RTL assertions held in every bench run | bench, all runs |
 | Cells | about 50,000 | 46,139 after synthesis with `EB_DEPTH` 6 (release 2.0: 45,763) | sixth pass, sign-off `size` |
 | Outline | 1.2:1, 53% start | 269.46 x 224.64 um (1.1995), frozen; 53.05% at the start, 56.98% routed (cell and macro area over the core) | sixth pass, `make design-figures` and the floorplan check |
-| Clock insertion from the `clk` pin | 350 ps | 446.3 ps at SS, 364.3 ps at TT, 320.3 ps at FF over registers and macro clock pins, extracted; 498.1 ps from `scan_clk` in shift at SS (met at FF only; release 2.0: 443.2 ps at SS) | sixth pass, `make clock-report` |
-| Clock skew | 80 ps | 110.4 ps at SS, 88.0 ps at TT, 76.1 ps at FF with the macro clock pins (met at FF only; release 2.0: 96.9 ps at SS); the `ring_clk` tree 10.4 ps | sixth pass, `make clock-report` |
-| Port registers from the mean clock arrival | 50 ps | 21.6 ps at worst (FF) | sixth pass, sign-off `clocks` |
+| Clock insertion from the `clk` pin | 350 ps | 430.3 ps at SS, 355.3 ps at TT, 317.3 ps at FF over registers and macro clock pins, extracted; 433.9 ps for `ring_clk` and 486.2 ps from `scan_clk` in shift at SS (met at FF only; release 2.0: 443.2 ps and 357.9 ps for `clk` at SS and TT) | sixth pass, `make clock-report` |
+| Clock skew | 80 ps | 94.4 ps at SS, 78.9 ps at TT, 76.0 ps at FF with the macro clock pins (release 2.0: 96.9 ps and 82.2 ps); 98.6 ps from `scan_clk` in shift at SS (release 2.0: 96.9 ps); the `ring_clk` tree 10.4 ps | sixth pass, `make clock-report` |
+| Port registers from the mean clock arrival | 50 ps | 24.1 ps at worst (func, SS) | sixth pass, sign-off `clocks` |
 | Clock pin slew at TT | 60 ps | 24.8 ps | sixth pass, sign-off `clocks` |
 | Hold buffers | under 10% of cell area | 7.88% | sixth pass, `make design-figures` |
-| SLVT share | at most 35% of cells | 10.77% | sixth pass, `make design-figures` |
+| SLVT share | at most 35% of cells | 11.24% | sixth pass, `make design-figures` |
 | Routing layers | M1 to M7, supply M8 and M9 | signals on M2 to M7, no router markers, no short | sixth pass, sign-off `routing` |
 | Static IR drop | 3% per rail | 2.84% at worst (VSS) with the bump model | sixth pass, sign-off `ir` |
-| Power | none set | 181.9 mW in the workload run (macros as Liberty states them, estimate) | sixth pass, sign-off `power` |
+| Power | none set | 182.0 mW in the workload run (macros as Liberty states them, estimate) | sixth pass, sign-off `power` |
 | Scan chains | 8 | 8 chains of 1,303 or 1,304 flops, flushed in the final netlist (1,561 cycles) | sixth pass, `make scan-sim` |
 | Line and branch coverage | 90% | 99.5% lines, 99.0% branches | sixth pass and CI trial, sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | sixth pass and CI trial, sign-off `mutants` |
@@ -68,12 +72,12 @@ floorplan and scan target check (and its bad input), and `signoff run --early` o
 | `make test` | The CI checks above, about 30 minutes on 8 cores |
 | `make reset-structure`, `make reset-structure-selftest` | The resets test on the RTL with every subsystem reset watched for a change between clock edges, and the same on a copy with the untimed reset put back, which must fail |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make signoff` | Every stage from a clean checkout to the routed GDS, the Vt swap stage and the hold ECO, then `signoff run` and the project's own checks on the `hold` variant (3 h 11 min on 8 threads for release 2.0). On the present RTL the hold ECO does not finish, and `make signoff SIGNOFF_VARIANT=vt` judges the design before it |
+| `make signoff` | Every stage from a clean checkout to the routed GDS, the Vt swap stage and the skew ECO, then `signoff run` and the project's own checks on the `skew` variant. Release 2.0 judged the `hold` variant, after the hold ECO (3 h 11 min on 8 threads); on the present RTL the hold ECO does not finish |
 | `make eco-clock`, `make eco` | The ECO stages on the routed design: clock balance on its extraction, then setup and hold repair and a full reroute (not yet an improvement, run on the second full pass at commit 9f8ba2e, runs/clock_balance_eco.rst; outside the sign-off build and CI) |
 | `make signoff SIGNOFF_VARIANT=eco` | Sign-off of the design after the ECO stages |
 | `make eco-vt`, `make signoff SIGNOFF_VARIANT=vt` | Setup repair by Vt swaps on the routed design, which keeps every wire, and its sign-off |
-| `make eco-hold` | Hold repair on the Vt swap stage's design in both modes, routing again only the changed nets (the `hold` variant, which `make signoff` judges) |
-| `make eco-skew` | The skew ECO on the hold ECO's design: the balance's delay buffers on the latest clock branches get their SLVT flavour, which keeps every wire (the `skew` variant; not the signed-off one, since its sign-off on the fifth full pass at commit 13f2db3 missed hold in shift by 0.5 ps at FF on one functional input port, runs/clock_tree.rst; outside the sign-off build and CI) |
+| `make eco-hold` | Hold repair on the Vt swap stage's design in both modes, every port included, routing again only the changed nets (the `hold` variant). On the sixth full pass its detailed routing stops with DRT-1231 (commit 32fa805); `ECO_HOLD_ROUTE=all` routes the whole design instead (commit f9c2dbb), which moves the clock tree. Outside the sign-off build and CI |
+| `make eco-skew` | The skew ECO on the Vt swap stage's design (`SKEW_INPUT=vt`, the default) or the hold ECO's (`SKEW_INPUT=hold`): setup Vt swaps where setup misses, the SLVT flavour for the delay buffers on the latest clock branches and the LVT flavour for a macro clock buffer more than 40 ps ahead of the earliest register, all keeping every wire (the `skew` variant, which `make signoff` judges) |
 | `make views` | The hand-off views from the routed database: GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, and the SDC of both modes (`views/` holds the committed small ones) |
 | `make clock-report` | The clock report per unit and per macro, three corners, both modes (runs/clock_report.rst) |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, clock report, hold, SLVT, utilization and outline |
@@ -122,26 +126,29 @@ PASS, and release 2.0, which repeats the fifth from a clean checkout with SIGNOF
 nearer the clock pin at placement and not kept (runs/rail_pins.rst). After release 2.0: three RTL faults mended with a
 test each and a `[[fault]]` patch that the bench catches, the reset structure run, the frozen die and core set by the
 flow and held by the floorplan check, the interface and integration notes made exact on fourteen points, and the
-sixth full pass, the layout of the present RTL, through sign-off of its `vt` variant with new views.
+sixth full pass, the layout of the present RTL, through sign-off of its `skew` variant with new views, its clock tree
+brought within release 2.0's figures by the skew ECO.
 
 Open in the sixth full pass, each listed in `signoff/pending` with its figure:
 
-- Hold. The `vt` variant misses hold in both modes at every corner, by up to 16.6 ps (shift, SS, at a scan input)
-  and 9.6 ps in func at FF. The hold ECO (`make eco-hold`) repairs them on its extraction with 62 buffers, but its
-  detailed routing stops with DRT-1231 on a flop pin that the ECO did not touch, a new one in each round; clearing
-  the named nets, or every net on the scan flops' SE pins, moved the stop elsewhere (runs/sixth_full_pass.rst,
-  section Hold ECO). Pin access on the routed database put the only access point of such a pin away from where its
-  routed wire meets it, which the next attempt should test. The stage keeps its retry rounds (commit a853c45); on this
-  design its third round would clear the wires of nearly every net on a flop's D pin, and it was not run.
-- The clock tree misses insertion at SS (446.3 ps) and TT (364.3 ps) and skew at SS (110.4 ps) and TT (88.0 ps); it
-  meets both at FF. The earliest clock pin, bitmap bank 3's read clock at 335.9 ps at SS, leads its registers by
-  62.6 ps and sets the skew (runs/clock_report.rst).
-
-In release 2.0 the clock tree missed the same targets (443.2 / 357.9 ps of insertion and 96.9 / 82.2 ps of skew at
-SS / TT). The latest register without a delay buffer arrived at 426.0 ps at SS, twelve stages from the pin
-(runs/clock_path.rst). The skew ECO (`make eco-skew`, runs/clock_tree.rst) brought those figures to 432.8 / 352.4 ps
-and 86.5 / 76.6 ps on that design, but its sign-off missed hold in shift by 0.5 ps at FF on one functional input
-port, so it was not the signed-off variant.
+- Hold. The `skew` variant misses hold in both modes at every corner: by up to 18.7 ps in shift at SS (the ring input
+  `ring_in_addr[2]`, -10.1 ps before the skew ECO) and 9.2 ps at FF (87 endpoints, most at `scan_in[6]` and the
+  functional inputs), and by up to 5.7 ps in func at FF (16 endpoints; -9.6 ps before the skew ECO). The hold ECO
+  (`make eco-hold`) repairs them on its extraction, but its detailed routing of the changed nets stops with DRT-1231
+  on a flop pin that the ECO did not touch, on the same pins in each attempt: the SE pin of one scan flop in the 0th
+  pass, and once the 532 nets on that pin type are cleared, the D pin of another in the 2nd pass. Pin access seeking
+  three points on each pin changed neither stop. Every pin that stopped the router has M2 shapes in the cell library,
+  as D, SE and SI of the scan flops and CLK of the clock gate do, and the kept wire of the first meets the pin's M2
+  bar away from its one access point. Routing the whole design again instead finished with no marker, but moved the
+  clock tree's wires and left hold at -13.7 ps at FF after a repair to +8 ps, and setup at -30.0 ps at SS
+  (runs/sixth_full_pass.rst, section Hold ECO).
+- The clock tree misses insertion at SS (430.3 ps from `clk`) and TT (355.3 ps) and skew at SS (94.4 ps); it meets
+  skew at TT (78.9 ps) and both at FF. The `clk` figures are within release 2.0's (443.2 / 357.9 ps of insertion and
+  96.9 / 82.2 ps of skew at SS / TT), after the skew ECO's 315 delay buffer swaps. The earliest pin is still bitmap
+  bank 3's read clock (335.9 ps at SS, 62.6 ps ahead of its registers). In shift, `scan_clk` reads 486.2 ps of
+  insertion and 98.6 ps of skew at SS (release 2.0: 495.1 and 96.9 ps): its latest pins are the ring node's
+  registers, whose tree the skew ECO does not touch (`ring_clk` 433.9 ps at SS in func). So the shift skew at SS is
+  1.7 ps worse than release 2.0's (runs/clock_report.rst).
 
 Noticed and not yet acted on: at `EB_DEPTH` 2, a bench built with `-DLFS_EB_DEPTH=2` (by hand, not in CI or sign-off)
 fails the `loss` run with "acknowledgment N names a point that the delivered words passed over" (N moves with the seed).
@@ -156,13 +163,13 @@ more than four gaps open. A bench that allows for joined gaps passed the loss ru
 twelve runs at depth 6, in that trace; it is not in the tree, and depth 2 is not built in CI. The tree stage's setup
 repair took 49 minutes in the sixth full pass (1,172 endpoints, -176.8 ps at the bitmap macros' read address at the
 start, -25.9 ps at the end). The repair at global routing reads the stage's routes from SPEF, and at the end of the
-fifth pass's routing stage that read setup 12 ps better than the session's own estimate of the same routes. The hold ECO
-sets the shift budget on the scan inputs only; the functional input ports, which the shift constraints give the same
-budget, hold with 0.4 ps to spare at FF, and that is what the skew ECO breaks: run after it, with the budget on every
-input, the hold ECO would repair it. The hold ECO's log names the scan inputs' reference register by the timer's object
-handle, not its name. One mutant survives with no better test: the configuration crossing's ring reset term during a
+fifth pass's routing stage that read setup 12 ps better than the session's own estimate of the same routes. The skew
+ECO checks hold between registers in the shift mode but not at the ports, whose shift budget follows the mean
+`scan_clk` arrival; its swaps move that mean earlier, and `ring_in_addr[2]` went from -10.1 to -18.7 ps at SS. The hold
+ECO, which now sets that budget on every port, would repair it when run after the skew ECO, once its routing
+finishes. The hold ECO's log names the ports' reference register by the timer's object handle, not its name. One mutant survives with no better test: the configuration crossing's ring reset term during a
 transfer, an outcome the interface leaves free. `make views-compare` ran on the fifth pass's database, whose layout
 release 2.0 repeats (doc/integration.rst).
 
-The figures above come from the sixth full pass (`vt` variant) and the runs it records, except where a row names
+The figures above come from the sixth full pass (`skew` variant) and the runs it records, except where a row names
 release 2.0 or the CI trial.
