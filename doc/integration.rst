@@ -217,11 +217,12 @@ built (Liberty figures within 1%), so they must be copied again after every chan
 
 The chip places the block from the LEF and plans its timing with the Liberty views. Timing at the chip's sign-off
 should read the netlist and the SPEF of each instance flat, with the SDC views applied to each instance, because the
-abstract leaves out what is listed below. The committed views come from the routed database of the sixth full pass's ``skew``
-variant (runs/sixth_full_pass.rst), the first layout of the present RTL, whose sign-off run misses hold by up to
-18.7 ps because its hold ECO does not finish. Its hold figures, and with them the input and output hold arcs of the views,
-will change with the repaired layout. The clock tree's insertion and skew targets, which the sign-off command does
-not judge, are still missed at SS and TT, and stand in the sign-off pending list.
+abstract leaves out what is listed below. The committed views come from the routed database of the sixth full
+pass's ``skew`` variant (runs/sixth_full_pass.rst), the first layout of the present RTL, whose sign-off run misses
+hold by up to 18.7 ps because its hold ECO does not finish. Its hold figures, and with them the input and output hold
+arcs of the views, will change with the repaired layout. The clock tree's insertion targets, which the sign-off
+command does not judge, are still missed at SS and TT, and its skew target at SS; they stand in the sign-off pending
+list.
 
 Pin groups
 ~~~~~~~~~~

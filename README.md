@@ -13,15 +13,15 @@ The RTL changed after release 2.0 for three faults (commit 6c25add, section RTL 
 signed-off layout yet. Its layout, the sixth full pass (runs/sixth_full_pass.rst), was built from synthesis with the
 frozen outline through detailed routing (no router marker), the Vt swap stage and the skew ECO, whose swaps keep every
 routed wire. That is the `skew` variant, which `make signoff` judges: SIGNOFF OPEN (not signed off), 29 checks
-passed, with only `slack` open, all of it hold: -18.7 ps in shift at SS (the ring input `ring_in_addr[2]`), 87 endpoints in shift at FF
-and -5.7 ps on 16 endpoints in func at FF, listed in `signoff/pending`. Setup is met. The hold ECO repairs these
-misses on its extraction, but its routing of the changed nets stops on flop pins that it did not touch (DRT-1231),
-and routing the whole design again moves the clock tree's wires, and with them hold and setup. The `clk` tree is
-within release 2.0's figures at SS and TT (430.3 ps of insertion and 94.4 ps of skew at SS, 355.3 ps and 78.9 ps at
-TT): it meets the skew limit at TT and misses the others there. In shift, the skew at SS is 1.7 ps above release
-2.0's. The hand-off views and runs/signoff.csv are the `skew`
-variant's. The picture above is the sixth full pass's routed design, whose wires the `skew` variant keeps. Release
-2.0, of the RTL before the mends, is the last layout with SIGNOFF PASS.
+passed, with only `slack` open, all of it hold: -18.7 ps in shift at SS (the ring input `ring_in_addr[2]`), 87
+endpoints in shift at FF and -5.7 ps on 16 endpoints in func at FF, listed in `signoff/pending`. Setup is met. The
+hold ECO repairs these misses on its extraction, but its routing of the changed nets stops on flop pins that it did
+not touch (DRT-1231), and routing the whole design again moves the clock tree's wires, and with them hold and setup.
+The `clk` tree is within release 2.0's figures at SS and TT (430.3 ps of insertion and 94.4 ps of skew at SS, 355.3
+ps and 78.9 ps at TT): it meets the skew limit at TT and misses the others there. In shift, the skew at SS is 1.7 ps
+above release 2.0's. The hand-off views and runs/signoff.csv are the `skew` variant's. The picture above is the sixth
+full pass's routed design, whose wires the `skew` variant keeps. Release 2.0, of the RTL before the mends, is the last
+layout with SIGNOFF PASS.
 
 Release 2.0 (runs/release_2_0.rst) is one `make signoff` from a clean checkout of commit 86d1280 on an empty build
 folder, in 3 h 11 min at the flow's 8 threads. It ends **SIGNOFF PASS**, 29 checks passed, on the `hold` variant: the
@@ -167,8 +167,9 @@ fifth pass's routing stage that read setup 12 ps better than the session's own e
 ECO checks hold between registers in the shift mode but not at the ports, whose shift budget follows the mean
 `scan_clk` arrival; its swaps move that mean earlier, and `ring_in_addr[2]` went from -10.1 to -18.7 ps at SS. The hold
 ECO, which now sets that budget on every port, would repair it when run after the skew ECO, once its routing
-finishes. The hold ECO's log names the ports' reference register by the timer's object handle, not its name. One mutant survives with no better test: the configuration crossing's ring reset term during a
-transfer, an outcome the interface leaves free. `make views-compare` ran on the fifth pass's database, whose layout
+finishes. The hold ECO's log names the ports' reference register by the timer's object handle, not its name. One
+mutant survives with no better test: the configuration crossing's ring reset term during a transfer, an outcome the
+interface leaves free. `make views-compare` ran on the fifth pass's database, whose layout
 release 2.0 repeats (doc/integration.rst).
 
 The figures above come from the sixth full pass (`skew` variant) and the runs it records, except where a row names
