@@ -183,85 +183,23 @@ $(VT_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_vt.sha1
 	  ECO_SPEF=$(ECO_RESULTS)/routed.spef ECO_VT_SWAPS=$(VT_RESULTS)/swaps.txt.tmp
 	$(call swap_stage_finish,$(VT_RESULTS),$(BACKEND_RESULTS)/6_final.odb,$(BACKEND_RESULTS)/6_final.sdc,vt)
 
-# HOLD ECO
-# The last hold misses of the Vt swap stage's design are repaired on the routed design's
-# extraction (the swaps change no wire), to a margin of 4 ps, and only the nets whose pins
-# changed are routed again (flow/eco_hold.tcl), with pin access seeking three access points on
-# each pin. The result is the fill stage of the variant hold, whose final report and GDS the flow
-# then makes. A round that stops on pins without access point names them, and the next round,
-# from the start, also clears the wires of every net on those pins of those cell types (at most
-# eight rounds). The list is kept while the stage's inputs stay the same, so a stopped stage
-# resumes with it. The stage's own thread count is pinned at 12: its detailed routing is the
-# only large job when it runs, and it stays within 37 GB.
-HOLD_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/hold
-HOLD_CORES := 12
-HOLD_MARGIN := 4
-HOLD_ROUTE := changed
-HOLD_ACCESS_POINTS := 3
-
-$(VT_RESULTS)/6_final.odb: $(VT_RESULTS)/6_final.gds
-
-# The stage's settings, as a file whose content its stamp takes in.
-$(BACKEND_STAMPS)/eco_hold.settings: backend-always
-	@mkdir -p $(@D)
-	@echo "margin $(HOLD_MARGIN) route $(HOLD_ROUTE) access points $(HOLD_ACCESS_POINTS) threads $(HOLD_CORES)" > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
-
-$(BACKEND_STAMPS)/eco_hold.sha1: $(VT_RESULTS)/6_final.odb $(ECO_RESULTS)/routed.spef $(BACKEND_CONFIG) \
-  flow/eco_hold.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/shift_hold_repair.tcl flow/route_layers.tcl \
-  flow/route_capacity.tcl flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc \
-  $(BACKEND_STAMPS)/eco_hold.settings backend-always
-	$(content_stamp)
-
-eco-hold: $(HOLD_RESULTS)/6_final.gds
-$(HOLD_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_hold.sha1
-	mkdir -p $(HOLD_RESULTS)
-	rm -f $(HOLD_RESULTS)/6_1_fill.odb $(HOLD_RESULTS)/6_1_fill.sdc
-	if ! cmp -s $(BACKEND_STAMPS)/eco_hold.sha1 $(HOLD_RESULTS)/access_pins.sha1; then \
-	  rm -f $(HOLD_RESULTS)/access_pins.txt; cp $(BACKEND_STAMPS)/eco_hold.sha1 $(HOLD_RESULTS)/access_pins.sha1; fi
-	named=$$(cat $(HOLD_RESULTS)/access_pins.txt 2>/dev/null | wc -l); for round in 1 2 3 4 5 6 7 8; do \
-	  $(BACKEND) NUM_CORES=$(HOLD_CORES) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) \
-	    RUN_LOG_NAME_STEM=6_eco_hold_$$round ECO_INPUT=../vt/6_final.odb ECO_INPUT_SDC=../vt/6_1_fill.sdc \
-	    ECO_SPEF=$(ECO_RESULTS)/routed.spef ECO_HOLD_OUT=$(HOLD_RESULTS) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
-	    ECO_HOLD_ROUTE=$(HOLD_ROUTE) ECO_MIN_ACCESS_POINTS=$(HOLD_ACCESS_POINTS) && break; \
-	  now=$$(cat $(HOLD_RESULTS)/access_pins.txt 2>/dev/null | wc -l); \
-	  if [ $$now -le $$named -o $$round -eq 8 ]; then exit 1; fi; \
-	  named=$$now; \
-	done
-	test -f $(HOLD_RESULTS)/6_1_fill.odb -a -f $(HOLD_RESULTS)/6_1_fill.sdc
-	$(BACKEND) FLOW_VARIANT=hold do-6_report
-	$(BACKEND) FLOW_VARIANT=hold do-gds
-
 # SKEW ECO
-# Vt swaps alone, planned on the hold ECO's own extraction (flow/eco_skew.tcl) and made on the
-# routed database, which keeps every wire (flow/eco_vt_apply.tcl): setup swaps where the hold
-# ECO's routing left a miss, the SLVT flavour for the delay buffers on the latest branches of the
-# core tree, and the LVT flavour for a macro clock buffer that runs more than 40 ps ahead of the
-# earliest register. The result is the fill stage of the variant skew, whose final report and
-# GDS the flow then makes. Its input is the Vt swap stage's design and that design's extraction
-# (SKEW_INPUT=vt), since the hold ECO's routing does not finish on the sixth full pass;
-# SKEW_INPUT=hold runs it on the hold ECO's design.
+# Vt swaps alone, planned on the routed design's extraction (flow/eco_skew.tcl) and made on the
+# routed database, which keeps every wire (flow/eco_vt_apply.tcl): setup swaps where the input
+# has a setup miss, the SLVT flavour for the delay buffers on the latest branches of the core
+# tree, and the LVT flavour for a macro clock buffer that runs more than 40 ps ahead of the
+# earliest register. Its input is the Vt swap stage's design, whose wires are those of the
+# routed design, so that design's extraction serves. The result is the fill stage of the
+# variant skew, whose final report and GDS the flow then makes.
 SKEW_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/skew
-SKEW_INPUT ?= vt
-SKEW_INPUT_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/$(SKEW_INPUT)
-SKEW_INPUT_SPEF = $(if $(filter vt,$(SKEW_INPUT)),$(ECO_RESULTS)/routed.spef,$(HOLD_RESULTS)/routed.spef)
 
-$(HOLD_RESULTS)/6_final.odb: $(HOLD_RESULTS)/6_final.gds
-
-$(BACKEND_STAMPS)/eco_extract_hold.sha1: $(HOLD_RESULTS)/6_final.odb flow/eco_extract.tcl backend-always
-	$(content_stamp)
-
-$(HOLD_RESULTS)/routed.spef: $(BACKEND_STAMPS)/eco_extract_hold.sha1
-	ODB=$(HOLD_RESULTS)/6_final.odb OUT=$@.tmp $(ECO_SESSION) flow/eco_extract.tcl > $(@D)/extract_routed.log 2>&1 || \
-	  { tail -5 $(@D)/extract_routed.log; exit 1; }
-	mv $@.tmp $@
-
+# The stage's input, as a file whose content its stamp takes in.
 $(BACKEND_STAMPS)/eco_skew.settings: backend-always
 	@mkdir -p $(@D)
-	@echo "input $(SKEW_INPUT)" > $@.new
+	@echo "input vt" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(BACKEND_STAMPS)/eco_skew.sha1: $(SKEW_INPUT_RESULTS)/6_final.odb $(SKEW_INPUT_SPEF) $(BACKEND_CONFIG) \
+$(BACKEND_STAMPS)/eco_skew.sha1: $(VT_RESULTS)/6_final.odb $(ECO_RESULTS)/routed.spef $(BACKEND_CONFIG) \
   flow/eco_skew.tcl flow/eco_timing.tcl flow/shift_hold_repair.tcl flow/route_layers.tcl flow/eco_vt_apply.tcl \
   flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc $(BACKEND_STAMPS)/eco_skew.settings backend-always
 	$(content_stamp)
@@ -270,23 +208,77 @@ eco-skew: $(SKEW_RESULTS)/6_final.gds
 $(SKEW_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_skew.sha1
 	$(call swap_stage_start,$(SKEW_RESULTS))
 	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco_skew.tcl) RUN_LOG_NAME_STEM=6_eco_skew \
-	  ECO_INPUT=../$(SKEW_INPUT)/6_final.odb ECO_INPUT_SDC=../$(SKEW_INPUT)/6_1_fill.sdc ECO_SPEF=$(SKEW_INPUT_SPEF) \
+	  ECO_INPUT=../vt/6_final.odb ECO_INPUT_SDC=../vt/6_1_fill.sdc ECO_SPEF=$(ECO_RESULTS)/routed.spef \
 	  ECO_SKEW_SWAPS=$(SKEW_RESULTS)/swaps.txt.tmp
-	$(call swap_stage_finish,$(SKEW_RESULTS),$(SKEW_INPUT_RESULTS)/6_final.odb,$(SKEW_INPUT_RESULTS)/6_1_fill.sdc,skew)
+	$(call swap_stage_finish,$(SKEW_RESULTS),$(VT_RESULTS)/6_final.odb,$(VT_RESULTS)/6_1_fill.sdc,skew)
+
+# HOLD ECO
+# The last hold misses of the skew ECO's design are repaired on the routed design's extraction
+# (the swaps of the two stages before change no wire), to a margin of HOLD_MARGIN ps, in the func
+# mode and in the shift mode, every port included, and only the nets whose pins changed, and the
+# signal nets on the cells within HOLD_HALO um of a changed cell, are routed again
+# (flow/eco_hold.tcl), with pin access seeking HOLD_ACCESS_POINTS access points on each pin; the
+# clock tree keeps every wire. The result is the fill stage of the variant hold, whose final
+# report and GDS the flow then makes. A round that stops on pins without access point names
+# them, and the next round, from the start, also clears the wires of the nets on those pins (at
+# most eight rounds). The list starts from the pins that earlier rounds named on this layout
+# (flow/eco_hold_access_pins.txt), and is kept while the stage's inputs stay the same, so a
+# stopped stage resumes with it. The stage's own thread count is pinned at 12: its detailed routing is the only
+# large job when it runs, and it stays within 37 GB.
+HOLD_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/hold
+HOLD_CORES := 12
+HOLD_MARGIN := 4
+HOLD_ROUTE := changed
+HOLD_ACCESS_POINTS := 3
+HOLD_HALO := 1.0
+
+$(VT_RESULTS)/6_final.odb: $(VT_RESULTS)/6_final.gds
+$(SKEW_RESULTS)/6_final.odb: $(SKEW_RESULTS)/6_final.gds
+
+# The stage's settings, as a file whose content its stamp takes in.
+$(BACKEND_STAMPS)/eco_hold.settings: backend-always
+	@mkdir -p $(@D)
+	@echo "margin $(HOLD_MARGIN) route $(HOLD_ROUTE) access points $(HOLD_ACCESS_POINTS) halo $(HOLD_HALO) threads $(HOLD_CORES)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(BACKEND_STAMPS)/eco_hold.sha1: $(SKEW_RESULTS)/6_final.odb $(ECO_RESULTS)/routed.spef $(BACKEND_CONFIG) \
+  flow/eco_hold.tcl flow/eco_timing.tcl flow/eco_route.tcl flow/shift_hold_repair.tcl flow/route_layers.tcl \
+  flow/route_capacity.tcl flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc \
+  flow/eco_hold_access_pins.txt $(BACKEND_STAMPS)/eco_hold.settings backend-always
+	$(content_stamp)
+
+eco-hold: $(HOLD_RESULTS)/6_final.gds
+$(HOLD_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_hold.sha1
+	mkdir -p $(HOLD_RESULTS)
+	rm -f $(HOLD_RESULTS)/6_1_fill.odb $(HOLD_RESULTS)/6_1_fill.sdc
+	if ! cmp -s $(BACKEND_STAMPS)/eco_hold.sha1 $(HOLD_RESULTS)/access_pins.sha1; then \
+	  grep -v '^#' flow/eco_hold_access_pins.txt > $(HOLD_RESULTS)/access_pins.txt; \
+	  cp $(BACKEND_STAMPS)/eco_hold.sha1 $(HOLD_RESULTS)/access_pins.sha1; fi
+	named=$$(cat $(HOLD_RESULTS)/access_pins.txt 2>/dev/null | wc -l); for round in 1 2 3 4 5 6 7 8; do \
+	  $(BACKEND) NUM_CORES=$(HOLD_CORES) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) \
+	    RUN_LOG_NAME_STEM=6_eco_hold_$$round ECO_INPUT=../skew/6_final.odb ECO_INPUT_SDC=../skew/6_1_fill.sdc \
+	    ECO_SPEF=$(ECO_RESULTS)/routed.spef ECO_HOLD_OUT=$(HOLD_RESULTS) ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
+	    ECO_HOLD_ROUTE=$(HOLD_ROUTE) ECO_MIN_ACCESS_POINTS=$(HOLD_ACCESS_POINTS) ECO_HOLD_HALO=$(HOLD_HALO) && break; \
+	  now=$$(cat $(HOLD_RESULTS)/access_pins.txt 2>/dev/null | wc -l); \
+	  if [ $$now -le $$named -o $$round -eq 8 ]; then exit 1; fi; \
+	  named=$$now; \
+	done
+	test -f $(HOLD_RESULTS)/6_1_fill.odb -a -f $(HOLD_RESULTS)/6_1_fill.sdc
+	$(BACKEND) FLOW_VARIANT=hold do-6_report
+	$(BACKEND) FLOW_VARIANT=hold do-gds
 
 # SIGN-OFF
 # The full run rebuilds what changed down to the GDS, builds the hand-off views (a make of its
 # own, which finds the database once it exists), then runs the sign-off command, whose rebuilt
 # check holds the committed views to these, and the project's own checks. Each runs even when
 # one before it fails, and any failure fails the target.
-# The design judged by default is the skew variant: the routed design after the Vt swap stage,
-# which keeps every wire (third full pass: setup -183.3 to -56.2 ps), the hold ECO, which routes
-# the design again, and the skew ECO, which keeps every wire. SIGNOFF_VARIANT=hold judges the
-# design before the skew ECO, SIGNOFF_VARIANT=vt the design before the hold ECO,
-# SIGNOFF_VARIANT=base the routed design before all three, and SIGNOFF_VARIANT=eco the design
-# after the clock and repair ECO stages, which do not yet improve on it: their full reroute
-# redraws the clock trunks.
-SIGNOFF_VARIANT ?= skew
+# The design judged by default is the hold variant: the routed design after the Vt swap stage and
+# the skew ECO, which keep every wire (third full pass: setup -183.3 to -56.2 ps), and the hold
+# ECO, which routes its changed nets again. SIGNOFF_VARIANT=skew judges the design before the hold
+# ECO, SIGNOFF_VARIANT=vt the design before the skew ECO, SIGNOFF_VARIANT=base the routed design
+# before all three, and SIGNOFF_VARIANT=eco the design after the clock and repair ECO stages,
+# which do not yet improve on it: their full reroute redraws the clock trunks.
+SIGNOFF_VARIANT ?= hold
 SIGNOFF_OUT := $(BUILD)/signoff/full
 FINAL_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/$(SIGNOFF_VARIANT)
 SIGNOFF_STAGE := $(or $(word 2,$(subst :, ,$(filter $(SIGNOFF_VARIANT):%,eco:eco vt:eco-vt hold:eco-hold skew:eco-skew))),final)

@@ -2,12 +2,12 @@ include = ["signoff/bohinj_lfs.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The routed design after the Vt swap stage, the hold ECO and the skew ECO (the flow's skew
-# variant); -D variant=hold judges the design before the skew ECO, -D variant=vt the design
-# before the hold ECO, -D variant=base the routed design before all three, -D variant=eco the
+# The routed design after the Vt swap stage, the skew ECO and the hold ECO (the flow's hold
+# variant); -D variant=skew judges the design before the hold ECO, -D variant=vt the design
+# before the skew ECO, -D variant=base the routed design before all three, -D variant=eco the
 # design after the clock and repair ECO stages, which are not yet better (runs/clock_balance_eco.rst).
 [vars]
-variant = "skew"
+variant = "hold"
 
 [files]
 synth = "build/flow/results/asap7/bohinj_lfs/base/1_2_yosys.v"
