@@ -197,6 +197,44 @@ The sign-off below therefore judges the ``skew`` variant: the ``vt`` variant aft
 misses that the hold ECO was to repair.
 
 
+Hold ECO after the skew ECO
+---------------------------
+
+``make eco-hold`` (commit b58fd6f and its access pin list) on the ``skew`` variant and the routed design's extraction
+(the two swap stages change no wire), at 12 threads, from the kept build folder. Two things changed in the stage:
+
+- Port budgets at each corner. Sign-off times one corner a session and takes, at each, the register nearest that
+  corner's mean arrival; the stage, with the slow and fast corners loaded, had taken one register for both and read
+  -5.4 ps where sign-off reads -18.7 ps (``ring_in_addr[2]``, shift, SS). A probe session with sign-off's SS register
+  as the reference read -18.74 ps, sign-off's figure. In the shift mode sign-off's registers at SS and FF
+  (``u_receive.u_rail_a.u_monitor.distance[4]`` and ``u_transmit.u_ingress.g_word_slice[7].slice_data[9]``) are the
+  ones nearest the means over all 10,429 registers, which the session finds with ``scan_en`` free; with ``scan_en`` at
+  1 it clocks 2,637 and finds others. The stage now sets every port's hold budget against each corner's register, in
+  both modes. With them the func ports read -8.41 ps before the repair (-5.71 ps without), the shift ports -11.57 ps.
+- Routing. The signal nets on cells within 1 um of a changed cell also lose their wires (clock nets excepted), and the
+  nets on the pins listed in flow/eco_hold_access_pins.txt from the first round. Rounds of the stage without that list
+  stopped with DRT-1231 on the same pins as the earlier attempts and in the same order: the SE pins of
+  ``u_receive.u_buffer_b.g_slot[0].g_slice[2].slice_word[8]`` (0th pass), ``...g_slot[5].g_slice[5].slice_word[33]``
+  (end of the 0th pass) and ``u_transmit.u_store.g_channel[1].g_slice[6].write_slice[14]`` (1st pass). The list holds
+  these three and the D pin of ``u_receive.u_buffer_a.g_slot[4].g_slice[3].slice_word[32]``, which had stopped the
+  2nd pass of an earlier version.
+
+The repair placed 98 buffers in func, 4 in shift between registers and 135 at the ports in shift, to +4.00 ps on the
+stage's extraction; 493 cells were new or changed, 3,078 nets changed and 2,586 of them had wires to clear. Detailed
+routing finished in one round: 2,506 markers after the 0th pass (17:09), 152 after the 1st (17:59), 32 after the 2nd,
+none after the 5th, in 36:32 and 37.7 GB, with no antenna violation. The flow's final report of the ``hold`` variant::
+
+    slow setup wns 0.0 tns 0.0 hold wns 16.0 tns 0.0
+    fast setup wns 212.9 tns 0.0 hold wns 3.0 tns 0.0
+
+``make views-commit`` wrote its views (DEF sha1 aa0b849aa438), and the project's own checks ran on it: scan shift
+simulation PASS (8 chains, 1,561 cycles), reset simulation PASS, design figures PASS (hold buffers 8.05% of the cell
+area, SLVT 11.20% of cells, 57.01% routed), clock report FAIL on the targets still missed: ``clk`` 430.4 / 355.3 /
+317.3 ps of insertion and 94.4 / 78.9 / 76.0 ps of skew at SS / TT / FF, ``scan_clk`` in shift 485.3 ps and 97.7 ps
+at SS (runs/clock_report.rst). The sign-off run of this variant was interrupted once by a stopped duplicate run and
+had not finished when this record was written; its verdict is not in this record, and runs/signoff.csv still holds
+the ``skew`` variant's run. The picture runs/pictures/sixth_full_pass_hold.png is drawn from this variant's DEF.
+
 Verdicts
 --------
 

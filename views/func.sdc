@@ -1,5 +1,5 @@
 # func mode of bohinj_lfs for chip integration, written by make views from the func constraints
-# and the routed database whose DEF has sha1 d8db5e61a6fc. Each port budget refers to the register nearest the
+# and the routed database whose DEF has sha1 aa0b849aa438. Each port budget refers to the register nearest the
 # clock tree's mean arrival at SS, TT and FF, which changes with every layout.
 # The macro timing rests on the typical-only abstract views of fakeram_256x128 and
 # fakeregfile_64x64, so every figure through a macro is an estimate.
@@ -38,8 +38,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 
 # CLK: TUNNEL
-# clk: the reference register is -0.2 ps (SS), -0.3 ps (TT), 0.3 ps (FF) from the mean arrival of 373.0 ps (SS), 300.3 ps (TT), 261.6 ps (FF)
-set core [list -clock clk -reference_pin [get_pins {u_config_crossing.cfg[9]$_SDFFE_PP0P_/CLK}]]
+# clk: the reference register is -0.2 ps (SS), -0.3 ps (TT), 0.3 ps (FF) from the mean arrival of 373.1 ps (SS), 300.3 ps (TT), 261.7 ps (FF)
+set core [list -clock clk -reference_pin [get_pins {u_config_crossing.cfg[67]$_SDFFE_PP0P_/CLK}]]
 set tunnel_inputs [get_ports {tun_tx_valid tun_tx_data[*]}]
 set tunnel_outputs [get_ports {tun_tx_ready tun_rx_*}]
 set_input_delay {*}$core -max 400 $tunnel_inputs
@@ -56,7 +56,7 @@ set_output_delay {*}$core -max 500 $rail_outputs
 set_output_delay {*}$core -min 0 $rail_outputs
 
 # RING_CLK: REGISTER RING
-# ring_clk: the reference register is 0.0 ps (SS), 0.0 ps (TT), -0.0 ps (FF) from the mean arrival of 401.0 ps (SS), 294.6 ps (TT), 232.5 ps (FF)
+# ring_clk: the reference register is 0.1 ps (SS), 0.0 ps (TT), -0.0 ps (FF) from the mean arrival of 400.2 ps (SS), 294.0 ps (TT), 232.1 ps (FF)
 set ring [list -clock ring_clk -reference_pin [get_pins {u_status_crossing.shadow_status[185]$_SDFFE_PP0P_/CLK}]]
 set ring_inputs [get_ports {ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]

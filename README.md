@@ -7,21 +7,24 @@ watch each rail, and when one fails the block replays everything unacknowledged 
 both rails, removes duplicates with a seen-bitmap in 4 SRAMs and hands each word to the decapsulator once. The block
 is flat, in ASAP7 at 1.0 GHz, about 46,000 cells after synthesis and 20 macros.
 
-![Routed block, sixth full pass](runs/pictures/sixth_full_pass.png)
+![Routed block, sixth full pass, hold variant](runs/pictures/sixth_full_pass_hold.png)
 
 The RTL changed after release 2.0 for three faults (commit 6c25add, section RTL freeze), so the present RTL has no
 signed-off layout yet. Its layout, the sixth full pass (runs/sixth_full_pass.rst), was built from synthesis with the
 frozen outline through detailed routing (no router marker), the Vt swap stage and the skew ECO, whose swaps keep every
-routed wire. That is the `skew` variant, which `make signoff` judges: SIGNOFF OPEN (not signed off), 29 checks
-passed, with only `slack` open, all of it hold: -18.7 ps in shift at SS (the ring input `ring_in_addr[2]`), 87
-endpoints in shift at FF and -5.7 ps on 16 endpoints in func at FF, listed in `signoff/pending`. Setup is met. The
-hold ECO repairs these misses on its extraction, but its routing of the changed nets stops on flop pins that it did
-not touch (DRT-1231), and routing the whole design again moves the clock tree's wires, and with them hold and setup.
-The `clk` tree is within release 2.0's figures at SS and TT (430.3 ps of insertion and 94.4 ps of skew at SS, 355.3
-ps and 78.9 ps at TT): it meets the skew limit at TT and misses the others there. In shift, the skew at SS is 1.7 ps
-above release 2.0's. The hand-off views and runs/signoff.csv are the `skew` variant's. The picture above is the sixth
-full pass's routed design, whose wires the `skew` variant keeps. Release 2.0, of the RTL before the mends, is the last
-layout with SIGNOFF PASS.
+routed wire, and then the hold ECO, which repairs hold in both modes against each corner's port budgets and routes
+again the changed nets and the signal nets within 1 um of a changed cell, the clock tree keeping every wire. That is
+the `hold` variant (DEF sha1 aa0b849aa438), which `make signoff` now judges and whose hand-off views are committed.
+Its detailed routing finished with no marker; the flow's final report reads setup +0.0 ps and hold +16.0 ps at the
+slow corner, hold +3.0 ps at the fast one (func mode). Its sign-off run had not finished when this README was written,
+so its sign-off figures are not yet in runs/signoff.csv, which still holds the `skew` variant's: SIGNOFF OPEN (not
+signed off), 29 checks passed, only `slack` open, all of it hold (-18.7 ps in shift at SS at `ring_in_addr[2]`, 87
+endpoints in shift at FF, -5.7 ps on 16 endpoints in func at FF), listed in `signoff/pending`. The project's own checks
+on the `hold` variant: the scan shift simulation, the reset simulation and the design figures pass (hold buffers
+8.05%, SLVT 11.20% of cells); the clock report fails on the targets still missed: `clk` 430.4 ps of insertion and
+94.4 ps of skew at SS, 355.3 ps and 78.9 ps at TT, within release 2.0's figures; in shift 485.3 ps and 97.7 ps at SS,
+0.8 ps of skew above release 2.0's. The picture above is the `hold` variant. Release 2.0, of the RTL before the
+mends, is the last layout with SIGNOFF PASS.
 
 Release 2.0 (runs/release_2_0.rst) is one `make signoff` from a clean checkout of commit 86d1280 on an empty build
 folder, in 3 h 11 min at the flow's 8 threads. It ends **SIGNOFF PASS**, 29 checks passed, on the `hold` variant: the
@@ -72,12 +75,12 @@ floorplan and scan target check (and its bad input), and `signoff run --early` o
 | `make test` | The CI checks above, about 30 minutes on 8 cores |
 | `make reset-structure`, `make reset-structure-selftest` | The resets test on the RTL with every subsystem reset watched for a change between clock edges, and the same on a copy with the untimed reset put back, which must fail |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make signoff` | Every stage from a clean checkout to the routed GDS, the Vt swap stage and the skew ECO, then `signoff run` and the project's own checks on the `skew` variant. Release 2.0 judged the `hold` variant, after the hold ECO (3 h 11 min on 8 threads); on the present RTL the hold ECO does not finish |
+| `make signoff` | Every stage from a clean checkout to the routed GDS, the Vt swap stage, the skew ECO and the hold ECO, then `signoff run` and the project's own checks on the `hold` variant. Release 2.0 judged its own `hold` variant (3 h 11 min on 8 threads) |
 | `make eco-clock`, `make eco` | The ECO stages on the routed design: clock balance on its extraction, then setup and hold repair and a full reroute (not yet an improvement, run on the second full pass at commit 9f8ba2e, runs/clock_balance_eco.rst; outside the sign-off build and CI) |
 | `make signoff SIGNOFF_VARIANT=eco` | Sign-off of the design after the ECO stages |
 | `make eco-vt`, `make signoff SIGNOFF_VARIANT=vt` | Setup repair by Vt swaps on the routed design, which keeps every wire, and its sign-off |
-| `make eco-hold` | Hold repair on the Vt swap stage's design in both modes, every port included, routing again only the changed nets (the `hold` variant). On the sixth full pass its detailed routing stops with DRT-1231 (commit 32fa805); `ECO_HOLD_ROUTE=all` routes the whole design instead (commit f9c2dbb), which moves the clock tree. Outside the sign-off build and CI |
-| `make eco-skew` | The skew ECO on the Vt swap stage's design (`SKEW_INPUT=vt`, the default) or the hold ECO's (`SKEW_INPUT=hold`): setup Vt swaps where setup misses, the SLVT flavour for the delay buffers on the latest clock branches and the LVT flavour for a macro clock buffer more than 40 ps ahead of the earliest register, all keeping every wire (the `skew` variant, which `make signoff` judges) |
+| `make eco-hold` | Hold repair on the skew ECO's design in both modes, every port included, with each port's budget against the register nearest the mean clock arrival at each corner, routing again the changed nets and the signal nets within `HOLD_HALO` (1 um) of a changed cell, clock nets kept, and from the first round the nets on the pins listed in flow/eco_hold_access_pins.txt (the `hold` variant, which `make signoff` judges). `ECO_HOLD_ROUTE=all` routes the whole design instead (commit f9c2dbb), which moves the clock tree |
+| `make eco-skew` | The skew ECO on the Vt swap stage's design: setup Vt swaps where setup misses, the SLVT flavour for the delay buffers on the latest clock branches and the LVT flavour for a macro clock buffer more than 40 ps ahead of the earliest register, all keeping every wire (the `skew` variant) |
 | `make views` | The hand-off views from the routed database: GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, and the SDC of both modes (`views/` holds the committed small ones) |
 | `make clock-report` | The clock report per unit and per macro, three corners, both modes (runs/clock_report.rst) |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, clock report, hold, SLVT, utilization and outline |
@@ -132,16 +135,9 @@ brought within release 2.0's figures by the skew ECO.
 Open in the sixth full pass, each listed in `signoff/pending` with its figure:
 
 - Hold. The `skew` variant misses hold in both modes at every corner: by up to 18.7 ps in shift at SS (the ring input
-  `ring_in_addr[2]`, -10.1 ps before the skew ECO) and 9.2 ps at FF (87 endpoints, most at `scan_in[6]` and the
-  functional inputs), and by up to 5.7 ps in func at FF (16 endpoints; -9.6 ps before the skew ECO). The hold ECO
-  (`make eco-hold`) repairs them on its extraction, but its detailed routing of the changed nets stops with DRT-1231
-  on a flop pin that the ECO did not touch, on the same pins in each attempt: the SE pin of one scan flop in the 0th
-  pass, and once the 532 nets on that pin type are cleared, the D pin of another in the 2nd pass. Pin access seeking
-  three points on each pin changed neither stop. Every pin that stopped the router has M2 shapes in the cell library,
-  as D, SE and SI of the scan flops and CLK of the clock gate do, and the kept wire of the first meets the pin's M2
-  bar away from its one access point. Routing the whole design again instead finished with no marker, but moved the
-  clock tree's wires and left hold at -13.7 ps at FF after a repair to +8 ps, and setup at -30.0 ps at SS
-  (runs/sixth_full_pass.rst, section Hold ECO).
+  `ring_in_addr[2]`) and by up to 5.7 ps in func at FF. The hold ECO now runs after the skew ECO and its routing
+  finished (the `hold` variant), but that variant's sign-off run had not finished at this writing, so hold is not yet
+  shown met by sign-off (runs/sixth_full_pass.rst, section Hold ECO after the skew ECO).
 - The clock tree misses insertion at SS (430.3 ps from `clk`) and TT (355.3 ps) and skew at SS (94.4 ps); it meets
   skew at TT (78.9 ps) and both at FF. The `clk` figures are within release 2.0's (443.2 / 357.9 ps of insertion and
   96.9 / 82.2 ps of skew at SS / TT), after the skew ECO's 315 delay buffer swaps. The earliest pin is still bitmap
