@@ -231,9 +231,10 @@ none after the 5th, in 36:32 and 37.7 GB, with no antenna violation. The flow's 
 simulation PASS (8 chains, 1,561 cycles), reset simulation PASS, design figures PASS (hold buffers 8.05% of the cell
 area, SLVT 11.20% of cells, 57.01% routed), clock report FAIL on the targets still missed: ``clk`` 430.4 / 355.3 /
 317.3 ps of insertion and 94.4 / 78.9 / 76.0 ps of skew at SS / TT / FF, ``scan_clk`` in shift 485.3 ps and 97.7 ps
-at SS (runs/clock_report.rst). The sign-off run of this variant was interrupted once by a stopped duplicate run and
-had not finished when this record was written; its verdict is not in this record, and runs/signoff.csv still holds
-the ``skew`` variant's run. The picture runs/pictures/sixth_full_pass_hold.png is drawn from this variant's DEF.
+at SS (runs/clock_report.rst). The sign-off run of this variant (``signoff run ... -D variant=hold --record``) ended
+SIGNOFF FAIL with 29 checks passed and one item failing: hold is met in both modes at every corner (worst +3.0 ps) and
+setup +0.0 ps (17 fs), so the hold row of signoff/pending had nothing left to cover and the check asked for its
+removal; the row is removed, and a new sign-off run is needed to show SIGNOFF PASS. The picture runs/pictures/sixth_full_pass_hold.png is drawn from this variant's DEF.
 
 Verdicts
 --------
