@@ -16,9 +16,9 @@ routed wire, and then the hold ECO, which repairs hold in both modes against eac
 again the changed nets and the signal nets within 1 um of a changed cell, the clock tree keeping every wire. That is
 the `hold` variant (DEF sha1 aa0b849aa438), which `make signoff` now judges and whose hand-off views are committed.
 Its detailed routing finished with no marker; the flow's final report reads setup +0.0 ps and hold +16.0 ps at the
-slow corner, hold +3.0 ps at the fast one (func mode). Its sign-off run met hold in both modes at every corner (worst +3.0 ps)
-and setup (+0.0 ps), and failed only because the hold row of `signoff/pending` had nothing left to cover; that row is
-now removed, and a new run must show SIGNOFF PASS. runs/signoff.csv holds that run's figures. The `skew` variant before
+slow corner, hold +3.0 ps at the fast one (func mode). `make signoff SIGNOFF_ARGS=--record` on it ends
+**SIGNOFF PASS** with 30 checks passed: hold met in both modes at every corner (worst +3.0 ps) and setup (+0.0 ps).
+runs/signoff.csv holds that run's figures. The `skew` variant before
 it read: SIGNOFF OPEN (not
 signed off), 29 checks passed, only `slack` open, all of it hold (-18.7 ps in shift at SS at `ring_in_addr[2]`, 87
 endpoints in shift at FF, -5.7 ps on 16 endpoints in func at FF), listed in `signoff/pending`. The project's own checks
