@@ -337,7 +337,9 @@ way, each with its failing case, and fixed in the flow.
        again only the nets whose pins changed (flow/eco_hold.tcl). In the shift mode it also sets the budget of
        every scan and functional port, with the reference register chosen as the shift constraints choose it
        (scan_en held), since the register paths alone left two scan input ports at -3.6 and -0.3 ps in the fifth
-       pass's run A. On the sixth pass its detailed routing stops with DRT-1231, which stays open
+       pass's run A. The budgets are set against each corner's register, as sign-off sets them, and the routing
+       also clears the signal nets within 1 um of a changed cell and the nets on pins listed in
+       flow/eco_hold_access_pins.txt, which took the sixth pass through detailed routing with no marker
      - sign-off ``slack``; runs/fifth_full_pass.rst
    * - C19
      - The balance at global routing pads the branches of the core tree in steps of one delay buffer (about 32 ps at
@@ -350,3 +352,14 @@ way, each with its failing case, and fixed in the flow.
        stay at their values before it or above 1 ps (flow/eco_skew.tcl); no wire changes. On the sixth pass it took
        the latest ``clk`` pin from 446.3 to 430.3 ps at SS
      - own clock report; runs/clock_tree.rst, runs/sixth_full_pass.rst
+   * - C20
+     - The skew ECO judges each macro clock buffer against the earliest register of the whole design, where the
+       clock plan puts each macro clock pin 40 ps ahead of the registers that write and read its macro; on the sixth
+       pass bitmap bank 3's read clock ran 62.6 ps ahead of its own registers at SS and was the earliest pin in both
+       modes, which set the skew (94.4 ps in func, 97.7 ps in shift)
+     - medium
+     - A macro clock ECO after the hold ECO judges each macro clock buffer against its own macro's registers, by the
+       tree stage's rule, and gives it the LVT flavour where that brings it nearer 40 ps while hold stays and setup
+       holds after Vt swaps (flow/eco_macro_clock.tcl); no wire changes. On the sixth pass it took the skew at SS to
+       86.4 ps in func and 89.7 ps in shift
+     - own clock report; runs/sixth_full_pass.rst

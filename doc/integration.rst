@@ -218,11 +218,9 @@ built (Liberty figures within 1%), so they must be copied again after every chan
 The chip places the block from the LEF and plans its timing with the Liberty views. Timing at the chip's sign-off
 should read the netlist and the SPEF of each instance flat, with the SDC views applied to each instance, because the
 abstract leaves out what is listed below. The committed views come from the routed database of the sixth full
-pass's ``skew`` variant (runs/sixth_full_pass.rst), the first layout of the present RTL, whose sign-off run misses
-hold by up to 18.7 ps because its hold ECO does not finish. Its hold figures, and with them the input and output hold
-arcs of the views, will change with the repaired layout. The clock tree's insertion targets, which the sign-off
-command does not judge, are still missed at SS and TT, and its skew target at SS; they stand in the sign-off pending
-list.
+pass's ``macro`` variant (runs/sixth_full_pass.rst), the layout of the present RTL, which signs off with hold met in
+both modes at every corner (worst +3.0 ps). The clock tree's insertion targets, which the sign-off command does not
+judge, are still missed at SS and TT, and its skew target at SS; they stand in the sign-off pending list.
 
 Pin groups
 ~~~~~~~~~~
@@ -391,8 +389,8 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the block's registers, so the neighbours' port registers must
-be balanced to that arrival. On the sixth full pass's database (``skew`` variant), with sign-off's extraction and the
-late derate, the mean arrival at the registers is (runs/clock_report.rst):
+be balanced to that arrival. On the sixth full pass's database (``macro`` variant), with sign-off's extraction and
+the late derate, the mean arrival at the registers is (runs/clock_report.rst):
 
 .. list-table::
    :header-rows: 1
@@ -402,21 +400,21 @@ late derate, the mean arrival at the registers is (runs/clock_report.rst):
      - TT
      - FF
    * - ``clk``
-     - 400.8 ps
-     - 321.9 ps
+     - 400.9 ps
+     - 322.0 ps
      - 280.2 ps
    * - ``ring_clk``
-     - 428.1 ps
-     - 313.9 ps
-     - 247.2 ps
+     - 427.2 ps
+     - 313.3 ps
+     - 246.8 ps
    * - ``scan_clk`` (``shift``)
-     - 454.0 ps
+     - 453.9 ps
      - 357.7 ps
      - 305.6 ps
 
 These are that database's figures. The resolved SDC views name the mean arrival that their budgets refer to in a
-comment, on the views' own extraction. The tree does not meet its targets at SS and TT yet (446.3 ps of insertion and
-110.4 ps of skew at SS against 350 and 80; both met at FF), so they can change. The
+comment, on the views' own extraction. The tree does not meet its targets at SS and TT yet (430.4 ps of insertion and
+86.4 ps of skew at SS against 350 and 80, 355.3 ps of insertion at TT; both met at FF), so they can change. The
 ``ring_clk`` tree is delayed to the core tree's arrival, so that both trees take ``scan_clk`` together in shift.
 The clock report gives insertion and skew per flop group and per macro.
 
@@ -427,7 +425,7 @@ The chip connects ``VDD`` and ``VSS`` from above, on the M9 straps, which run no
 added straps over the store. M8 carries the straps that join M9 to M7 and is given as pins too, but no connection is
 expected there. The IR-drop figure of the sign-off run rests on the bump model of the sign-off configuration, which
 feeds each supply at points on the M9 straps under 16 um bump pads at a 50 um pitch (section Supply above). On the
-sixth full pass (``skew`` variant) it read 2.37% on ``VDD`` and 2.84% on ``VSS`` against the 3% limit (3.95% and 4.34% in
+sixth full pass (``macro`` variant) it read 2.37% on ``VDD`` and 2.84% on ``VSS`` against the 3% limit (3.95% and 4.34% in
 the first, before the bitmap macros got a grid of their own), with the macro power estimated. A chip with sparser bumps over the block will see more drop.
 
 Resets, rail skew and guard time
@@ -455,7 +453,7 @@ On the fifth full pass's database (run B, hold variant): ``make views-commit`` a
 ``rebuilt`` check passed on the views with the database hash; then ``make views`` again with the DEF hash,
 ``make views-commit`` and ``make views-compare``, whose figures are in the table above. Release 2.0
 (runs/release_2_0.rst), built from a clean checkout, gave the same layout, and its sign-off run's ``rebuilt`` check
-passed on those views. On the sixth full pass's database (``skew`` variant): ``make views-commit`` and the full sign-off
+passed on those views. On the sixth full pass's database (``macro`` variant): ``make views-commit`` and the full sign-off
 run of that variant, whose ``rebuilt`` check passed on the views committed now;
 ``make views-compare`` was not run on it.
 

@@ -12,7 +12,7 @@ BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath f
   WORK_HOME=$(BACKEND_WORK) NUM_CORES=$(BACKEND_CORES)
 BACKEND_CONFIG := flow/config.mk flow/config_backend.mk flow/set_rc.tcl
 
-.PHONY: cts grt route final eco eco-clock eco-vt eco-hold eco-skew signoff backend-always
+.PHONY: cts grt route final eco eco-clock eco-vt eco-hold eco-skew eco-macro signoff backend-always
 
 # STAMPS
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash changes,
@@ -267,21 +267,58 @@ $(HOLD_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_hold.sha1
 	$(BACKEND) FLOW_VARIANT=hold do-6_report
 	$(BACKEND) FLOW_VARIANT=hold do-gds
 
+# MACRO CLOCK ECO
+# Vt swaps alone, planned on the hold ECO's design and its own extraction
+# (flow/eco_macro_clock.tcl) and made on the routed database, which keeps every wire
+# (flow/eco_vt_apply.tcl): the LVT flavour for each macro clock buffer whose macro clock pin runs
+# more than 40 ps ahead of the registers that write and read its macro, as the clock plan has
+# it, and the resizer's Vt swaps where setup then misses. The result is the fill stage of the
+# variant macro, whose final report and GDS the flow then makes.
+MACRO_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/macro
+
+$(HOLD_RESULTS)/6_final.odb: $(HOLD_RESULTS)/6_final.gds
+
+$(BACKEND_STAMPS)/eco_extract_hold.sha1: $(HOLD_RESULTS)/6_final.odb flow/eco_extract.tcl backend-always
+	$(content_stamp)
+
+$(ECO_RESULTS)/hold_routed.spef: $(BACKEND_STAMPS)/eco_extract_hold.sha1
+	mkdir -p $(@D)
+	ODB=$(HOLD_RESULTS)/6_final.odb OUT=$@.tmp $(ECO_SESSION) flow/eco_extract.tcl > $(@D)/extract_hold.log 2>&1 || \
+	  { tail -5 $(@D)/extract_hold.log; exit 1; }
+	mv $@.tmp $@
+
+$(BACKEND_STAMPS)/eco_macro.sha1: $(HOLD_RESULTS)/6_final.odb $(ECO_RESULTS)/hold_routed.spef $(BACKEND_CONFIG) \
+  flow/eco_macro_clock.tcl flow/post_cts.tcl flow/eco_timing.tcl flow/shift_hold_repair.tcl flow/route_layers.tcl \
+  flow/eco_vt_apply.tcl flow/final_report.tcl flow/final_timing.tcl constraints/func.sdc backend-always
+	$(content_stamp)
+
+eco-macro: $(MACRO_RESULTS)/6_final.gds
+$(MACRO_RESULTS)/6_final.gds: $(BACKEND_STAMPS)/eco_macro.sha1
+	$(call swap_stage_start,$(MACRO_RESULTS))
+	$(BACKEND) run RUN_SCRIPT=$(abspath flow/eco_macro_clock.tcl) RUN_LOG_NAME_STEM=6_eco_macro_clock \
+	  ECO_INPUT=../hold/6_final.odb ECO_INPUT_SDC=../hold/6_1_fill.sdc ECO_SPEF=$(ECO_RESULTS)/hold_routed.spef \
+	  ECO_MACRO_SWAPS=$(MACRO_RESULTS)/swaps.txt.tmp
+	$(call swap_stage_finish,$(MACRO_RESULTS),$(HOLD_RESULTS)/6_final.odb,$(HOLD_RESULTS)/6_1_fill.sdc,macro)
+
+$(MACRO_RESULTS)/6_final.odb: $(MACRO_RESULTS)/6_final.gds
+
 # SIGN-OFF
 # The full run rebuilds what changed down to the GDS, builds the hand-off views (a make of its
 # own, which finds the database once it exists), then runs the sign-off command, whose rebuilt
 # check holds the committed views to these, and the project's own checks. Each runs even when
 # one before it fails, and any failure fails the target.
-# The design judged by default is the hold variant: the routed design after the Vt swap stage and
-# the skew ECO, which keep every wire (third full pass: setup -183.3 to -56.2 ps), and the hold
-# ECO, which routes its changed nets again. SIGNOFF_VARIANT=skew judges the design before the hold
-# ECO, SIGNOFF_VARIANT=vt the design before the skew ECO, SIGNOFF_VARIANT=base the routed design
-# before all three, and SIGNOFF_VARIANT=eco the design after the clock and repair ECO stages,
-# which do not yet improve on it: their full reroute redraws the clock trunks.
-SIGNOFF_VARIANT ?= hold
+# The design judged by default is the macro variant: the routed design after the Vt swap stage
+# and the skew ECO, which keep every wire (third full pass: setup -183.3 to -56.2 ps), the hold
+# ECO, which routes its changed nets again, and the macro clock ECO, which keeps every wire.
+# SIGNOFF_VARIANT=hold judges the design before the macro clock ECO, SIGNOFF_VARIANT=skew the
+# design before the hold ECO, SIGNOFF_VARIANT=vt the design before the skew ECO,
+# SIGNOFF_VARIANT=base the routed design before all four, and SIGNOFF_VARIANT=eco the design
+# after the clock and repair ECO stages, which do not yet improve on it: their full reroute
+# redraws the clock trunks.
+SIGNOFF_VARIANT ?= macro
 SIGNOFF_OUT := $(BUILD)/signoff/full
 FINAL_RESULTS = $(BACKEND_WORK)/results/asap7/bohinj_lfs/$(SIGNOFF_VARIANT)
-SIGNOFF_STAGE := $(or $(word 2,$(subst :, ,$(filter $(SIGNOFF_VARIANT):%,eco:eco vt:eco-vt hold:eco-hold skew:eco-skew))),final)
+SIGNOFF_STAGE := $(or $(word 2,$(subst :, ,$(filter $(SIGNOFF_VARIANT):%,eco:eco vt:eco-vt hold:eco-hold skew:eco-skew macro:eco-macro))),final)
 
 signoff: $(SIGNOFF_STAGE) power-sources
 	status=0; \

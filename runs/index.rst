@@ -308,3 +308,23 @@ are estimates.
      - 0 router markers
      - 9,875 cells and 23,408 macros
      - sixth_full_pass.rst
+   * - sixth pass, hold ECO after the skew ECO (b58fd6f): port budgets at each corner, nets within 1 um of a change
+       and the listed access pins cleared; routed in one round; make signoff on this hold variant: SIGNOFF PASS
+     - hold ECO (hold variant), sign-off
+     - +0.0
+     - 0
+     - met: +3.0 at FF in both modes
+     - 0
+     - 0 router markers
+     - 9,893 cells and 23,408 macros
+     - sixth_full_pass.rst
+   * - sixth pass, macro clock ECO on the hold variant: 8 macro clock buffers in LVT and 1 setup swap, no wire
+       changed; make signoff judges this macro variant: SIGNOFF PASS, clock skew 86.4 / 89.7 ps at SS (func / shift)
+     - macro clock ECO (macro variant), sign-off
+     - +0.8
+     - 0
+     - met: +3.0 at FF in both modes
+     - 0
+     - 0 router markers
+     - 9,893 cells and 23,408 macros
+     - sixth_full_pass.rst

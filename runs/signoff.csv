@@ -9,8 +9,8 @@ bohinj_lfs,exceptions,17
 bohinj_lfs,hold_slack_ns,0.003014
 bohinj_lfs,max_delays_ns,15
 bohinj_lfs,period_ns,1
-bohinj_lfs,power_mw,182.052
-bohinj_lfs,setup_slack_ns,1.7e-05
+bohinj_lfs,power_mw,182.046
+bohinj_lfs,setup_slack_ns,0.000771
 bohinj_lfs,synth_cells,46139
 bohinj_lfs,timed_endpoints,52266
 bohinj_lfs,wire_length_um,921459

@@ -27,7 +27,7 @@ What was run
 
 ``make eco-hold`` in /work/main's checkout, on an empty build folder on a newly set-up machine, at the flow's 8
 threads, started at 10:33 from the tree that was then committed as 2d78cb2 and 6c25add (the stamps hold the inputs'
-content, and later commits touched no stage input). A testbench helper's simulations ran beside global placement, and
+content, and later commits touched no stage input). Bench simulations ran beside global placement, and
 a CI trial beside global and detailed routing, so the stage times below are longer than an unshared run's. The
 hold ECO ran again later from the kept build folder (section Hold ECO).
 
@@ -231,13 +231,90 @@ none after the 5th, in 36:32 and 37.7 GB, with no antenna violation. The flow's 
 simulation PASS (8 chains, 1,561 cycles), reset simulation PASS, design figures PASS (hold buffers 8.05% of the cell
 area, SLVT 11.20% of cells, 57.01% routed), clock report FAIL on the targets still missed: ``clk`` 430.4 / 355.3 /
 317.3 ps of insertion and 94.4 / 78.9 / 76.0 ps of skew at SS / TT / FF, ``scan_clk`` in shift 485.3 ps and 97.7 ps
-at SS (runs/clock_report.rst). The sign-off run of this variant (``signoff run ... -D variant=hold --record``) ended
-SIGNOFF FAIL with 29 checks passed and one item failing: hold is met in both modes at every corner (worst +3.0 ps) and
-setup +0.0 ps (17 fs), so the hold row of signoff/pending had nothing left to cover and the check asked for its
-removal; the row is removed, and a new sign-off run is needed to show SIGNOFF PASS. The picture runs/pictures/sixth_full_pass_hold.png is drawn from this variant's DEF.
+at SS. The sign-off run of this variant (``signoff run ... -D variant=hold --record``) ended SIGNOFF FAIL with 29
+checks passed and one item failing: hold is met in both modes at every corner (worst +3.0 ps) and setup +0.0 ps (17
+fs), so the hold row of signoff/pending had nothing left to cover and the check asked for its removal. With the row
+removed, ``make signoff SIGNOFF_VARIANT=hold SIGNOFF_ARGS=--record`` (commit 03049a2, then the default variant) ended
+SIGNOFF PASS with 30 checks passed and the same slack figures (hold +0.003014 ns, setup +0.000017 ns, cell area
+9,893.4 um2, wire 921.46 mm, power 182.05 mW); its own checks failed only the clock report, on the figures above. The
+picture runs/pictures/sixth_full_pass_hold.png is drawn from this variant's DEF.
+
+Macro clock ECO
+---------------
+
+The earliest clock pin of the ``hold`` variant at SS, in both modes, was bitmap bank 3's read clock (336.0 ps in func,
+387.6 ps in shift), 62.6 ps ahead of the mean of the registers that write and read its macro, where the clock plan
+puts each macro clock pin 40 ps ahead. Against the latest pins it set the skew: 94.4 ps in func and 97.7 ps in shift
+at SS, the second 0.8 ps above release 2.0's 96.9 ps. Its macro clock buffer ``macro_clock_7`` (BUFx6f, SLVT) hangs
+on the tree net ``clock_tree_86`` with no delay buffer in front, while the same macro's write clock buffer has one
+(353.9 ps). The skew ECO was to give such a buffer its LVT flavour, but it judged each macro clock pin against the
+earliest register of the whole design (374.5 ps at SS), not against the macro's own registers, so the lead it saw
+was 38.5 ps and it swapped nothing.
+
+``make eco-macro`` (flow/eco_macro_clock.tcl) judges each macro clock buffer against its own macro's registers, found
+by the tree stage's rule, on the ``hold`` variant and its own extraction, at the flow's 8 threads (the stage took 18
+minutes with the extraction, final report and GDS). A buffer whose pin leads by more than 40 ps at SS takes its LVT
+flavour when that brings the lead nearer 40 ps, hold (func, slow and fast corners) stays at its value before the
+stage, and setup stays at its value or 1 ps, whichever is lower, after the resizer's Vt swaps where it falls below; the
+shift mode's hold is checked after the last swap. Earliest pin first:
+
+- ``macro_clock_7`` (bitmap bank 3, read clock): 336.0 to 344.0 ps at SS, lead 62.6 to 54.6 ps. The flavour changes
+  the load on ``clock_tree_86`` and took the arrival at its other pins 0.05 ps earlier, and setup from +0.017 to
+  -0.044 ps; one Vt swap (``place14359`` to SLVT) brought it to +0.041 ps.
+- Bitmap bank 2's write and read clocks (49.8 and 48.1 ps of lead to 37.2 and 35.3 ps), bank 1's write clock (45.0 to
+  37.9 ps), bank 3's write clock (44.7 to 37.6 ps), and the store's bank 5 low (50.9 to 44.1 ps), bank 2 high (54.3 to
+  46.6 ps) and bank 2 low (45.0 to 38.5 ps): kept. Setup rose to +0.77 ps, since the write clocks capture the paths
+  that bound it.
+- The store's bank 1 low (45.4 ps) was refused for hold: a trial of the stage with a hold floor of 1 ps, run on the
+  views' extraction before the floor was set to the value before the stage, kept it and read a worst hold of 1.24 ps. Bitmap bank 1's read clock and the
+  store's bank 3 high, bank 6 high and bank 6 low (41.8 to 43.6 ps) were left, since the swap would take them further
+  from 40 ps than they are. The store's bank 1 high (47.8 ps) and bank 7 high (40.8 ps) have LVT buffers already.
+
+Nine cells changed flavour and no wire changed (70,289 routed nets, none without a wire after). The flow's final
+report of the ``macro`` variant::
+
+    slow setup wns 0.8 tns 0.0 hold wns 16.1 tns 0.0
+    fast setup wns 212.9 tns 0.0 hold wns 3.0 tns 0.0
+
+The clock report on sign-off's extraction of the ``hold`` variant, whose wires are this variant's: the earliest pin at
+SS is still bank 3's read clock (344.0 ps in func, 395.7 ps in shift), and the skew falls from 94.4 to 86.4 ps in func
+and from 97.7 to 89.7 ps in shift at SS, and from 78.9 to 75.8 ps at TT, where the earliest pin is now the store's
+bank 1 high (279.5 ps). Insertion does not change. The picture of the ``hold`` variant stands for this one, since the
+swaps move no wire (the pictures drawn from both DEFs are the same file).
 
 Verdicts
 --------
+
+``make views-commit`` wrote the hand-off views of the ``macro`` variant (DEF sha1 4a26b7f99488), and
+``make signoff SIGNOFF_ARGS=--record``, whose default variant is now ``macro``, judged it: **SIGNOFF PASS**, 30 checks
+passed, with frozen, antenna, levels and record with nothing to judge. ``rebuilt`` passed on the new views, and
+``faults`` caught all three patches. The ``slack`` items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +0.8 ps (bitmap bank 0's read data to its write mask)
+     - +16.1 ps
+   * - func, TT
+     - +181.3 ps
+     - +8.6 ps
+   * - func, FF
+     - +220.3 ps
+     - +3.0 ps (an ingress register to a scan input of the configuration crossing)
+   * - shift, SS / TT / FF
+     - +5,101 / +5,314 / +5,427 ps
+     - +6.0 / +8.6 / +3.0 ps
+
+runs/signoff.csv holds this run's figures. The same command on the ``hold`` variant before the macro clock ECO
+(``SIGNOFF_VARIANT=hold``, views DEF aa0b849aa438) also ended SIGNOFF PASS, with setup +0.0 ps (17 fs) and the same
+hold.
+
+Sign-off of the skew variant
+----------------------------
 
 ``make views-commit`` wrote the hand-off views of the ``skew`` variant (DEF sha1 d8db5e61a6fc), and
 ``make signoff SIGNOFF_ARGS=--record`` judged it: SIGNOFF OPEN (not signed off), 29 checks passed, ``slack`` open
@@ -266,45 +343,57 @@ Figures
 
    * - Check
      - Release 2.0, hold variant
-     - Sixth pass, vt variant
      - Sixth pass, skew variant
+     - Sixth pass, hold variant
+     - Sixth pass, macro variant
    * - setup, func, SS
      - +3.0 ps
      - +0.0 ps (18 fs)
-     - +0.0 ps (18 fs)
+     - +0.0 ps (17 fs)
+     - +0.8 ps
    * - hold, worst of both modes and three corners
      - +0.4 ps (shift, FF)
-     - -16.6 ps (shift, SS); func -11.8 / -7.1 / -9.6 ps at SS / TT / FF
      - -18.7 ps (shift, SS); func -4.8 / -1.9 / -5.7 ps at SS / TT / FF
+     - +3.0 ps (FF, both modes)
+     - +3.0 ps (FF, both modes)
    * - slew, capacitance, fanout
+     - none over
      - none over
      - none over
      - none over
    * - port registers from the mean arrival; clock pin slew at TT
      - 32.5 ps; 27.7 ps
-     - 21.6 ps (FF); 24.8 ps
      - 24.1 ps (func, SS); 24.8 ps
+     - passed, figures not kept
+     - 24.2 ps (func, SS); 24.8 ps
    * - static IR drop, VDD / VSS
      - 2.46% / 2.71%
      - 2.37% / 2.84%
+     - passed, figures not kept
      - 2.37% / 2.84%
    * - cell area, wire length, power (workload)
      - 9,693 um2, 911 mm, 181.2 mW
-     - 9,875 um2, 921 mm, 181.9 mW
      - 9,875 um2, 921 mm, 182.0 mW
+     - 9,893 um2, 921 mm, 182.1 mW
+     - 9,893 um2, 921 mm, 182.0 mW
    * - cells after synthesis (sign-off ``size``)
      - 45,763
      - 46,139
      - 46,139
+     - 46,139
    * - coverage, mutants
      - 99.2 / 98.6%, 30 of 30 and 19 of 20
-     - 99.5 / 99.0% lines / branches, 30 of 30 and 19 of 20
      - 99.5 / 99.0%, 30 of 30 and 19 of 20
+     - 99.5 / 99.0%, 30 of 30 and 19 of 20
+     - 99.5 / 99.0% lines / branches, 30 of 30 and 19 of 20
 
-Own checks (``make own-checks`` within ``make signoff``, on the ``skew`` variant): scan shift simulation PASS (8 chains
-of 1,303 or 1,304 flops, 1,561 cycles), four-state reset simulation PASS (16 and 32 cycles from the unknown state, 16
-cycles from four random states), design figures PASS (hold buffers 7.88% of the cell area, SLVT 11.24% of cells,
-53.05% at the start and 56.98% routed, outline 1.1995), clock report FAIL, as in release 2.0:
+The ``hold`` variant's sign-off run was followed by the ``macro`` variant's in the same folder, which a run empties
+first, so only its printed verdicts and runs/signoff.csv figures were kept.
+
+Own checks (``make own-checks`` within ``make signoff``, on the ``macro`` variant): scan shift simulation PASS (8
+chains of 1,303 or 1,304 flops, 1,561 cycles), four-state reset simulation PASS (16 and 32 cycles from the unknown
+state, 16 cycles from four random states), design figures PASS (hold buffers 8.05% of the cell area, SLVT 11.18% of
+cells, 53.05% at the start and 57.01% routed, outline 1.1995), clock report FAIL on the targets still missed:
 
 .. list-table::
    :header-rows: 1
@@ -312,34 +401,38 @@ cycles from four random states), design figures PASS (hold buffers 7.88% of the 
    * - Clock, mode
      - Insertion SS / TT / FF (ps)
      - Skew SS / TT / FF (ps)
-     - ``vt`` variant: insertion; skew
+     - ``hold`` variant: insertion; skew
      - Release 2.0: insertion; skew
    * - ``clk``, func
-     - 430.3 / 355.3 / 317.3
-     - 94.4 / 78.9 / 76.0
-     - 446.3 / 364.3 / 320.3; 110.4 / 88.0 / 76.1
+     - 430.4 / 355.3 / 317.3
+     - 86.4 / 75.8 / 76.0
+     - 430.4 / 355.3 / 317.3; 94.4 / 78.9 / 76.0
      - 443.2 / 357.9 / 314.2; 96.9 / 82.2 / 76.6
    * - ``ring_clk``, func
-     - 433.9 / 319.0 / 252.2
-     - 10.4 / 9.3 / 8.9
+     - 433.1 / 318.5 / 251.8
+     - 10.5 / 9.3 / 8.9
      - the same
      - 433.2 / 320.1 / 254.7; 17.4 / 16.3 / 16.0
    * - ``scan_clk``, shift
-     - 486.2 / 391.4 / 344.4
-     - 98.6 / 78.9 / 76.0
-     - 498.1 / 400.5 / 347.3; 110.4 / 88.0 / 76.1
+     - 485.3 / 391.4 / 344.3
+     - 89.7 / 75.8 / 76.0
+     - 485.3 / 391.4 / 344.3; 97.7 / 78.9 / 76.0
      - 495.1 / 394.1 / 341.3; 96.9 / 82.2 / 76.6
 
-The earliest clock pin at SS is still bitmap bank 3's read clock at 335.9 ps, 62.6 ps ahead of its registers' mean
-(the plan allows 40), and it sets the skew with the latest ``clk`` register at 430.3 ps. In shift the latest pins are
-the ring node's registers, behind the scan clock mux of the ring tree, which the skew ECO does not touch; so the
-shift skew at SS (98.6 ps) is 1.7 ps above release 2.0's, while the ``clk`` figures at SS and TT are within it.
+Every figure at SS and TT is at or below release 2.0's. At FF, where both targets are met, insertion is up to 3.1 ps
+above it. The earliest clock pin at SS is still bitmap bank 3's read clock (344.0 ps in func), 54.6 ps ahead of its
+registers' mean against the plan's 40 ps; its macro clock buffer now has the LVT flavour, the slowest that the flow
+uses, and delaying it further would need a wire change. It sets the skew with the latest ``clk`` register at
+430.4 ps. In shift the latest pins are the ring node's registers and the ring-side synchronizers (485.3 ps), behind
+the scan clock mux of the ring tree.
 
 What failed or was not checked
 ------------------------------
 
-- Hold: the hold ECO does not finish (section Hold ECO), so the judged variant misses hold in both modes at every
-  corner, and the layout is not signed off.
-- The views are the ``skew`` variant's and carry those hold figures.
-- The skew ECO's own check of shift hold covers the paths between registers, not the ports.
+- The clock report fails on insertion at SS and TT in both modes and on skew at SS in both modes (section Figures);
+  they stand in signoff/pending.
+- The macro clock ECO leaves bitmap bank 3's read clock 54.6 ps ahead of its registers at SS; its buffer has no
+  slower flavour in the flow's list, and a delay buffer in front of it would need routing.
+- The skew ECO's own check of shift hold covers the paths between registers, not the ports; the hold ECO after it
+  repairs the ports.
 - ``make views-compare`` was not run on this database.

@@ -2,12 +2,13 @@ include = ["signoff/bohinj_lfs.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The routed design after the Vt swap stage, the skew ECO and the hold ECO (the flow's hold
-# variant); -D variant=skew judges the design before the hold ECO, -D variant=vt the design
-# before the skew ECO, -D variant=base the routed design before all three, -D variant=eco the
-# design after the clock and repair ECO stages, which are not yet better (runs/clock_balance_eco.rst).
+# The routed design after the Vt swap stage, the skew ECO, the hold ECO and the macro clock ECO
+# (the flow's macro variant); -D variant=hold judges the design before the macro clock ECO,
+# -D variant=skew the design before the hold ECO, -D variant=vt the design before the skew ECO,
+# -D variant=base the routed design before all four, -D variant=eco the design after the clock
+# and repair ECO stages, which are not yet better (runs/clock_balance_eco.rst).
 [vars]
-variant = "hold"
+variant = "macro"
 
 [files]
 synth = "build/flow/results/asap7/bohinj_lfs/base/1_2_yosys.v"

@@ -1,5 +1,5 @@
 # func mode of bohinj_lfs for chip integration, written by make views from the func constraints
-# and the routed database whose DEF has sha1 aa0b849aa438. Each port budget refers to the register nearest the
+# and the routed database whose DEF has sha1 4a26b7f99488. Each port budget refers to the register nearest the
 # clock tree's mean arrival at SS, TT and FF, which changes with every layout.
 # The macro timing rests on the typical-only abstract views of fakeram_256x128 and
 # fakeregfile_64x64, so every figure through a macro is an estimate.

@@ -1,5 +1,5 @@
 # shift mode of bohinj_lfs for chip integration, written by make views from the shift constraints
-# and the routed database whose DEF has sha1 aa0b849aa438. Each port budget refers to the register nearest the
+# and the routed database whose DEF has sha1 4a26b7f99488. Each port budget refers to the register nearest the
 # clock tree's mean arrival at SS, TT and FF, which changes with every layout.
 # The macro timing rests on the typical-only abstract views of fakeram_256x128 and
 # fakeregfile_64x64, so every figure through a macro is an estimate.
@@ -39,7 +39,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # (1,600 of 4,000 ps there, 4,000 of 10,000 ps here). That leaves 6,000 ps less
 # uncertainty for the route from a pin to the far end of a chain, and -min 0 keeps the
 # hold check of a short outside path.
-# scan_clk: the reference register is -0.2 ps (SS), 0.2 ps (TT), 0.3 ps (FF) from the mean arrival of 422.8 ps (SS), 333.8 ps (TT), 285.5 ps (FF)
+# scan_clk: the reference register is -0.2 ps (SS), 0.2 ps (TT), 0.3 ps (FF) from the mean arrival of 422.8 ps (SS), 333.8 ps (TT), 285.4 ps (FF)
 set scan [list -clock scan_clk -reference_pin [get_pins {u_transmit.u_framer.u_rail_a.tx_ctl_crc[24]$_SDFF_PP0_/CLK}]]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]

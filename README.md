@@ -7,39 +7,28 @@ watch each rail, and when one fails the block replays everything unacknowledged 
 both rails, removes duplicates with a seen-bitmap in 4 SRAMs and hands each word to the decapsulator once. The block
 is flat, in ASAP7 at 1.0 GHz, about 46,000 cells after synthesis and 20 macros.
 
-![Routed block, sixth full pass, hold variant](runs/pictures/sixth_full_pass_hold.png)
+![Routed block, sixth full pass (the macro variant has the same wires as the hold variant drawn here)](runs/pictures/sixth_full_pass_hold.png)
 
-The RTL changed after release 2.0 for three faults (commit 6c25add, section RTL freeze), so the present RTL has no
-signed-off layout yet. Its layout, the sixth full pass (runs/sixth_full_pass.rst), was built from synthesis with the
-frozen outline through detailed routing (no router marker), the Vt swap stage and the skew ECO, whose swaps keep every
-routed wire, and then the hold ECO, which repairs hold in both modes against each corner's port budgets and routes
-again the changed nets and the signal nets within 1 um of a changed cell, the clock tree keeping every wire. That is
-the `hold` variant (DEF sha1 aa0b849aa438), which `make signoff` now judges and whose hand-off views are committed.
-Its detailed routing finished with no marker; the flow's final report reads setup +0.0 ps and hold +16.0 ps at the
-slow corner, hold +3.0 ps at the fast one (func mode). `make signoff SIGNOFF_ARGS=--record` on it ends
-**SIGNOFF PASS** with 30 checks passed: hold met in both modes at every corner (worst +3.0 ps) and setup (+0.0 ps).
-runs/signoff.csv holds that run's figures. The `skew` variant before
-it read: SIGNOFF OPEN (not
-signed off), 29 checks passed, only `slack` open, all of it hold (-18.7 ps in shift at SS at `ring_in_addr[2]`, 87
-endpoints in shift at FF, -5.7 ps on 16 endpoints in func at FF), listed in `signoff/pending`. The project's own checks
-on the `hold` variant: the scan shift simulation, the reset simulation and the design figures pass (hold buffers
-8.05%, SLVT 11.20% of cells); the clock report fails on the targets still missed: `clk` 430.4 ps of insertion and
-94.4 ps of skew at SS, 355.3 ps and 78.9 ps at TT, within release 2.0's figures; in shift 485.3 ps and 97.7 ps at SS,
-0.8 ps of skew above release 2.0's. The picture above is the `hold` variant. Release 2.0, of the RTL before the
-mends, is the last layout with SIGNOFF PASS.
+The present RTL (commit 6c25add, section RTL freeze) is signed off on the sixth full pass
+(runs/sixth_full_pass.rst): synthesis with the frozen outline through detailed routing (no router marker), then four
+stages on the routed design. The Vt swap stage and the skew ECO swap cells between flavours and keep every wire; the
+hold ECO repairs hold in both modes against each corner's port budgets and routes again the changed nets and the
+signal nets within 1 um of a changed cell, the clock tree keeping every wire; the macro clock ECO gives the LVT
+flavour to the macro clock buffers that run more than 40 ps ahead of their macro's registers, keeping every wire.
+That is the `macro` variant (DEF sha1 4a26b7f99488), which `make signoff` judges and whose hand-off views are
+committed. `make signoff SIGNOFF_ARGS=--record` on it ends **SIGNOFF PASS** with 30 checks passed: setup +0.8 ps at
+SS, hold +3.0 ps at worst in both modes at every corner; runs/signoff.csv holds that run's figures. The project's
+own checks in the same run: the scan shift simulation, the reset simulation and the design figures pass; the clock
+report fails on the clock targets still missed (section Status), with every figure at or below release 2.0's.
 
-Release 2.0 (runs/release_2_0.rst) is one `make signoff` from a clean checkout of commit 86d1280 on an empty build
-folder, in 3 h 11 min at the flow's 8 threads. It ends **SIGNOFF PASS**, 29 checks passed, on the `hold` variant: the
-routed design after the Vt swaps and the hold ECO, with M6 at its full capacity at global routing, since it is the
-only horizontal layer over the store macros. It repeats the fifth full pass (runs/fifth_full_pass.rst, run B, RTL
-c99593b) layout for layout. One of the project's own checks fails: the clock report, on insertion at SS and TT and
-on skew at SS and TT (both are met at FF); the scan shift simulation, the reset simulation and the design figures
-pass.
+Release 2.0 (runs/release_2_0.rst), of the RTL before the mends of commit 6c25add, is one `make signoff` from a clean
+checkout of commit 86d1280 on an empty build folder, in 3 h 11 min at the flow's 8 threads, ending **SIGNOFF PASS**
+with 29 checks passed on its own `hold` variant; its clock report failed too.
 
 ## Targets
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% derates unless a row says otherwise. Figures that involve the
-macros rest on their typical-only views and are estimates. "Sixth pass" is the `skew` variant of
+macros rest on their typical-only views and are estimates. "Sixth pass" is the `macro` variant of
 runs/sixth_full_pass.rst, the present RTL, whose sign-off figures are in runs/signoff.csv and whose clock report is
 runs/clock_report.rst. "Release 2.0" is the `hold` variant built by runs/release_2_0.rst, of the RTL before the
 mends. "CI trial" is `.ci/run` on a clean clone of commit bd12d61.
@@ -47,18 +36,18 @@ mends. "CI trial" is `.ci/run` on a clean clone of commit bd12d61.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 256 Gb/s | 256 Gb/s | sixth pass and CI trial, sign-off `bench` (`workload`) |
-| Core clock, setup at SS | 1.0 GHz | +0.0 ps WNS on the routed design (release 2.0: +3.0 ps) | sixth pass, sign-off |
-| Hold, func and shift | 0 | missed: -18.7 ps in shift at SS (a ring input), 87 endpoints in shift at FF, -5.7 ps on 16 endpoints in func at FF, in `signoff/pending`; release 2.0 met it at every corner (+0.4 ps in shift at FF) | sixth pass, sign-off |
+| Core clock, setup at SS | 1.0 GHz | +0.8 ps WNS on the routed design (release 2.0: +3.0 ps) | sixth pass, sign-off |
+| Hold, func and shift | 0 | met at every corner in both modes: +3.0 ps at FF, +6.0 ps in shift and +16.1 ps in func at SS (release 2.0: +0.4 ps) | sixth pass, sign-off |
 | Failover latency, rail-down register to survivor pins | 8 cycles | 6 cycles worst case (edge n+8 after the report at the pins) | bench `failover`, CI trial |
 | Bitmap read-modify-write with forwarding | 2 cycles | 2 cycles, RTL assertions held in every bench run | bench, all runs |
 | Cells | about 50,000 | 46,139 after synthesis with `EB_DEPTH` 6 (release 2.0: 45,763) | sixth pass, sign-off `size` |
-| Outline | 1.2:1, 53% start | 269.46 x 224.64 um (1.1995), frozen; 53.05% at the start, 56.98% routed (cell and macro area over the core) | sixth pass, `make design-figures` and the floorplan check |
-| Clock insertion from the `clk` pin | 350 ps | 430.3 ps at SS, 355.3 ps at TT, 317.3 ps at FF over registers and macro clock pins, extracted; 433.9 ps for `ring_clk` and 486.2 ps from `scan_clk` in shift at SS (met at FF only; release 2.0: 443.2 ps and 357.9 ps for `clk` at SS and TT) | sixth pass, `make clock-report` |
-| Clock skew | 80 ps | 94.4 ps at SS, 78.9 ps at TT, 76.0 ps at FF with the macro clock pins (release 2.0: 96.9 ps and 82.2 ps); 98.6 ps from `scan_clk` in shift at SS (release 2.0: 96.9 ps); the `ring_clk` tree 10.4 ps | sixth pass, `make clock-report` |
-| Port registers from the mean clock arrival | 50 ps | 24.1 ps at worst (func, SS) | sixth pass, sign-off `clocks` |
+| Outline | 1.2:1, 53% start | 269.46 x 224.64 um (1.1995), frozen; 53.05% at the start, 57.01% routed (cell and macro area over the core) | sixth pass, `make design-figures` and the floorplan check |
+| Clock insertion from the `clk` pin | 350 ps | missed: 430.4 ps at SS, 355.3 ps at TT, 317.3 ps at FF over registers and macro clock pins, extracted; 433.1 ps for `ring_clk` and 485.3 ps from `scan_clk` in shift at SS (met at FF only; release 2.0: 443.2 ps and 357.9 ps for `clk`, 495.1 ps and 394.1 ps in shift, at SS and TT) | sixth pass, `make clock-report` |
+| Clock skew | 80 ps | missed at SS: 86.4 ps at SS, 75.8 ps at TT, 76.0 ps at FF with the macro clock pins (release 2.0: 96.9 ps and 82.2 ps); 89.7 ps from `scan_clk` in shift at SS (release 2.0: 96.9 ps); the `ring_clk` tree 10.5 ps | sixth pass, `make clock-report` |
+| Port registers from the mean clock arrival | 50 ps | 24.2 ps at worst (func, SS) | sixth pass, sign-off `clocks` |
 | Clock pin slew at TT | 60 ps | 24.8 ps | sixth pass, sign-off `clocks` |
-| Hold buffers | under 10% of cell area | 7.88% | sixth pass, `make design-figures` |
-| SLVT share | at most 35% of cells | 11.24% | sixth pass, `make design-figures` |
+| Hold buffers | under 10% of cell area | 8.05% | sixth pass, `make design-figures` |
+| SLVT share | at most 35% of cells | 11.18% | sixth pass, `make design-figures` |
 | Routing layers | M1 to M7, supply M8 and M9 | signals on M2 to M7, no router markers, no short | sixth pass, sign-off `routing` |
 | Static IR drop | 3% per rail | 2.84% at worst (VSS) with the bump model | sixth pass, sign-off `ir` |
 | Power | none set | 182.0 mW in the workload run (macros as Liberty states them, estimate) | sixth pass, sign-off `power` |
@@ -77,12 +66,13 @@ floorplan and scan target check (and its bad input), and `signoff run --early` o
 | `make test` | The CI checks above, about 30 minutes on 8 cores |
 | `make reset-structure`, `make reset-structure-selftest` | The resets test on the RTL with every subsystem reset watched for a change between clock edges, and the same on a copy with the untimed reset put back, which must fail |
 | `make place` | Synthesis, floorplan and placement under `build/flow` |
-| `make signoff` | Every stage from a clean checkout to the routed GDS, the Vt swap stage, the skew ECO and the hold ECO, then `signoff run` and the project's own checks on the `hold` variant. Release 2.0 judged its own `hold` variant (3 h 11 min on 8 threads) |
+| `make signoff` | Every stage from a clean checkout to the routed GDS, the Vt swap stage, the skew ECO, the hold ECO and the macro clock ECO, then `signoff run` and the project's own checks on the `macro` variant (`SIGNOFF_VARIANT=hold` judges the design before the macro clock ECO). Release 2.0 judged its own `hold` variant (3 h 11 min on 8 threads) |
 | `make eco-clock`, `make eco` | The ECO stages on the routed design: clock balance on its extraction, then setup and hold repair and a full reroute (not yet an improvement, run on the second full pass at commit 9f8ba2e, runs/clock_balance_eco.rst; outside the sign-off build and CI) |
 | `make signoff SIGNOFF_VARIANT=eco` | Sign-off of the design after the ECO stages |
 | `make eco-vt`, `make signoff SIGNOFF_VARIANT=vt` | Setup repair by Vt swaps on the routed design, which keeps every wire, and its sign-off |
-| `make eco-hold` | Hold repair on the skew ECO's design in both modes, every port included, with each port's budget against the register nearest the mean clock arrival at each corner, routing again the changed nets and the signal nets within `HOLD_HALO` (1 um) of a changed cell, clock nets kept, and from the first round the nets on the pins listed in flow/eco_hold_access_pins.txt (the `hold` variant, which `make signoff` judges). `ECO_HOLD_ROUTE=all` routes the whole design instead (commit f9c2dbb), which moves the clock tree |
+| `make eco-hold` | Hold repair on the skew ECO's design in both modes, every port included, with each port's budget against the register nearest the mean clock arrival at each corner, routing again the changed nets and the signal nets within `HOLD_HALO` (1 um) of a changed cell, clock nets kept, and from the first round the nets on the pins listed in flow/eco_hold_access_pins.txt (the `hold` variant). `ECO_HOLD_ROUTE=all` routes the whole design instead (commit f9c2dbb), which moves the clock tree |
 | `make eco-skew` | The skew ECO on the Vt swap stage's design: setup Vt swaps where setup misses, the SLVT flavour for the delay buffers on the latest clock branches and the LVT flavour for a macro clock buffer more than 40 ps ahead of the earliest register, all keeping every wire (the `skew` variant) |
+| `make eco-macro` | The macro clock ECO on the hold ECO's design and its own extraction: the LVT flavour for each macro clock buffer whose pin runs more than 40 ps ahead of its macro's registers at SS, where that brings it nearer 40 ps and hold stays, with setup Vt swaps where setup then misses, keeping every wire (the `macro` variant, which `make signoff` judges) |
 | `make views` | The hand-off views from the routed database: GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, and the SDC of both modes (`views/` holds the committed small ones) |
 | `make clock-report` | The clock report per unit and per macro, three corners, both modes (runs/clock_report.rst) |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, clock report, hold, SLVT, utilization and outline |
@@ -131,22 +121,17 @@ PASS, and release 2.0, which repeats the fifth from a clean checkout with SIGNOF
 nearer the clock pin at placement and not kept (runs/rail_pins.rst). After release 2.0: three RTL faults mended with a
 test each and a `[[fault]]` patch that the bench catches, the reset structure run, the frozen die and core set by the
 flow and held by the floorplan check, the interface and integration notes made exact on fourteen points, and the
-sixth full pass, the layout of the present RTL, through sign-off of its `skew` variant with new views, its clock tree
-brought within release 2.0's figures by the skew ECO.
+sixth full pass, the layout of the present RTL, signed off on its `macro` variant with new views.
 
-Open in the sixth full pass, each listed in `signoff/pending` with its figure:
+Open in the sixth full pass, each listed in `signoff/pending` with its figure (runs/clock_report.rst):
 
-- Hold. The `skew` variant misses hold in both modes at every corner: by up to 18.7 ps in shift at SS (the ring input
-  `ring_in_addr[2]`) and by up to 5.7 ps in func at FF. The hold ECO now runs after the skew ECO and its routing
-  finished (the `hold` variant), but that variant's sign-off run had not finished at this writing, so hold is not yet
-  shown met by sign-off (runs/sixth_full_pass.rst, section Hold ECO after the skew ECO).
-- The clock tree misses insertion at SS (430.3 ps from `clk`) and TT (355.3 ps) and skew at SS (94.4 ps); it meets
-  skew at TT (78.9 ps) and both at FF. The `clk` figures are within release 2.0's (443.2 / 357.9 ps of insertion and
-  96.9 / 82.2 ps of skew at SS / TT), after the skew ECO's 315 delay buffer swaps. The earliest pin is still bitmap
-  bank 3's read clock (335.9 ps at SS, 62.6 ps ahead of its registers). In shift, `scan_clk` reads 486.2 ps of
-  insertion and 98.6 ps of skew at SS (release 2.0: 495.1 and 96.9 ps): its latest pins are the ring node's
-  registers, whose tree the skew ECO does not touch (`ring_clk` 433.9 ps at SS in func). So the shift skew at SS is
-  1.7 ps worse than release 2.0's (runs/clock_report.rst).
+- Clock insertion: 430.4 ps from `clk` at SS and 355.3 ps at TT (317.3 ps at FF, met), 433.1 ps for `ring_clk` at
+  SS, and 485.3 ps and 391.4 ps from `scan_clk` in shift at SS and TT, against 350 ps. Release 2.0 read 443.2 and
+  357.9 ps for `clk`, 495.1 and 394.1 ps in shift.
+- Clock skew at SS: 86.4 ps in func and 89.7 ps in shift, against 80 ps (75.8 ps at TT and 76.0 ps at FF, met).
+  Release 2.0 read 96.9 ps in both modes. The earliest pin is bitmap bank 3's read clock (344.0 ps at SS in func,
+  54.6 ps ahead of its registers against the clock plan's 40), whose macro clock buffer already has the slowest
+  flavour that the flow uses; in shift the latest pins are the ring node's registers.
 
 Noticed and not yet acted on: at `EB_DEPTH` 2, a bench built with `-DLFS_EB_DEPTH=2` (by hand, not in CI or sign-off)
 fails the `loss` run with "acknowledgment N names a point that the delivered words passed over" (N moves with the seed).
@@ -162,13 +147,13 @@ twelve runs at depth 6, in that trace; it is not in the tree, and depth 2 is not
 repair took 49 minutes in the sixth full pass (1,172 endpoints, -176.8 ps at the bitmap macros' read address at the
 start, -25.9 ps at the end). The repair at global routing reads the stage's routes from SPEF, and at the end of the
 fifth pass's routing stage that read setup 12 ps better than the session's own estimate of the same routes. The skew
-ECO checks hold between registers in the shift mode but not at the ports, whose shift budget follows the mean
-`scan_clk` arrival; its swaps move that mean earlier, and `ring_in_addr[2]` went from -10.1 to -18.7 ps at SS. The hold
-ECO, which now sets that budget on every port, would repair it when run after the skew ECO, once its routing
-finishes. The hold ECO's log names the ports' reference register by the timer's object handle, not its name. One
+ECO checks hold between registers in the shift mode but not at the ports; the hold ECO after it sets every port's
+budget and repairs them. The skew ECO judges macro clock buffers against the earliest register of the whole design,
+not the clock plan's rule, and is left as it is, since a change would route the hold ECO again; the macro clock ECO
+applies the plan's rule after it. The hold ECO's log names the ports' reference register by the timer's object handle, not its name. One
 mutant survives with no better test: the configuration crossing's ring reset term during a transfer, an outcome the
 interface leaves free. `make views-compare` ran on the fifth pass's database, whose layout
 release 2.0 repeats (doc/integration.rst).
 
-The figures above come from the sixth full pass (`skew` variant) and the runs it records, except where a row names
+The figures above come from the sixth full pass (`macro` variant) and the runs it records, except where a row names
 release 2.0 or the CI trial.
