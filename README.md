@@ -31,7 +31,7 @@ Figures at the slow corner (SS, 0.63 V, 100 C) with 5% derates unless a row says
 macros rest on their typical-only views and are estimates. "Sixth pass" is the `macro` variant of
 runs/sixth_full_pass.rst, the present RTL, whose sign-off figures are in runs/signoff.csv and whose clock report is
 runs/clock_report.rst. "Release 2.0" is the `hold` variant built by runs/release_2_0.rst, of the RTL before the
-mends. "CI trial" is `.ci/run` on a clean clone of commit bd12d61.
+mends. "CI trial" is `.ci/run` on a clean clone of commit f672236 with an empty HOME, which passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -92,7 +92,7 @@ pictures, and `rumur` for the models. `build/` may be a link to a folder elsewhe
 | `tb/` | Testbench, reference model (far end), channel models, ring master |
 | `models/` | Murphi models and the simulation models of the two macros |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration and hook scripts, including the clock tree and the ECO stage |
+| `flow/` | ORFS configuration and hook scripts, including the clock tree and the ECO stages |
 | `scripts/` | The project's own checks, the bump model and the layout picture |
 | `signoff/` | Sign-off configuration, locked limits, bump model and the list of open items |
 | `doc/` | Specification, interface, integration notes, design review, model checking |
