@@ -235,8 +235,8 @@ The link has three states. Both ends start at sequence 0 every time they become 
 In ``QUIET`` every received frame, acknowledgment and link-start field is ignored, so that frames and acknowledgments
 sent before the far end restarted cannot be taken as new. ``QUIET_TIME`` must cover ``GUARD_TIME`` plus the round trip
 on the slower rail plus the far end's turnaround from a received ``init`` to a sent ``init_ack`` (its receive pipeline
-and output register, under 16 cycles). The store pointers, the filter and the bitmap are cleared on entry to ``QUIET``, and the heartbeat
-and the monitors keep running.
+and output register, under 16 cycles). The store pointers (``head`` and ``tail`` to 0), the filter (``cum`` and ``hi``
+to 65,535) and the bitmap are cleared on entry to ``QUIET``, and the heartbeat and the monitors keep running.
 
 In ``ACTIVE`` the block accepts no tunnel word until it has received a usable control word with ``init`` = 0, which shows
 that the far end is ``ACTIVE`` too. Frames received in ``QUIET`` and ``WAIT`` are ignored.
@@ -347,7 +347,8 @@ in which their first copy left the buffers, so after a loss on one rail the othe
 sequences. The decapsulator must restore the order from ``tun_rx_seq``. When ``tun_rx_active`` falls it must discard its
 ordering state, and when it rises the next link's words start at sequence 0. At most one word is delivered per cycle. A
 frame that fills a gap leaves before a new frame. When the same sequence heads both buffers in one cycle, rail A's copy
-is taken.
+is taken. A word that arrives intact on one rail only is delivered from that rail, so it needs no timeout replay at the
+far end.
 
 Register ring
 -------------

@@ -609,7 +609,8 @@ sends leaves the tunnel receive port once, with its sequence.
      - Sustained full load in both directions with the slower rail at 150 m. Prints ``FIGURE throughput_gbps`` from
        whole counts over a steady window (must be 256) and gives the activity for power. Error counters stay 0.
    * - loss
-     - Single and recurring losses on either rail, skews 0 to 5 and 400, acknowledgment lag checked
+     - Single and recurring losses on either rail, skews 0 to 5 and 400, acknowledgment lag checked. A word lost on both
+       rails whose replayed copy rail A loses again, at skews 4 to 7, must be filled from rail B with one timeout replay
    * - burst
      - Bursts at full load up to and beyond the absorbed burst, at ``EB_DEPTH`` 6
    * - failover
@@ -628,8 +629,9 @@ sends leaves the tunnel receive port once, with its sequence.
      - Each reset alone in mid-traffic, both together, at the minimum lengths, from a random start state, in each cycle
        of a ring write and of a status snapshot, and an access in the first cycle after each reset ends
    * - registers
-     - Register map, defaults, the 16-cycle bounds, a core reset alone followed by reads that agree with behaviour,
-       forged frames and acknowledgments on both sides of each window edge
+     - Register map, defaults, the pointers read in ``WAIT`` after the reset (``head`` and ``tail`` 0, ``cum`` and ``hi``
+       65,535), the 16-cycle bounds, a core reset alone followed by reads that agree with behaviour, forged frames and
+       acknowledgments on both sides of each window edge
    * - timeout
      - A word lost on both rails, recovered by the replay timer, and a replay on a full store that meets its
        acknowledgment at skews 2 to 16 (P2)
@@ -638,6 +640,9 @@ sends leaves the tunnel receive port once, with its sequence.
    * - downrail
      - A rail whose monitor is down passes noise, and then corrupted copies of the other rail's frames, beside a rail
        that carries alone with losses and replays. The survivor's buffer must drop nothing
+
+The sign-off's faults check plants five one-line RTL faults from tests/cases in a copy of the project, and each must
+make the run named for it in the sign-off configuration fail. CI runs it with the bench.
 
 The failover run also fails over with acknowledgments flowing, so that ``tail`` passes the replay pointer while the
 last accepted words are written. It holds the first replayed frame to edge n + 7, or n + 8 when the word accepted at

@@ -1,7 +1,7 @@
 # FUNCTION CHECKS
 SIGNOFF_CONFIG := signoff/bohinj_lfs.toml
 SIGNOFF_JOBS ?= 8
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants,faults
 
 .PHONY: test bench-checks
 test: bench-checks reset-structure reset-structure-selftest flow-ci

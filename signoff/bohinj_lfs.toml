@@ -121,3 +121,11 @@ fails = "bench:run/test=downrail"
 [[fault]]
 patch = "tests/cases/untimed_reset_assertion.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/tail_cleared_to_ones.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/cases/head_own_read_lost.patch"
+fails = "bench:run/test=loss"

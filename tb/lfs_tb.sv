@@ -909,6 +909,55 @@ module lfs_tb;
     if (outstanding > 120) begin
       fail($sformatf("the far end's outstanding count stays at %0d once the replay has filled the oldest gap", outstanding));
     end
+
+    // A frame lost on both rails, and its replayed copy lost again on rail A, with rail B 4 to 7 cycles behind. In
+    // the replay both rails bring frames of the open window in every cycle, so at one of these skews rail B's copy
+    // reaches its head in a cycle where rail A's next frame reads the same bitmap bank. Rail B's copy must fill the
+    // gap without a second timeout replay.
+    for (int skew = 4; skew <= 7; skew++) begin
+      longint target;
+      int replays_start;
+      int waited;
+
+      to_block_b.latency = 20 + skew;
+      to_far_b.latency = 20 + skew;
+      cycles(800);
+      replays_start = int'(far_status.replays);
+      target = to_block_head + 20;
+      to_block_a.drop_seq = target[15:0];
+      to_block_b.drop_seq = target[15:0];
+      to_block_a.drop_seq_armed = 1'b1;
+      to_block_b.drop_seq_armed = 1'b1;
+      waited = 0;
+      while (to_block_a.drop_seq_armed || to_block_b.drop_seq_armed) begin
+        cycles(1);
+        if (++waited > 400) begin
+          fail($sformatf("frame %0d never reached the channels, rail B %0d cycles behind", target[15:0], skew));
+          break;
+        end
+      end
+      to_block_a.drop_seq_armed = 1'b1;
+      waited = 0;
+      while (int'(far_status.replays) == replays_start) begin
+        cycles(1);
+        if (++waited > int'(timing_block.replay_timeout) + 400) begin
+          fail($sformatf("frame %0d lost on both rails started no timeout replay, rail B %0d cycles behind",
+                         target[15:0], skew));
+          break;
+        end
+      end
+      cycles(int'(timing_block.replay_timeout) + 400);
+      outstanding = int'(far_status.head - far_status.tail);
+      $display("frame %0d lost on both rails and again on rail A in the replay, rail B %0d cycles behind: %0d replays, %0d outstanding",
+               target[15:0], skew, int'(far_status.replays) - replays_start, outstanding);
+      if (to_block_a.drop_seq_armed) begin
+        fail($sformatf("the replayed copy of frame %0d never reached rail A, rail B %0d cycles behind", target[15:0], skew));
+      end
+      if (int'(far_status.replays) != replays_start + 1 || outstanding > 120) begin
+        fail($sformatf("frame %0d, lost on rail A twice and kept by rail B, took %0d timeout replays (%0d outstanding), rail B %0d cycles behind",
+                       target[15:0], int'(far_status.replays) - replays_start, outstanding, skew));
+      end
+    end
     drain(8000);
     check_counters(0, 1'b0);
   endtask
@@ -1818,12 +1867,26 @@ module lfs_tb;
     end
 
     // LINK UP
+    // The far end stays in QUIET 1,000 cycles longer, so the pointers are read while the block waits in WAIT
     timing = short_timing(24);
     program_timing(timing);
     timing_far = timing;
+    timing_far.quiet_time = timing.quiet_time + 16'd1000;
     @(negedge clk);
     rst_n <= 1'b1;
     far_reset <= 1'b0;
+    waited = 0;
+    do begin
+      reg_read(ADDR_LINK_STATUS, value);
+      waited++;
+    end while (value[1:0] != WAIT && waited < 40);
+    if (value[1:0] != WAIT) begin
+      fail($sformatf("LINK_STATUS reads 0x%08h after the reset, the block never waited in WAIT", value));
+    end
+    expect_register(ADDR_TX_POINTERS, 32'h0, 32'hFFFF_FFFF, "TX_POINTERS in WAIT after a reset");
+    expect_register(ADDR_RX_POINTERS, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "RX_POINTERS in WAIT after a reset");
+    expect_register(ADDR_LINK_STATUS, {30'h0, WAIT}, 32'h0000_0003, "LINK_STATUS after the pointers were read");
+    timing_far = timing;
     wait_until_ready(4000, "bring-up");
     check_pointers();
     expect_register(ADDR_RX_POINTERS, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "RX_POINTERS before any word");

@@ -58,8 +58,9 @@ mends. "CI trial" is `.ci/run` on a clean clone of commit f672236 with an empty 
 ## Using it
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the sign-off command's lock, design, bench,
-coverage and mutant checks, the reset structure run and its bad input, then synthesis, floorplan and placement, the
-floorplan and scan target check (and its bad input), and `signoff run --early` on the placed database.
+coverage and mutant checks and its faults check (each RTL fault in tests/cases must fail the run named for it), the
+reset structure run and its bad input, then synthesis, floorplan and placement, the floorplan and scan target check
+(and its bad input), and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
@@ -122,6 +123,13 @@ nearer the clock pin at placement and not kept (runs/rail_pins.rst). After relea
 test each and a `[[fault]]` patch that the bench catches, the reset structure run, the frozen die and core set by the
 flow and held by the floorplan check, the interface and integration notes made exact on fourteen points, and the
 sixth full pass, the layout of the present RTL, signed off on its `macro` variant with new views.
+
+Two bench checks came after that sign-off run, each with a `[[fault]]` patch that it must catch: the registers run
+reads `TX_POINTERS` and `RX_POINTERS` while the block waits in `WAIT` after a reset, and the loss run has a word lost
+on both rails whose replayed copy rail A loses again, at skews 4 to 7, which rail B alone must fill with one timeout
+replay. Both pass on the RTL in CI's sign-off checks (bench, coverage, mutants and faults). The gate-level runs of the
+sign-off's `gatesim` check have not yet been repeated with them, so runs/signoff.csv and the sixth pass's SIGNOFF PASS
+rest on the bench before them.
 
 Open in the sixth full pass, each listed in `signoff/pending` with its figure (runs/clock_report.rst):
 
