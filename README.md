@@ -31,7 +31,7 @@ Figures at the slow corner (SS, 0.63 V, 100 C) with 5% derates unless a row says
 macros rest on their typical-only views and are estimates. "Sixth pass" is the `macro` variant of
 runs/sixth_full_pass.rst, the present RTL, whose sign-off figures are in runs/signoff.csv and whose clock report is
 runs/clock_report.rst. "Release 2.0" is the `hold` variant built by runs/release_2_0.rst, of the RTL before the
-mends. "CI trial" is `.ci/run` on a clean clone of commit f672236 with an empty HOME, which passed.
+mends. "CI trial" is `.ci/run` on a clean clone of commit c4d61f4 with an empty HOME, which passed in 29 min.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -127,9 +127,10 @@ sixth full pass, the layout of the present RTL, signed off on its `macro` varian
 Two bench checks came after that sign-off run, each with a `[[fault]]` patch that it must catch: the registers run
 reads `TX_POINTERS` and `RX_POINTERS` while the block waits in `WAIT` after a reset, and the loss run has a word lost
 on both rails whose replayed copy rail A loses again, at skews 4 to 7, which rail B alone must fill with one timeout
-replay. Both pass on the RTL in CI's sign-off checks (bench, coverage, mutants and faults). The gate-level runs of the
-sign-off's `gatesim` check have not yet been repeated with them, so runs/signoff.csv and the sixth pass's SIGNOFF PASS
-rest on the bench before them.
+replay. Both pass on the RTL in CI's sign-off checks (bench, coverage, mutants and faults). `signoff run --only
+gatesim` on the synthesized netlist of commit c4d61f4 passed all twelve runs from the four starts. The routed netlist
+has not been run with them, since that needs the full build, so runs/signoff.csv and the sixth pass's SIGNOFF PASS rest
+on the bench before them.
 
 Open in the sixth full pass, each listed in `signoff/pending` with its figure (runs/clock_report.rst):
 
